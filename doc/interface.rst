@@ -1,0 +1,373 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and transfer formats of vse_tile
+.. ============================================================================
+
+=========================
+vse_tile Interface
+=========================
+
+1 Overview
+==========
+
+``vse_tile`` has four interfaces: an AXI4 read master on the north edge, and on
+the west edge a query link, a result link and an AHB-Lite slave. The first three
+run on ``clk`` (1.0 GHz). The AHB-Lite slave runs on ``hclk`` (400 MHz), which is
+asynchronous to ``clk``. Every configuration and status register lives in the
+``clk`` domain and is reached through a handshake bridge, except the fabric
+status register, which lives in the ``hclk`` domain.
+
+All buses are little-endian. Bit 0 of a field is its least significant bit.
+
+2 Ports
+=======
+
+2.1 Clocks, Resets and Test
+---------------------------
+
+The table below lists the clock, reset and test ports. Every reset is active
+low and is sampled through a two-flop synchronizer in its own domain, so both
+its assertion and its release take effect two or three cycles of that clock
+later.
+
+==============  ====  =====  ============================================================
+Port            Dir   Width  Function
+==============  ====  =====  ============================================================
+``clk``         in    1      Core clock, 1.0 GHz
+``rst_n``       in    1      Core reset
+``hclk``        in    1      Fabric clock, 400 MHz
+``hresetn``     in    1      Fabric reset
+``por_n``       in    1      Power-on reset of both domains
+``scan_en``     in    1      Scan shift enable
+``test_mode``   in    1      Test mode: releases the reset synchronizers, opens clock gates
+``scan_in``     in    16     Scan chain inputs
+``scan_out``    out   16     Scan chain outputs
+==============  ====  =====  ============================================================
+
+2.2 Query Link
+--------------
+
+The query link is a valid/ready link on ``clk``. A beat is transferred in a
+cycle in which ``query_valid`` and ``query_ready`` are both high.
+
+=================  ====  =====  ======================================================
+Port               Dir   Width  Function
+=================  ====  =====  ======================================================
+``query_valid``    in    1      Beat valid
+``query_ready``    out   1      Beat accepted
+``query_first``    in    1      First beat of a query (header)
+``query_data``     in    128    Header or vector beat
+=================  ====  =====  ======================================================
+
+2.3 Result Link
+---------------
+
+The result link is a valid/ready link on ``clk``. A beat is transferred in a
+cycle in which ``result_valid`` and ``result_ready`` are both high.
+
+=================  ====  =====  ======================================================
+Port               Dir   Width  Function
+=================  ====  =====  ======================================================
+``result_valid``   out   1      Beat valid
+``result_ready``   in    1      Beat accepted
+``result_first``   out   1      First beat of a frame
+``result_last``    out   1      Last beat of a frame
+``result_data``    out   64     Result entry
+=================  ====  =====  ======================================================
+
+2.4 AXI4 Read Master
+--------------------
+
+The tile only reads memory. The write channels and the constant read address
+fields are not ports, and their tie values are given in the integration notes.
+
+=================  ====  =====  ======================================================
+Port               Dir   Width  Function
+=================  ====  =====  ======================================================
+``axi_arvalid``    out   1      Read address valid
+``axi_arready``    in    1      Read address accepted
+``axi_araddr``     out   32     Byte address, aligned to the burst size
+``axi_arid``       out   3      Transfer kind and slot, see 5.1
+``axi_arlen``      out   8      Beats minus one
+``axi_rvalid``     in    1      Read data valid
+``axi_rready``     out   1      Read data accepted
+``axi_rdata``      in    256    Read data
+``axi_rid``        in    3      Read ID
+``axi_rresp``      in    2      Read response
+``axi_rlast``      in    1      Last beat of a burst
+=================  ====  =====  ======================================================
+
+Every burst is INCR with a beat size of 32 bytes (``ARSIZE`` = 5).
+
+2.5 AHB-Lite Slave
+------------------
+
+=====================  ====  =====  ==================================================
+Port                   Dir   Width  Function
+=====================  ====  =====  ==================================================
+``ahb_hsel``           in    1      Slave select
+``ahb_haddr``          in    8      Byte address
+``ahb_htrans``         in    2      Transfer type
+``ahb_hwrite``         in    1      Write
+``ahb_hsize``          in    3      Transfer size
+``ahb_hwdata``         in    32     Write data
+``ahb_hready``         in    1      Bus ready
+``ahb_hreadyout``      out   1      Slave ready
+``ahb_hrdata``         out   32     Read data
+``ahb_hresp``          out   1      Error response
+=====================  ====  =====  ==================================================
+
+Only word accesses (``ahb_hsize`` = 2) to a mapped address are served. Any
+other access gets the two-cycle ERROR response, writes nothing and reads 0.
+
+3 Query Format
+==============
+
+A query is nine beats: one header beat with ``query_first`` high, then eight
+vector beats with ``query_first`` low. The header is laid out as below.
+
+============  ==========  ======================================================
+Bits          Field       Meaning
+============  ==========  ======================================================
+[7:0]         require     Terms that must all be set
+[15:8]        exclude     Terms that must all be clear
+[23:16]       any         Terms of which at least one must be set, 0 for none
+[31:24]       reserved    Ignored
+[47:32]       entry       Entry node ID, bit 15 must be 0
+[55:48]       tag         Returned with every result beat
+[63:56]       max_expand  The walk expands at most max_expand + 1 nodes
+[127:64]      reserved    Ignored
+============  ==========  ======================================================
+
+Vector beat *k* (1 to 8) carries elements 16(*k* - 1) + *j* for *j* = 0 to 15,
+element *j* of the beat in bits [8*j* + 7 : 8*j*], as two's-complement INT8.
+
+The intake accepts a header only when the tile is enabled (``CTRL.enable``),
+no bitmap load is pending or running, the core is out of reset and a slot is
+free. The header then reserves the lowest free slot, and the eight vector beats
+that follow are accepted without further condition. A beat with
+``query_first`` high always starts a new query: a query whose vector is not
+complete is discarded and its slot is freed. A vector beat that arrives with no
+query open is accepted and dropped.
+
+4 Result Format
+===============
+
+A frame is exactly 16 beats, one for each rank of the slot's beam, best first.
+``result_first`` is high on rank 0 and ``result_last`` on rank 15. Each beat is
+laid out as below.
+
+============  ==========  ======================================================
+Bits          Field       Meaning
+============  ==========  ======================================================
+[22:0]        distance    Squared L2 distance to the query
+[23]          reserved    0
+[39:24]       id          Node ID
+[47:40]       tag         The query's tag
+[51:48]       rank        0 to 15
+[52]          slot        Slot that ran the query
+[53]          fallback    0 in this revision
+[54]          empty       1 when the beam holds fewer entries than rank + 1
+[63:55]       reserved    0
+============  ==========  ======================================================
+
+An empty beat carries distance 0 and ID 0. Frames never interleave. When both
+slots finish in the same cycle, slot 0's frame is sent first. A slot is free
+for a new query in the cycle after its last beat has been accepted.
+
+5 Memory Formats
+================
+
+5.1 Read IDs and Bursts
+-----------------------
+
+Each slot and transfer kind has its own ARID, and bursts of one ARID return in
+the order they were issued. The table below gives the kinds.
+
+=======  =====================  ======  =================================  ===========
+ARID     Kind                   ARLEN   Address                            Outstanding
+=======  =====================  ======  =================================  ===========
+0        Bitmap load            15      BITMAP_BASE + 512 *k*, *k* = 0-63  4
+2, 3     Adjacency list, slot   1       ADJ_BASE + 64 *n*                  4 a slot
+4, 5     Node vector, slot      3       VEC_BASE + 128 *n*                 16 a slot
+=======  =====================  ======  =================================  ===========
+
+ARID 1, 6 and 7 are never issued. Beats of different IDs may interleave. A
+read data beat whose ``axi_rresp`` is not OKAY is used as it is, and sets
+``ERROR.axi``.
+
+5.2 Adjacency List
+------------------
+
+The list of node *n* is 32 entries of 16 bits in two beats. Entry *i* lies in
+beat *i* / 16, bits [16(*i* mod 16) + 15 : 16(*i* mod 16)]. An entry with bit
+15 set is empty and is skipped.
+
+5.3 Node Vector
+---------------
+
+The vector of node *n* is 128 INT8 elements in four beats. Element *i* lies in
+beat *i* / 32, bits [8(*i* mod 32) + 7 : 8(*i* mod 32)].
+
+5.4 Term Bitmaps
+----------------
+
+Bitmap *t* (0 to 7) holds one bit for each of the 32768 nodes. Node *n* is bit
+*n* mod 128 of row *n* / 128. The image in memory is 256 rows of 128 bytes:
+row *r* starts at BITMAP_BASE + 128 *r* and holds four beats, and beat *p*
+carries term 2 *p* in bits [127:0] and term 2 *p* + 1 in bits [255:128]. A load
+reads the whole image in 64 bursts of 16 beats.
+
+6 Registers
+===========
+
+6.1 Map
+-------
+
+Registers are 32 bits wide at word addresses. Bits not named read 0 and ignore
+writes. The table below lists them with their reset values.
+
+=======  ====================  ======  ==========  ======================================
+Offset   Name                  Access  Reset       Domain
+=======  ====================  ======  ==========  ======================================
+0x00     ID                    RO      see below   ``clk``
+0x04     CTRL                  RW      0           ``clk``
+0x08     STATUS                RO      0           ``clk``
+0x0C     ERROR                 W1C     0           ``clk``
+0x10     BRUTE_THRESHOLD       RW      0           ``clk``
+0x14     MIN_PASS              RW      0           ``clk``
+0x18     ADJ_BASE              RW      0           ``clk``
+0x1C     VEC_BASE              RW      0           ``clk``
+0x20     BITMAP_BASE           RW      0           ``clk``
+0x24     QUERY_COUNT           RO      0           ``clk``
+0x28     FABRIC_STATUS         W1C     0           ``hclk``
+=======  ====================  ======  ==========  ======================================
+
+6.2 Fields
+----------
+
+The fields are listed below.
+
+====================  =======  ==============  ===============================================
+Register              Bits     Field           Meaning
+====================  =======  ==============  ===============================================
+ID                    [7:0]    version         1
+ID                    [15:8]   lanes           Distance lanes, 32 or 16
+ID                    [31:16]  device          0x0565
+CTRL                  [0]      enable          The intake accepts headers only while set
+CTRL                  [8]      load            Write 1 to request a bitmap load, reads 0
+STATUS                [0]      load_busy       A load is pending or running
+STATUS                [1]      slot0_busy      Slot 0 holds a query
+STATUS                [2]      slot1_busy      Slot 1 holds a query
+STATUS                [4:3]    fallback        0 in this revision
+ERROR                 [0]      axi             A read beat returned an error response
+BRUTE_THRESHOLD       [15:0]   threshold       A query whose count is below this runs as a brute scan
+MIN_PASS              [5:0]    min_pass        A list with fewer passing entries is expanded two hops
+ADJ_BASE              [31:6]   base            Byte address of node 0's list
+VEC_BASE              [31:7]   base            Byte address of node 0's vector
+BITMAP_BASE           [31:9]   base            Byte address of the bitmap image
+QUERY_COUNT           [15:0]   count           Frames sent since reset, wraps
+FABRIC_STATUS         [0]      core_reset      The core was in reset since this bit was cleared
+====================  =======  ==============  ===============================================
+
+The ID reset value is 0x0565_2001 with 32 lanes and 0x0565_1001 with 16.
+
+6.3 Access Timing
+-----------------
+
+An access to a ``clk`` register is held in wait states while the bridge passes
+it to the core and back, which takes about six ``hclk`` cycles. While the core
+is in reset the bridge completes such an access with the ERROR response and
+without touching a register. FABRIC_STATUS is served in the fabric domain with
+no wait state.
+
+7 Ordering Where Requests Meet
+==============================
+
+The table below gives the outcome wherever two requests can meet on one address
+or resource.
+
+========================================  ==========================================================
+Case                                      Outcome
+========================================  ==========================================================
+Bitmap port: load, scan and filter        Load first, then scan reads, then filter reads. A load
+                                          starts only when both slots are free. The filter stalls
+                                          at its ID register while the scan or load holds the port.
+Scan: first pass against brute pass       A first pass (count) takes the port ahead of a brute
+                                          pass, which resumes at its next row afterwards.
+Query store write against lane read       The intake's write wins. The lanes hold ``axi_rready``
+                                          low for that cycle.
+Both slots finish together                Slot 0's frame goes first. Frames never interleave.
+AHB write racing a status update          ERROR.axi: a new error in the cycle of a write-1-to-clear
+                                          stays set. QUERY_COUNT, STATUS: writes are ignored.
+Load request while a slot is busy         The load stays pending (STATUS.load_busy reads 1), no
+                                          new header is accepted, and the load starts once both
+                                          slots are free. A second request while one is pending
+                                          or running is ignored.
+AHB access during the core reset          ERROR response, no register changes, reads 0.
+                                          FABRIC_STATUS is served normally.
+AHB access during the fabric reset        Not accepted: ``ahb_hreadyout`` is low until the fabric
+                                          reset has been released inside the tile.
+Two slots' IDs at the filter              Round robin between the slots that have room in their
+                                          candidate queues. The order has no effect on results.
+Both slots' requests at the AR channel    Fixed order: load, lists, vectors, slot 0 before slot 1
+                                          within a kind. The order has no effect on results.
+========================================  ==========================================================
+
+8 Resets
+========
+
+8.1 Power-On Reset
+------------------
+
+``por_n`` is asserted only together with the reset of the network-on-chip
+router that serves the AXI port. It resets the whole tile, and it alone resets
+the AXI read address register, the burst tracking and the bridge handshake.
+
+8.2 Core Reset Alone
+--------------------
+
+The table below gives what ``rst_n`` does while ``por_n`` and ``hresetn`` are
+high.
+
+=========================  =======================================================================
+Item                       Result
+=========================  =======================================================================
+Slots, beams, queues       Cleared. Queries already accepted are lost without a frame.
+Configuration registers    Cleared, CTRL.enable included, so ``query_ready`` stays low until
+                           software has programmed the registers and set CTRL.enable again.
+Query link                 ``query_ready`` low from the reset until CTRL.enable is set.
+                           The intake drops beats until the next ``query_first``.
+Result link                ``result_valid`` low. A frame in progress stops where it is, and the
+                           receiver discards it when the next ``result_first`` arrives.
+AXI read address           A pending ``axi_arvalid`` stays high with its address until
+                           ``axi_arready``.
+AXI read data              ``axi_rready`` high. Every beat of every burst that was outstanding at
+                           the reset, or accepted during it, is taken and discarded before any
+                           new request is issued.
+AHB bridge                 The core half acknowledges each access with the error bit set.
+FABRIC_STATUS.core_reset   Set.
+=========================  =======================================================================
+
+8.3 Fabric Reset Alone
+----------------------
+
+The table below gives what ``hresetn`` does while ``por_n`` and ``rst_n`` are
+high.
+
+=========================  =======================================================================
+Item                       Result
+=========================  =======================================================================
+AHB slave                  Returns to idle. ``ahb_hreadyout`` is low until the reset has been
+                           released inside the tile, and then high.
+Bridge request             A request already raised to the core keeps its address and data until
+                           its acknowledge has fallen. Its outcome is not reported.
+Core registers             Keep their values.
+FABRIC_STATUS              Cleared.
+=========================  =======================================================================
+
+8.4 Reset Width
+---------------
+
+Each reset input must stay low for at least four cycles of its clock
+(``por_n`` for four cycles of ``hclk``).
