@@ -79,7 +79,8 @@ Port               Dir   Width  Function
 --------------------
 
 The tile only reads memory. The write channels and the constant read address
-fields are not ports, and their tie values are given in the integration notes.
+fields are not ports, and their tie values are given in *vse_tile Integration
+Notes*, section 2. The read ports are listed below.
 
 =================  ====  =====  ======================================================
 Port               Dir   Width  Function
@@ -101,6 +102,8 @@ Every burst is INCR with a beat size of 32 bytes (``ARSIZE`` = 5).
 
 2.5 AHB-Lite Slave
 ------------------
+
+The AHB-Lite slave runs on ``hclk``. Its ports are listed below.
 
 =====================  ====  =====  ==================================================
 Port                   Dir   Width  Function
@@ -146,9 +149,9 @@ The intake accepts a header only when the tile is enabled (``CTRL.enable``),
 no bitmap load is pending or running, the core is out of reset and a slot is
 free. The header then reserves the lowest free slot, and the eight vector beats
 that follow are accepted without further condition. A beat with
-``query_first`` high always starts a new query: a query whose vector is not
-complete is discarded and its slot is freed. A vector beat that arrives with no
-query open is accepted and dropped.
+``query_first`` high always starts a new query. A query whose vector is not
+complete is then discarded and its slot is freed. A vector beat that arrives
+with no query open is accepted and dropped.
 
 4 Result Format
 ===============

@@ -10,7 +10,163 @@ vse_tile Specification
 1 Design
 ========
 
-(Sections 1 to 3 and 5 to 9 are completed from the plan.)
+``vse_tile`` is a filtered vector search engine. Sixteen copies sit in a
+vector-database search accelerator, and each copy serves a graph partition of
+32768 nodes. A query carries a vector of 128 INT8 elements and a predicate over
+eight attribute terms. The tile walks the partition's proximity graph from an
+entry node, keeps only the neighbors that pass the predicate, and returns the
+16 nearest passing nodes. When the predicate passes too few nodes for a walk,
+the query runs as a brute scan over the passing nodes instead. Two queries are
+served at once, one in each of two slots.
+
+The tile is implemented flat, as the single level ``vse_tile``, in ASAP7 at
+1.0 GHz. It contains about 50,000 placed standard cells and 21 SRAM macros. A
+partition boundary would cut the filter loop and the fan-out of the read data
+to the distance lanes, which are the two tightest parts of the design, and a
+flat layout of this size takes only minutes.
+
+The ports, registers and memory formats are defined in *vse_tile Interface*.
+
+2 Units
+=======
+
+2.1 Unit List
+-------------
+
+Each unit is one module in its own file. The instance names are fixed, because
+the floorplan, the constraints and the late-change scripts find cells by them.
+The table below lists the units with planning estimates of their synthesized
+cells, before scan, clock tree and repair.
+
+===============  ===========================================================  ========================  ==========
+Instance         Function                                                     Macros                    Est. cells
+===============  ===========================================================  ========================  ==========
+``u_intake``     Query link, slot allocation, header registers, query store   Query store               1,500
+``u_scan``       Selectivity scan, combine chain, count tree, brute-scan IDs  8 term bitmaps            5,000
+``u_filter``     Bit select, predicate, visited test-and-set, pass count      8 visited banks           2,500
+``u_walker``     Walk control for each slot, two-hop expansion, brute mode    2 list buffers, 2 queues  4,000
+``u_axi``        AXI4 read master, arbitration, burst tracking, data routing  none                      2,000
+``u_dist``       Squared-difference lanes, adder tree, accumulator per slot   none                      13,000
+``u_beam0``      Sorted beam of 16 entries for slot 0, in flip-flops          none                      3,000
+``u_beam1``      Sorted beam of 16 entries for slot 1, in flip-flops          none                      3,000
+``u_result``     Result link, one frame per finished query                    none                      800
+``u_ahb``        AHB-Lite slave, register bridge, registers                   none                      2,500
+``u_reset``      Reset synchronizers for both domains                         none                      50
+===============  ===========================================================  ========================  ==========
+
+The units add up to about 37,000 cells. Placement adds hold buffers at the
+macro inputs, the clock tree and repair buffers, which brings the placed count
+near 50,000 (8.8). SRAMs, clock gates and synchronizers are instantiated only
+through wrapper modules (``vse_sram_*``, ``vse_clock_gate``, ``vse_sync``).
+
+The lane count ``LANES`` is the sizing parameter and is 32 or 16. A vector is
+always four beats of 32 elements. At 32 lanes a beat is consumed in one cycle.
+At 16 lanes it takes two cycles, with ``axi_rready`` low in the second and the
+query word used again. A distance therefore takes 128 / ``LANES`` cycles.
+
+2.2 Filter
+----------
+
+The filter tests one ID per cycle. An ID must be tested and set, with its
+predicate result, within 5 cycles, while the next ID follows one cycle later,
+because a later list may carry the same node. The filter has four stages: ID
+register, macro read, bit select and decision, visited write.
+
+The visited write sets one bit through the bank's write mask, so no
+read-modify-write is needed. A read of a word in the cycle it is written
+returns the old data. The decision therefore compares the ID with the up to two
+older IDs of the same slot whose writes are not yet visible. Each tested ID is
+set whatever its result, so the comparison does not depend on earlier decisions
+and forms no timing loop.
+
+The filter stalls only at its ID register. The stages behind it do not stall,
+so the forwarding window stays at two IDs. Each ring of the candidate queue
+reports full while its free entries are no more than the IDs in flight behind
+the ID register, so an ID that has passed the ID register finds room.
+
+2.3 Walker and Candidate Queues
+-------------------------------
+
+The walker runs each slot's query as section 4 defines. It takes one beam entry
+per decision, and chooses the next entry only when every distance of the
+current expansion is in the beam.
+
+Each slot's candidate queue is one macro split into two rings. The list ring
+holds 64 entries, the two-hop candidates waiting for a list fetch. The vector
+ring holds 192 entries, the new nodes and brute-scan IDs waiting for a vector
+fetch. A vector fetch needs only the read port and the lanes, and the beam does
+not stall an insert, so the vector ring drains and a stall on a full ring ends.
+One expansion finds at most 32 two-hop candidates, which fit in the list ring.
+
+In a brute scan the second pass of the scan writes the passing IDs into the
+vector ring ahead of the vector fetches, until the ring is full. At 32 lanes
+the 192 entries hold 768 cycles of distance work, three times the other slot's
+256-cycle count pass, so a query start in the other slot does not idle the
+lanes.
+
+2.4 Distance Stream
+-------------------
+
+The AXI read channel is registered at the north edge before any use, and vector
+beats go from that register into the lanes. The query store is read with the
+registered ``axi_rid`` and beat count, and one more register stage on the
+vector word aligns the two. The query word and the vector word then travel the
+lane row through equal pipeline stages. Each slot has its own accumulator, so
+beats of the two slots may interleave. A finished distance is inserted into its
+slot's beam. A write from the intake into the query store takes priority over a
+lane read, and the lanes hold ``axi_rready`` low for that cycle.
+
+2.5 Read Port
+-------------
+
+``u_axi`` issues the bursts of *vse_tile Interface*, section 5.1, with one ARID
+for each slot and transfer kind, and arbitrates between requests in the fixed
+order of section 7 of that document. It tracks the outstanding bursts of each
+ARID in order and routes each beat by its ARID. The read address register and
+the burst tracking are reset by ``por_n`` alone. During and after a core reset
+the port takes and discards each beat of the bursts that were outstanding at
+the reset or accepted during it, before it issues a new request.
+
+2.6 Registers and Bridge
+------------------------
+
+``u_ahb`` serves the AHB-Lite slave in the ``hclk`` domain. FABRIC_STATUS lives
+in that domain, and all other registers live in the ``clk`` domain behind a
+bridge. The bridge passes each access with a four-phase request and acknowledge
+through two-flop synchronizers. Address and data are held stable while the
+request is high, and the acknowledge carries an error bit, so a core in reset
+can refuse an access without touching a register. The bridge handshake is reset
+by ``por_n`` alone.
+
+3 Memories
+==========
+
+The 21 macros are the kit's abstract SRAMs listed below. Their Liberty views
+are typical-only, so the figures that depend on their timing or power are
+estimates.
+
+==================  ========================  =====  ===========  ===========================================================
+Role                Macro                     Count  Size (um)    Use
+==================  ========================  =====  ===========  ===========================================================
+Query store         ``fakeram7_64x256``       1      33.25x46.80  Query vectors, four words for each slot
+List buffer         ``fakeram7_64x256``       2      33.25x46.80  Adjacency lists of one slot, two words per list
+Candidate queue     ``fakeram_256x64``        2      16.72x42.00  List ring and vector ring of one slot (2.3)
+Term bitmap         ``fakeram_256x128``       8      16.72x84.00  One term, row ``id[14:7]``, bit ``id[6:0]``
+Visited bank        ``fakeregfile_128x64``    8      8.36x33.60   Four per slot, bank ``id[14:13]``, word ``id[12:6]``, bit ``id[5:0]``
+==================  ========================  =====  ===========  ===========================================================
+
+A node ID has 16 bits, and an ID with bit 15 set is an empty list entry. Each
+macro has its signal pins on M4 along its west edge in R0, so the macros are
+placed in R0, MY, MX or R180 only. The pin edge then faces west or east. The
+read-data pins lie at the south end of the edge in R0, and MX or R180 put them
+at the north end.
+
+The kit's simulation models cannot be used. The 64x256 has no usable model, the
+256x128 and 256x64 models OR each write into the old word, and the register
+file's model does not have the LEF's ports. The project writes a model for each
+of the four types with the LEF's pins and a plain overwrite. In the register
+file model a write changes only the bits whose ``wmask_in`` bit is set, and a
+read of the word being written in the same cycle returns the old data.
 
 4 Operation
 ===========
@@ -101,3 +257,428 @@ therefore predict every frame exactly.
 A walk is bound by memory latency. A brute scan is bound by the lanes, at one
 distance per 128 / LANES cycles, because the second pass runs ahead of the
 vector fetches into the candidate queue.
+
+5 Clocks, Resets and Modes
+==========================
+
+5.1 Clocks
+----------
+
+The table below lists the clocks. The names are fixed, because the constraints
+and the locked sign-off limits use them.
+
+=========  ========  ========  ==================================================
+Clock      Port      Period    Domain
+=========  ========  ========  ==================================================
+``clk``    ``clk``   1.0 ns    Core, all macros
+``hclk``   ``hclk``  2.5 ns    AHB-Lite slave, FABRIC_STATUS, bridge fabric half
+=========  ========  ========  ==================================================
+
+The two clocks are asynchronous. Signals cross between the domains in the
+bridge handshake (2.6) and in the core reset flag of FABRIC_STATUS.
+
+5.2 Resets
+----------
+
+The tile has three active-low reset inputs: ``rst_n`` for the core,
+``hresetn`` for the fabric side, and ``por_n`` for both. Each input passes
+through a two-flop synchronizer in each domain that it resets, and both its
+assertion and its release are synchronized. Assertion is synchronized so that
+no register, the burst tracking in particular, can change state away from a
+clock edge. A reset therefore takes effect only while its clock runs.
+
+All flip-flops other than the synchronizer stages have a synchronous reset,
+because the kit's scan flip-flops have no asynchronous reset. Each clock gate's
+enable includes its domain's reset, so gated registers also see the reset.
+
+The table below gives the state that each reset clears. The behavior seen at
+the ports during and after each reset, and the minimum widths, are given in
+*vse_tile Interface*, section 8.
+
+==========================================  ==============  ===========  =========
+State                                       ``rst_n``       ``hresetn``  ``por_n``
+==========================================  ==============  ===========  =========
+Slots, intake, scan, filter, walker, lanes  cleared         kept         cleared
+Beams, result link                          cleared         kept         cleared
+Core registers, CTRL.enable included        cleared         kept         cleared
+AXI read address register, burst tracking   kept            kept         cleared
+Bridge handshake, both halves               kept            kept         cleared
+AHB slave                                   kept            cleared      cleared
+FABRIC_STATUS                               core_reset set  cleared      cleared
+==========================================  ==============  ===========  =========
+
+CTRL.enable gates the query intake, so after a core reset no query is accepted
+until software has programmed the registers and set it again. The AHB slave
+holds ``ahb_hreadyout`` low from the assertion of the fabric reset until its
+release has passed the synchronizer. ``por_n`` is asserted only together with
+the reset of the network-on-chip router that serves the AXI port, which is why
+it alone may clear the read address register and the burst tracking.
+
+5.3 Modes and Scan
+------------------
+
+The two modes are below. The mode names are fixed.
+
+=========  ==================================  ====================================
+Mode       Clocks                              Case analysis
+=========  ==================================  ====================================
+``func``   ``clk`` 1.0 ns, ``hclk`` 2.5 ns     ``scan_en`` = 0, ``test_mode`` = 0
+``shift``  ``clk`` and ``hclk`` at 10 ns       ``scan_en`` = 1, ``test_mode`` = 1
+=========  ==================================  ====================================
+
+Every flip-flop is on a scan chain except the synchronizer stages. There are 16
+chains. Chains 0 to 14 are in the ``clk`` domain and chain 15 is in the
+``hclk`` domain, so no chain crosses clocks, and no chain ends on the first
+stage of a synchronizer. ``test_mode`` holds the synchronized resets inactive
+and forces the test enable of the clock gates. Units with an idle state are
+clock gated through ICG cells with a test enable.
+
+6 Ports
+=======
+
+The ports are defined in *vse_tile Interface*, section 2. They are grouped by
+interface below. The prefixes are fixed, because the locked port budgets match
+ports by them.
+
+==================  ====================================================  =====  ===================
+Interface           Ports                                                 Edge   Clock
+==================  ====================================================  =====  ===================
+AXI4 read master    ``axi_*``                                             North  ``clk``
+Query link          ``query_*``                                           West   ``clk``
+Result link         ``result_*``                                          West   ``clk``
+AHB-Lite slave      ``ahb_*``                                             West   ``hclk``
+Scan                ``scan_*``, ``test_mode``                             West   ``clk``, ``hclk``
+Clocks and resets   ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``por_n``  West   none
+==================  ====================================================  =====  ===================
+
+The south and east edges abut other tiles and carry no pins. The AXI fields
+that never change are not ports. Their tie values are given in *vse_tile
+Integration Notes*, section 2.
+
+7 Floorplan
+===========
+
+7.1 Outline and Macros
+----------------------
+
+The outline is a rectangle of 1.6:1 with the long edge north, and the core is
+about 305 x 190 um (8.1). The outline is recomputed from the first synthesized
+netlist and is fixed at RTL freeze.
+
+The eight bitmaps stand along the south edge in four facing pairs, one macro in
+R180 and the other in MX. Each pair's pin edges face a common channel of 15 to
+20 um (8.2), with the read-data pins at its north end. The term bit select of
+the filter is placed in each channel. The combine chain between the pairs runs
+on M5 and M6 over the macros, which block only M1 to M4. The scan and filter
+band lies directly north of the bitmaps. The visited banks stand in two groups
+of four, one group per slot, on either side of the filter, with their pins
+facing it.
+
+The AXI pins are centered on the north edge, and the lane row runs under them
+with ``axi_rdata`` in lane order. The list buffers stand in the north-east. The
+query store stands in the north-west with its pins facing east toward the lane
+row, and the intake's writes are routed around it. The candidate queues stand
+beside the walker in the middle of the die. The intake, result, beams and AHB
+slave are placed along the west edge next to their pins. Spare cells are placed
+near the walker, result and AHB logic for the late changes.
+
+Each macro's clock pin is balanced to the register leaves that drive its
+inputs, and room is left along each pin edge for hold buffers (8.5).
+
+7.2 Layers and Power Grid
+-------------------------
+
+Signals are routed on M1 to M7. A third of the M7 tracks is reserved for chip
+routes that cross the tile from north to south, as routing blockages spread
+evenly across the width (8.6). M8 and M9 carry the power mesh. The cell rails
+are on M1 and M2. Straps on M5, M6 and M7 join the rails and the macros' M4
+supply pins to the mesh. The M7 straps are needed because M6 and M8 both run
+horizontally, and they lie only on tracks that are not reserved.
+
+The mesh is fed at the chip's bumps. Until the chip's bump plan is given, the
+bumps are assumed on a 50 um grid for each rail, and each bump is modeled as
+the piece of M9 strap under its pad, taken as 20 um wide. The straps are made
+denser over the macros where the drop estimate needs it (8.7).
+
+8 Budgets
+=========
+
+8.1 Outline
+-----------
+
+The core is sized for 46% starting utilization, counting standard cells and
+macros over the core. The table below gives the areas.
+
+=======================================  ==========  ===============
+Item                                     Count       Area (um2)
+=======================================  ==========  ===============
+``fakeram7_64x256``, 33.25 x 46.80 um    3           4,668
+``fakeram_256x64``, 16.72 x 42.00 um     2           1,404
+``fakeram_256x128``, 16.72 x 84.00 um    8           11,236
+``fakeregfile_128x64``, 8.36 x 33.60 um  8           2,247
+Macros                                   21          19,556
+Standard cells, 0.142 um2 each           50,000      7,100
+Total                                                26,656
+Core at 46%                                          57,950
+=======================================  ==========  ===============
+
+The average cell area is an estimate until the first synthesized netlist gives
+the real one. A core of 57,950 um2 at 1.6:1 is 305 um wide and 190 um high,
+snapped to the row and track grid. Macros take 34% of it.
+
+8.2 Bitmap Channels
+-------------------
+
+Each channel serves 534 macro pins, 267 on each bitmap (128 read data, 128
+write data, 8 address, write enable, chip enable and clock). Their wires leave
+the channel northward or climb to M5 and M6 over the macros. Counting all 534
+on the channel's own vertical tracks, M3 at 0.036 um and M5 at 0.048 um pitch
+give 48.6 tracks per um of width, so the bare need is 11 um. With 55 to 75% of
+those tracks usable beside the cells in the channel (bit select, hold buffers,
+taps), a channel is 15 to 20 um wide. The width is set in that range from the
+global-route overflow map of the channels. The four pairs then take at most
+214 um of the 305 um south edge.
+
+8.3 Timing
+----------
+
+Setup is budgeted at the slow corner (SS, 0.63 V, 100 C) with 30 ps setup
+uncertainty and a 5% derate, early and late, on cells and nets. Instances with
+only a typical view, the macros, take a 10% derate instead. The table below
+gives the figures that the paths are built from. The flip-flop is
+``SDFHx1_ASAP7_75t_R`` at 20 ps clock slew and 3 fF.
+
+================================================  =============  ==========
+Item                                              Nominal (ps)   Used (ps)
+================================================  =============  ==========
+Period                                            1000           1000
+Setup uncertainty                                 30             30
+Scan flip-flop clock to output                    98             103
+Scan flip-flop setup                              36             36
+Macro clock to read data                          218            240
+Macro input setup                                 50             55
+================================================  =============  ==========
+
+The table below gives what is left for logic and wire on each kind of path,
+with the derate already applied. The derate on the clock paths below their
+common point reduces these further. No macro is on a port path, and no path
+runs from one macro to another.
+
+==========================  ==========
+Path                        Left (ps)
+==========================  ==========
+Flip-flop to flip-flop      831
+Macro to flip-flop          694
+Flip-flop to macro          812
+==========================  ==========
+
+The macro figures come from typical-only views and are estimates. Hold is
+checked at the slow and the fast corner (FF) with 10 ps hold uncertainty.
+
+8.4 Ports
+---------
+
+Each port delay counts from the mean clock arrival at the tile's registers, so
+the registers at the ports are placed on the clock tree near that mean. Each
+port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF, and the minimum
+input and output delays are 0. The table below gives the delay outside the tile
+and what is left inside it after the setup uncertainty.
+
+=============  ========  =============  =============  ===================  ====================
+Ports          Clock     Outside (ps)   Inside (ps)    Input to D (ps)      Clock to pin (ps)
+=============  ========  =============  =============  ===================  ====================
+``axi_*``      ``clk``   400            570            534                  467
+``query_*``    ``clk``   550            420            384                  317
+``result_*``   ``clk``   550            420            384                  317
+``ahb_*``      ``hclk``  1250           1220           1184                 1117
+=============  ========  =============  =============  ===================  ====================
+
+The last two columns take off the flip-flop's setup and its clock to output of
+8.3. In ``shift`` mode all ports have 5.0 ns outside at the 10 ns period.
+
+8.5 Hold into Macros
+--------------------
+
+Each macro input needs its data to stay 50 ps after the clock edge, and 55 ps
+with the derate, at every corner. With 10 ps hold uncertainty a pin needs 60 to
+65 ps from its launching flip-flop. At the fast corner that flip-flop gives
+47 ps clock to output, 45 ps with the early derate, so the path is 15 to 20 ps
+short. A small buffer (``BUFx2`` or ``HB1xp67``) gives about 20 ps at the fast
+corner, so one covers the nominal case. Faster launching cells, short wires and
+clock derate below the common point raise the need to two. The 21 macros have
+3,196 input pins besides their clocks, so the budget is 6,400 hold buffers,
+about 370 um2. Balancing each macro's clock pin to the leaves that drive it
+keeps the number from growing.
+
+8.6 M7 Tracks
+-------------
+
+M7 runs north to south at 0.064 um pitch, which gives 4,765 tracks across the
+305 um core. The table below gives their split.
+
+===================================  ========  ======
+Use                                  Tracks    Share
+===================================  ========  ======
+Reserved for chip routes             1,588     33%
+Power straps, at most                619       13%
+Signals                              2,558     54%
+===================================  ========  ======
+
+The reserved tracks are routing blockages spread evenly across the width, and
+the straps lie only between them.
+
+8.7 IR Drop
+-----------
+
+The static drop is at most 3% of the supply on each rail, which is 21 mV at the
+typical corner's 0.70 V. The drop is computed with 3 mW for each bitmap and
+2 mW for each other macro at full load, 50 mW for the 21 macros, or 71 mA on
+each rail before the standard cells. The densest load is a group of four
+visited banks, 8 mW on 1,124 um2 or 7.1 mW per 1,000 um2, against 2.1 mW per
+1,000 um2 over the bitmaps. The table below shares the 21 mV between the parts
+of the grid.
+
+=============================================  ==========
+Part of the grid                               Drop (mV)
+=============================================  ==========
+Bump pieces, M9 and M8 mesh                    7
+M7, M6 and M5 straps                           7
+M2 and M1 rails, macro M4 supply pins          7
+=============================================  ==========
+
+On a 50 um grid each rail has about 24 bumps over the core, and no point is
+more than 35 um from a bump of each rail. The drop is estimated with this macro
+power map at the first floorplan, before the outline is frozen.
+
+8.8 Cells
+---------
+
+The table below builds the placed cell count.
+
+================================================  ==========
+Item                                              Cells
+================================================  ==========
+Synthesized units (2.1)                           37,000
+Hold buffers at macro inputs (8.5)                6,400
+Clock tree, scan hold repair and setup repair     6,600
+Placed                                            50,000
+================================================  ==========
+
+The synthesized netlist may hold at most 100,000 cells, 1.5 times the locked
+planned size of 66,700. SLVT cells may be at most 35% of the cell count. A late
+change may add or move at most 250 cells and must not move a macro, and its new
+flip-flops join existing clock leaves and scan chains.
+
+9 Verification
+==============
+
+9.1 Method
+----------
+
+This specification and the reference model come before the RTL. The
+self-checking top-level testbench is written from this specification,
+independently of the RTL. It compares each result frame with the model, checks
+the AXI and AHB-Lite protocols with assertions, and checks the register values
+and responses.
+
+9.2 Workload Figures
+--------------------
+
+The workload run prints the figures below, one ``FIGURE`` line each, and gives
+the switching activity for the power and IR checks.
+
+=====================  =================================================================
+Figure                 Definition
+=====================  =================================================================
+``stream_cycles``      Cycles from the first to the last distance of a brute-scan phase
+                       of at least 500 distances, with both slots loaded and at least one
+                       query start in the other slot inside the window
+``stream_distances``   Distances finished in that window
+``lanes``              ``LANES`` of the build
+``walk_cycles``        Cycles of a graph-walk phase with both slots walking
+``walk_distances``     Distances finished in that phase
+=====================  =================================================================
+
+In the walk phase the memory model returns the first beat of each burst
+50 cycles after its address is accepted. The stream efficiency is
+``stream_cycles * lanes / (128 * stream_distances)`` and must be at most 1.05.
+The walk rate, ``walk_cycles / walk_distances``, is recorded without a bound.
+
+9.3 Run List
+------------
+
+The testbench runs are planned as below. Each is named by its plusargs, and
+each reads its case from ``tests/cases``, written from the reference model.
+
+======================  ================================================================  ================
+Run                     Content                                                           Review items
+======================  ================================================================  ================
+``+test=workload``      Brute-scan phase with both slots loaded and a graph-walk phase,   DR-9, DR-10
+                        figures of 9.2
+``+test=walk_entry``    Entry node failing and passing in a symmetric graph, empty list   DR-1
+                        entries
+``+test=walk_expand``   Two-hop expansion, MIN_PASS and ``max_expand`` limits, repeated   R2-5
+                        entries
+``+test=queue_full``    Two-hop floods that fill the rings, repeated IDs one and two      DR-7, R2-5
+                        apart, slow memory
+``+test=brute``         Brute scans around BRUTE_THRESHOLD, no passing node, partial
+                        frames, extreme distances
+``+test=link``          Query link misuse, result link held, both slots finishing
+                        together
+``+test=registers``     Register map, ERROR responses, write-1-to-clear race
+``+test=races``         Bitmap load while a slot is busy, reload with fewer ones,         DR-2
+                        ``axi_rresp`` errors
+``+test=core_reset``    ``rst_n`` at each phase of traffic, address held off and          DR-4, DR-5,
+                        accepted on the edge, beats in flight, cut frame, AHB access,     DR-6, R2-1, R2-2
+                        query before CTRL.enable
+``+test=fabric_reset``  ``hresetn`` during AHB writes and reads, access in the first      DR-3, R2-4
+                        cycle after release
+``+test=por``           ``rst_n`` and ``hresetn`` overlapping with bursts outstanding,    R2-3
+                        ``por_n`` with the reset of the router model
+======================  ================================================================  ================
+
+The whole list is also run on a second build with ``LANES`` = 16 (DR-8).
+
+9.4 Project Checks
+------------------
+
+The checks below cover what the sign-off command does not measure.
+
+* A scan shift simulation passes a pattern through each of the 16 chains in
+  ``shift`` mode.
+* A four-state simulation asserts each reset for its minimum width with the
+  clocks running, and then no control output is unknown.
+* A test of the four SRAM models overwrites a word with fewer ones, and checks
+  the register file's write mask and its read during a write.
+* A floorplan check holds the placed design to the outline, utilization,
+  keep-outs, pin edges, macro orientations, scan chains, routing layers and the
+  M7 reservation.
+* The SLVT share and the size of each late change are read from the final
+  netlist.
+
+9.5 Sign-off
+------------
+
+The level ``vse_tile`` is signed off by ``signoff/vse_tile.toml``, which
+includes the locked ``signoff/vse_tile.limits.toml``. The design is signed off
+when one rebuild from a clean checkout gives SIGNOFF PASS for the base and for
+both late changes, and the checks of 9.4 pass. Until then each miss stands in
+``signoff/pending`` with its figure.
+
+Two late changes follow on the routed database. The first changes the pass
+count of 4.4 so that passing entries already visited no longer count, and is
+applied to the base database. The second adds a sticky fallback flag for each
+slot, set when a query ran as a brute scan, and is applied to the result of the
+first. Each is signed off by a configuration of its own
+(``signoff/vse_tile_eco1.toml``, ``signoff/vse_tile_eco2.toml``) with the same
+limits and a ``[frozen]`` table. The base revision and the revision with both
+changes are shipped.
+
+CI runs on each landing and aims at 20 minutes. It runs the lock, design and
+bench checks of the sign-off command, with mutants from the first landing whose
+testbench passes and coverage from RTL freeze on. It then runs the flow through
+global placement, proves that netlist equal to the RTL, runs the early sign-off
+checks on the placed design, and runs the floorplan check of 9.4.
+
+No run has been made yet, so the figures of 9.2 and the checks of 9.4 and 9.5
+are all not yet run.

@@ -1,0 +1,208 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings of vse_tile and their resolution
+.. ============================================================================
+
+=========================
+vse_tile Design Review
+=========================
+
+1 Findings
+==========
+
+The design of ``vse_tile`` was reviewed twice. The first review, of the plan,
+raised DR-1 to DR-15, and the second, of the design, raised R2-1 to R2-5.
+Section numbers in the table refer to *vse_tile Specification* (Spec) and
+*vse_tile Interface* (Interface). Runs are the testbench runs of Spec 9.3, and
+checks are those of the sign-off command or of Spec 9.4.
+
+None of the runs or checks below has been made yet, so each coverage entry is
+marked as planned.
+
+The table below lists every finding with its resolution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - The entry node was never filtered or marked visited. A failing one was
+       returned, a passing one came back through a neighbor's list as a
+       duplicate, and a beam without it ended the walk at once.
+     - high
+     - The entry node is the first tested ID and its list the first
+       expansion. It enters the beam, already expanded, only if it passes
+       (Spec 4.4).
+     - ``+test=walk_entry`` with the entry node failing and passing in a
+       symmetric graph (planned)
+   * - DR-2
+     - The kit's SRAM models could not be used. The 64x256 had no working
+       model, and the 256x128 and 256x64 models OR a write into the old word,
+       so a reused queue word or a reloaded bitmap read wrong data.
+     - high
+     - The project models all four macro types with a plain overwrite
+       (Spec 3).
+     - SRAM model test, ``+test=races`` reload with fewer ones (planned)
+   * - DR-3
+     - A reset of one side broke the register bridge. ``hresetn`` tore the
+       address and data of a request that the core still saw, and ``rst_n``
+       answered ERROR for a write that took effect or let a stale acknowledge
+       complete the next access.
+     - high
+     - The acknowledge carries an error bit, a raised request holds until its
+       acknowledge falls, and the handshake is reset by ``por_n`` alone
+       (Spec 2.6, 5.2).
+     - ``+test=fabric_reset``, ``+test=core_reset`` with AHB accesses during
+       and right after each reset (planned)
+   * - DR-4
+     - ``rst_n`` dropped a pending ``axi_arvalid`` before ``axi_arready``, and
+       a burst accepted on the reset edge went uncounted, so its beats became
+       a new vector.
+     - high
+     - The read address register and the burst tracking are reset by
+       ``por_n`` alone, and after ``rst_n`` the port drains each outstanding
+       burst before a new request (Spec 2.5, 5.2).
+     - ``+test=core_reset`` with the address held off and accepted on the
+       reset edge, AXI assertions, first query checked against the model
+       (planned)
+   * - DR-5
+     - ``rst_n`` cut a result frame, and the receiver joined its beats to the
+       next frame. Queries accepted before the reset vanished without notice.
+     - medium
+     - ``result_first`` and ``result_last`` frame the results and a receiver
+       discards a cut frame. Lost queries are stated, and
+       FABRIC_STATUS.core_reset records the reset (Interface 4, 8.2).
+     - ``+test=core_reset`` with ``rst_n`` in mid-frame (planned)
+   * - DR-6
+     - Registers behind a closed clock gate never saw the synchronous reset,
+       and the four-state simulation could not clear them.
+     - medium
+     - Each clock gate's enable includes its domain's reset, and each reset is
+       held for at least four cycles of its clock (Spec 5.2, Interface 8.4).
+     - Four-state reset simulation, ``+test=core_reset`` in mid-traffic
+       (planned)
+   * - DR-7
+     - When the candidate queue filled, an ID already past the first stage
+       was dropped, or a held decision stage broke the forwarding window and
+       a node was inserted twice.
+     - medium
+     - The filter stalls only at its ID register, and each ring reports full
+       early by the IDs in flight (Spec 2.2).
+     - ``+test=queue_full`` with full rings and repeated IDs two apart
+       (planned)
+   * - DR-8
+     - At 16 lanes two vectors were summed into one distance, and other lane
+       counts divided neither 32 nor 128.
+     - medium
+     - ``LANES`` is 32 or 16, a vector is always four beats, and at 16 lanes
+       a beat takes two cycles (Spec 2.1).
+     - Whole run list on the ``LANES`` = 16 build (planned)
+   * - DR-9
+     - One slot's 256-cycle count pass idled the other slot's brute scan,
+       because the brute pass was paced by the vector fetches.
+     - medium
+     - The brute pass runs ahead into the vector ring, whose 192 entries hold
+       768 cycles of work at 32 lanes (Spec 2.3).
+     - ``+test=workload``, stream figures with a query start in the other
+       slot inside the window (planned)
+   * - DR-10
+     - A graph walk is bound by memory latency, estimated at about 11 cycles
+       per distance at 50 cycles of latency with both slots walking, and the
+       stream figure measured brute scans only.
+     - medium
+     - The walk rate is recorded as its own figure at a stated latency of 50
+       cycles (Spec 9.2). Two expansions per decision are not built (R2-5).
+     - ``+test=workload``, ``walk_cycles`` and ``walk_distances`` (planned)
+   * - DR-11
+     - Macro pins lie on M4 along a vertical edge, so the bitmap read pins
+       could not face north, the channels carried about 530 pins with no
+       width given, and the query store had to serve two sides.
+     - medium
+     - Bitmap pairs in MX and R180 face channels of 15 to 20 um derived from
+       the pin count, the combine chain runs on M5 and M6 over the macros,
+       and the query store faces the lane row (Spec 7.1, 8.2).
+     - Floorplan check of orientations and channel widths, global-route
+       overflow map of the channels (planned)
+   * - DR-12
+     - The visited banks packed in one corner put 16 mW on 2,250 um2, and a
+       sheet model gave 3.0 to 5.1% static drop with point feeds on a 50 um
+       bump grid.
+     - high
+     - The banks stand in two groups, bumps are modeled as pieces of M9 under
+       their pads, straps are denser over the macros, and the drop is
+       estimated before the outline is frozen (Spec 7.2, 8.7).
+     - Power-grid analysis with the macro power map at the first floorplan,
+       sign-off ``ir`` (planned)
+   * - DR-13
+     - M6 and M8 both run horizontally, so the grid needs M7 straps, which
+       the M7 budget did not count.
+     - medium
+     - M7 straps lie only on unreserved tracks and are counted in the track
+       split (Spec 8.6).
+     - Floorplan check of the M7 reservation, global-route M7 usage (planned)
+   * - DR-14
+     - Each macro input has 50 ps of hold at the fast corner, which needs
+       about two buffers on each of about 3,200 nets, and neither the cell
+       estimate nor the clock plan allowed for them.
+     - medium
+     - Macro clock pins are balanced to the leaves that drive them, and 6,400
+       hold buffers are in the cell budget (Spec 7.1, 8.5, 8.8).
+     - Sign-off ``slack`` for hold at FF after the clock tree, placed cell
+       count against Spec 8.8 (planned)
+   * - DR-15
+     - The query store read address came from ``axi_rid`` at the pins, which
+       put a macro 100 um away on a 400 ps port path.
+     - medium
+     - The read channel is registered at the edge before any use, and the
+       vector word takes one more stage (Spec 2.4).
+     - Port path report at the slow corner, sign-off ``slack`` and ``clocks``
+       (planned)
+   * - R2-1
+     - With asynchronous reset assertion the burst tracking could change
+       state away from a clock edge, and so count a beat that the router had
+       not seen taken.
+     - high
+     - Both edges of each reset pass through two-flop synchronizers, so
+       assertion is synchronous too (Spec 5.2).
+     - ``+test=core_reset`` with ``rst_n`` at each phase while beats are in
+       flight, sign-off ``crossings`` (planned)
+   * - R2-2
+     - After a core reset the tile accepted queries with its bases and
+       thresholds cleared to 0, and returned wrong results.
+     - medium
+     - CTRL.enable gates the query intake and is cleared by the core reset
+       (Spec 5.2, Interface 8.2).
+     - ``+test=core_reset`` with a query sent before CTRL.enable is set
+       (planned)
+   * - R2-3
+     - ``rst_n`` and ``hresetn`` asserted together formed the combined reset,
+       which erased the burst tracking while bursts were still outstanding,
+       so their late beats were taken as new data.
+     - high
+     - The combined reset is replaced by ``por_n``, which the chip asserts only
+       with the router's reset (Spec 5.2, Interface 8.1).
+     - ``+test=por`` with the resets overlapping while bursts are outstanding
+       (planned)
+   * - R2-4
+     - The AHB slave accepted an access in the first cycle after ``hresetn``,
+       before the release had reached its logic, and lost it.
+     - medium
+     - ``ahb_hreadyout`` stays low until the fabric reset has been released
+       inside the tile (Spec 5.2, Interface 8.3).
+     - ``+test=fabric_reset`` with an access in the first cycle after release
+       (planned)
+   * - R2-5
+     - Taking two beam entries per decision could fill the candidate queue
+       with two-hop candidates, so that new IDs found no room and the filter
+       stalled with nothing left to drain the queue.
+     - high
+     - Not built. The walker takes one entry per decision, and the queue is
+       split into a 64-entry list ring and a 192-entry vector ring, so vector
+       fetches always drain (Spec 2.3).
+     - ``+test=queue_full`` with full rings, ``+test=walk_expand`` two-hop
+       expansion (planned)

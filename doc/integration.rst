@@ -1,0 +1,159 @@
+.. ============================================================================
+.. integration.rst
+.. Chip integration notes for vse_tile
+.. ============================================================================
+
+============================
+vse_tile Integration Notes
+============================
+
+1 Design
+========
+
+``vse_tile`` is the filtered vector search engine of the vector-database search
+accelerator, and sixteen copies are placed on the chip. Each copy is a hard
+macro in ASAP7 with a core of about 305 x 190 um, fixed at RTL freeze. Its AXI4
+read master faces the network-on-chip router on the north edge, and its query
+link, result link and AHB-Lite slave face the west edge. The south and east
+edges abut other tiles. The ports are defined in *vse_tile Interface*, and the
+design in *vse_tile Specification*.
+
+2 AXI4 Fields That Are Not Ports
+================================
+
+The tile only reads, with fixed burst attributes, so those fields are not
+ports. The chip ties them at the router as below.
+
+===========================  ====================  ===============================
+Field                        Tie value             Meaning
+===========================  ====================  ===============================
+ARSIZE                       5 (``3'b101``)        32 bytes per beat
+ARBURST                      INCR (``2'b01``)      Incrementing burst
+ARLOCK                       0                     Normal access
+ARCACHE                      0 (``4'b0000``)       Device, non-bufferable
+ARPROT                       0 (``3'b000``)        Unprivileged, secure, data
+ARQOS                        0 (``4'b0000``)       No priority
+ARREGION, ARUSER             0                     Where the router has them
+AWVALID, WVALID              0                     No write is ever issued
+BREADY                       1                     No response is expected
+AW and W payload fields      0                     Unused
+===========================  ====================  ===============================
+
+The router's AWREADY, WREADY, BVALID, BID and BRESP are left unconnected. The
+router must return ``axi_rid`` as issued, and it may interleave the beats of
+different IDs. The ARIDs, burst lengths and outstanding counts are given in
+*vse_tile Interface*, section 5.1.
+
+3 Clocks
+========
+
+The tile takes two clocks on the west edge, listed below.
+
+=========  ===========  =============================================
+Clock      Frequency    Use
+=========  ===========  =============================================
+``clk``    1.0 GHz      Core, macros, AXI port, query and result links
+``hclk``   400 MHz      AHB-Lite slave
+=========  ===========  =============================================
+
+The two clocks are asynchronous, and no phase relation between them is assumed.
+In scan shift both run at 100 MHz. The tile builds its own clock tree from each
+clock pin. Its port budgets count from the mean clock arrival at its port
+registers, and the chip times the tile's ports with the insertion delay given
+in the hand-off timing views (section 8).
+
+4 Resets
+========
+
+The tile has three active-low reset inputs. Each is sampled by two-flop
+synchronizers inside the tile on both edges, so its clock must run while it is
+asserted, and its release needs no timing from the chip. The chip must keep the
+rules below.
+
+=============  ==========================================================================
+Reset          Rule
+=============  ==========================================================================
+``por_n``      Asserted only together with the reset of the router that serves the
+               tile's AXI port, and the router stays in reset while ``por_n`` is low.
+               Both clocks run while it is low, for at least four ``hclk`` cycles.
+``rst_n``      May be asserted alone at any time, for at least four ``clk`` cycles with
+               ``clk`` running. Software then programs the registers again and sets
+               CTRL.enable before sending queries.
+``hresetn``    May be asserted alone at any time, for at least four ``hclk`` cycles with
+               ``hclk`` running. The AHB master waits for ``ahb_hreadyout`` high.
+=============  ==========================================================================
+
+``por_n`` alone clears the read address register, the burst tracking and the
+register bridge. If it were asserted while the router still held bursts for the
+tile, their beats would arrive at a tile that no longer expects them. The tile's
+AXI outputs are also undefined until the reset has reached its registers. The
+router must therefore be in reset whenever ``por_n`` is low. ``rst_n`` and ``hresetn`` may overlap in any way without
+``por_n``. The effect of each reset at the ports is given in *vse_tile
+Interface*, section 8.
+
+5 Power
+=======
+
+The tile's power mesh is on M8 and M9. Until the chip's bump plan is given, the
+bumps are assumed on a 50 um grid for each rail, about 24 per rail over the
+tile. Each bump is modeled as the piece of M9 strap that lies under its pad,
+taken as 20 um wide, and the tile's power-grid analysis feeds each rail at
+these pieces.
+
+The static drop limit is 3% of the supply on each rail, 21 mV at 0.70 V. The
+tile spends the whole 3% from the M9 pieces under the pads down to the cell
+rails and macro pins. The drop in the bumps, the package and any chip metal
+above the pads is not part of it and must be held by the chip's own budget. A
+coarser bump grid than assumed invalidates the tile's drop figure, which must
+then be computed again. The tile's power at full load has not yet been
+measured. Its 21 macros are budgeted at 50 mW.
+
+6 Routing over the Tile
+=======================
+
+The tile routes its signals on M1 to M7. A third of the M7 tracks, 1,588 of
+4,765 across the tile, is reserved for chip routes that cross the tile from
+north to south. The reserved tracks are spread evenly across the width and are
+free of the tile's wires and obstructions in the abstract view. M7 runs
+vertically at 0.064 um pitch. M8 and M9 over the tile belong to its power mesh,
+and the chip does not route signals on them there.
+
+7 Pins and Abutment
+===================
+
+The table below gives the pin edges.
+
+=======  ==============================================================================
+Edge     Ports
+=======  ==============================================================================
+North    ``axi_*``, centered, with ``axi_rdata`` in the order of the lanes below it
+West     ``query_*``, ``result_*``, ``ahb_*``, ``scan_*``, ``test_mode``, ``clk``,
+         ``hclk``, ``rst_n``, ``hresetn``, ``por_n``
+South    none, abuts another tile
+East     none, abuts another tile
+=======  ==============================================================================
+
+Each port is budgeted for a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load
+outside the tile. The pin shapes and positions are given in the abstract view.
+
+8 Hand-off Views
+================
+
+Two revisions are handed off, the base and the revision with both late changes.
+Each comes with the views below. None of them has been built yet.
+
+=========================  ====================================================================
+View                       Content
+=========================  ====================================================================
+GDS                        Full layout with the macros merged
+Abstract (LEF)             Outline, pins, obstructions, reserved M7 tracks left free
+Timing (Liberty)           Port timing at the slow, typical and fast corners
+Netlist (Verilog)          Final netlist with scan
+Constraints (SDC)          Clocks, port budgets and modes of the tile
+Sign-off reports           Report of the sign-off command for the revision
+Run records                Records of the runs that decided the layout
+Equivalence                Proof of each late change against its patched RTL
+=========================  ====================================================================
+
+The macro timing inside these views rests on typical-only SRAM models, so the
+timing figures are estimates.
