@@ -1,0 +1,201 @@
+# ==============================================================================
+# Makefile
+# vse_tile flow from RTL through global placement
+# ==============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/settings.mk
+include tools/tools.mk
+-include tools/sim.mk
+
+BUILD   := build/$(TOP)
+LOGS    := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMPS  := $(BUILD)/stamps
+EQUIV   := $(BUILD)/equiv
+
+# The functional SDC, the files beside it that it names and the sign-off
+# procedures that it sources
+SDC_NAMES := $(shell grep -oh '[A-Za-z0-9_]*\.sdc' $(FUNC_SDC) 2>/dev/null)
+SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(addprefix $(dir $(FUNC_SDC)),$(SDC_NAMES))) \
+                    $(SIGNOFF_SDC_DIR)/sdc.tcl)
+
+.PHONY: synth floorplan pdn scan place equiv image ci-flow FORCE
+
+# ------------------------------------------------------------------------------
+# Functions
+# ------------------------------------------------------------------------------
+
+# Content stamp of a stage: the hashes of its input files and the text of its
+# command and settings. The file is rewritten only when that content changes,
+# so a stage runs again on a changed input and never on a new date alone.
+# $(1) input files, $(2) command and settings
+define stamp
+	$(shell mkdir -p $(@D))
+	$(file >$@.text,$(2))
+	@sha256sum $(1) $@.text > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# One stage: the tool's output goes to its log, its run time to the log
+# folder, and the end of the log to the terminal if it fails.
+# $(1) stage, $(2) command
+define run
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@SECONDS=0; \
+	if $(2) > $(abspath $(LOGS))/$(1).log 2>&1; then \
+	    echo "$$SECONDS" > $(abspath $(LOGS))/$(1).seconds; \
+	    echo "$(1): done in $$SECONDS s"; \
+	else \
+	    tail -n 40 $(LOGS)/$(1).log; \
+	    echo "$(1): failed after $$SECONDS s, see $(LOGS)/$(1).log"; \
+	    exit 1; \
+	fi
+endef
+
+settings_of = $(foreach name,$(1),$(name)=$($(name)))
+
+# ------------------------------------------------------------------------------
+# 1 Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_SETTINGS := TOP LANES THREADS SLOW_LIBS MACRO_LIBS DONT_USE FUNC_SDC RTL_FILES
+
+synth: $(BUILD)/1_synth.v
+
+# The reference for equivalence is read from the same RTL in the same step,
+# so that the two never come from different edits.
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,\
+	    $(call synth_command,N,R,S) $(call reference_command,R,F) $(call settings_of,$(SYNTH_SETTINGS)))
+
+$(BUILD)/1_synth.v $(EQUIV)/in/reference.v &: $(STAMPS)/synth.sha
+	@rm -rf $(BUILD)/1_synth.stages
+	@mkdir -p $(EQUIV)/in
+	$(call run,1_synth,$(call synth_command,$(BUILD)/1_synth.v,$(REPORTS),$(BUILD)/1_synth.stages))
+	$(call run,1_reference,$(call reference_command,$(EQUIV)/in/reference.v,$(REPORTS)/1_reference_findings.txt))
+
+# ------------------------------------------------------------------------------
+# 2 Floorplan
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_SETTINGS := TOP SITE TAP_CELL CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO \
+                      PIN_EDGE_ROOM FILTER_WIDTH CHANNEL_MIN CHANNEL_MAX TAP_DISTANCE M7_RESERVED
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl flow/libraries.tcl,\
+	    $(call pnr_command,flow/floorplan.tcl) $(call settings_of,$(FLOORPLAN_SETTINGS)))
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/floorplan.sha
+	$(call run,2_floorplan,SYNTH_NETLIST=$(BUILD)/1_synth.v \
+	    STAGE_ODB=$(BUILD)/2_floorplan.odb STAGE_DEF=$(BUILD)/2_floorplan.def \
+	    $(call pnr_command,flow/floorplan.tcl))
+
+# ------------------------------------------------------------------------------
+# 3 Power grid
+# ------------------------------------------------------------------------------
+
+PDN_SETTINGS := TYPICAL_LIBS MACRO_LIBS MACRO_HALO BUMP_PITCH BUMP_PAD SUPPLY_VOLTAGE \
+                IR_LIMIT_PCT MACRO_POWER_MW PLACE_DENSITY FUNC_SDC
+
+pdn: $(BUILD)/3_pdn.odb
+
+$(STAMPS)/pdn.sha: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(SDC_FILES) flow/pdn.tcl flow/libraries.tcl,\
+	    $(call pnr_command,flow/pdn.tcl) $(call settings_of,$(PDN_SETTINGS)))
+
+$(BUILD)/3_pdn.odb $(BUILD)/3_pdn.def &: $(STAMPS)/pdn.sha
+	$(call run,3_pdn,LIBERTY="$(TYPICAL_LIBS) $(MACRO_LIBS)" FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb \
+	    STAGE_ODB=$(BUILD)/3_pdn.odb STAGE_DEF=$(BUILD)/3_pdn.def REPORTS=$(REPORTS) \
+	    POWER_SOURCES=$(BUILD)/3_pdn.sources.toml \
+	    $(call pnr_command,flow/pdn.tcl))
+
+# ------------------------------------------------------------------------------
+# 4 Scan flop swap
+# ------------------------------------------------------------------------------
+
+scan: $(BUILD)/4_scan.odb
+
+$(STAMPS)/scan.sha: $(BUILD)/3_pdn.odb FORCE
+	$(call stamp,$(BUILD)/3_pdn.odb flow/scan_swap.tcl flow/libraries.tcl,\
+	    $(call pnr_command,flow/scan_swap.tcl))
+
+$(BUILD)/4_scan.odb $(BUILD)/4_scan.def &: $(STAMPS)/scan.sha
+	$(call run,4_scan,PDN_ODB=$(BUILD)/3_pdn.odb \
+	    STAGE_ODB=$(BUILD)/4_scan.odb STAGE_DEF=$(BUILD)/4_scan.def \
+	    $(call pnr_command,flow/scan_swap.tcl))
+
+# ------------------------------------------------------------------------------
+# 5 Global placement
+# ------------------------------------------------------------------------------
+
+PLACE_SETTINGS := DONT_USE SIGNAL_LAYERS PLACE_DENSITY PLACE_SEED FUNC_SDC TAP_CELL
+
+place: $(BUILD)/5_place.odb
+
+$(STAMPS)/place.sha: $(BUILD)/4_scan.odb FORCE
+	$(call stamp,$(BUILD)/4_scan.odb $(SDC_FILES) flow/place.tcl flow/libraries.tcl,\
+	    $(call pnr_command,flow/place.tcl) $(call settings_of,$(PLACE_SETTINGS)))
+
+$(BUILD)/5_place.odb $(BUILD)/5_place.def $(BUILD)/5_place.v &: $(STAMPS)/place.sha
+	$(call run,5_place,SCAN_ODB=$(BUILD)/4_scan.odb REPORTS=$(REPORTS) \
+	    STAGE_ODB=$(BUILD)/5_place.odb STAGE_DEF=$(BUILD)/5_place.def \
+	    STAGE_NETLIST=$(BUILD)/5_place.v \
+	    $(call pnr_command,flow/place.tcl))
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# ------------------------------------------------------------------------------
+
+equiv: $(EQUIV)/report.json
+
+$(STAMPS)/equiv.sha: $(BUILD)/5_place.v $(BUILD)/1_synth.v $(EQUIV)/in/reference.v FORCE
+	$(call stamp,$(BUILD)/5_place.v $(BUILD)/1_synth.v $(EQUIV)/in/reference.v flow/strip_ports.py,\
+	    $(equiv_job))
+
+# The scan outputs are tied low in the RTL and leave the reference, so they
+# leave a copy of the netlist too.
+$(EQUIV)/report.json: $(STAMPS)/equiv.sha
+	@rm -rf $@ $(EQUIV)/in/stages $(EQUIV)/in/netlist.v
+	@cp -r $(BUILD)/1_synth.stages $(EQUIV)/in/stages
+	@python3 flow/strip_ports.py --top $(TOP) --port scan_out $(BUILD)/5_place.v $(EQUIV)/in/netlist.v
+	$(shell mkdir -p $(EQUIV))
+	$(file >$(EQUIV)/job.yaml,$(equiv_job))
+	$(call run,6_equiv,$(call equiv_command,$(realpath $(EQUIV))))
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+image: $(BUILD)/5_place.png
+
+IMAGE_COMMAND := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/image.tcl
+
+$(STAMPS)/image.sha: $(BUILD)/5_place.def FORCE
+	$(call stamp,$(BUILD)/5_place.def flow/image.tcl,$(IMAGE_COMMAND))
+
+$(BUILD)/5_place.png: $(STAMPS)/image.sha
+	$(call run,5_image,IMAGE_DEF=$(BUILD)/5_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 $(IMAGE_COMMAND))
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+CI_STAGES := 1_synth 1_reference 2_floorplan 3_pdn 4_scan 5_place 6_equiv
+
+ci-flow: place equiv
+	@total=0; for stage in $(CI_STAGES); do \
+	    if [ -f $(LOGS)/$$stage.seconds ]; then \
+	        seconds=$$(cat $(LOGS)/$$stage.seconds); total=$$((total + seconds)); \
+	        printf "%-12s %5d s\n" $$stage $$seconds; \
+	    fi; \
+	done; printf "%-12s %5d s\n" total $$total
+
+FORCE:

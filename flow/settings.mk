@@ -1,0 +1,89 @@
+# ==============================================================================
+# settings.mk
+# Design and stage settings of the vse_tile flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export TOP              := vse_tile
+export LANES            := 32
+export THREADS          := 8
+
+export RTL_DIR          ?= rtl
+export RTL_FILES        ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+export FUNC_SDC         ?= constraints/func.sdc
+export SIGNOFF_SDC_DIR  := /opt/signoff
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+
+FLOW_HOME               ?= /opt/orfs/flow
+export PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
+LIB_DIR                 := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR                 := $(PLATFORM_DIR)/lef
+
+# Threshold flavors in order of preference. The first library read sets the
+# units, so the macros come last.
+VT_FLAVORS              := RVT LVT SLVT
+VT_TAGS                 := R L SL
+MACROS                  := fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+
+lib_files = $(foreach vt,$(VT_FLAVORS), \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export SLOW_LIBS        := $(call lib_files,SS)
+export TYPICAL_LIBS     := $(call lib_files,TT)
+export FAST_LIBS        := $(call lib_files,FF)
+export MACRO_LIBS       := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export TECH_LEF         := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS        := $(foreach t,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(t)_1x_220121a.lef)
+export MACRO_LEFS       := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+export RC_SCRIPT        := $(PLATFORM_DIR)/setRC.tcl
+
+export SITE             := asap7sc7p5t
+export TAP_CELL         := TAPCELL_ASAP7_75t_R
+
+# Rising-edge DFFHQN flops only, since each has an SDFH twin for the scan
+# swap. Latches and scan flops are not for synthesis.
+export DONT_USE         := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export CORE_UTILIZATION := 0.46
+export CORE_ASPECT      := 1.6
+export CORE_MARGIN      := 2.16
+export MACRO_HALO       := 1.08
+export PIN_EDGE_ROOM    := 5.4
+export FILTER_WIDTH     := 20
+export CHANNEL_MIN      := 15.0
+export CHANNEL_MAX      := 20.0
+export TAP_DISTANCE     := 25
+export M7_RESERVED      := 0.3333
+export SIGNAL_LAYERS    := M1-M7
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export BUMP_PITCH       := 50
+export BUMP_PAD         := 20
+export IR_LIMIT_PCT     := 3
+export SUPPLY_VOLTAGE   := 0.70
+export MACRO_POWER_MW   := fakeram_256x128 3.0 fakeram7_64x256 2.0 fakeram_256x64 2.0 fakeregfile_128x64 2.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY    := 0.62
+export PLACE_SEED       := 1
