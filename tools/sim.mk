@@ -1,0 +1,103 @@
+# ==============================================================================
+# sim.mk
+# Testbench builds and runs in Verilator and Poppy
+# ==============================================================================
+
+TB_TOP     := vse_tile_tb
+TB_BUILD   := build/tb
+TB_THREADS := 4
+TB_RUNS    := workload walk_entry walk_expand queue_full brute link \
+              core_reset fabric_reset por registers races
+
+# The package comes first, the rest in any order
+TB_FILES   := tb/vse_tb_pkg.sv tb/vse_tb_axi_memory.sv tb/vse_tb_axi_checker.sv \
+              tb/vse_tb_ahb_master.sv tb/vse_tb_query_driver.sv \
+              tb/vse_tb_result_monitor.sv tb/vse_tile_tb.sv
+TB_MODELS  := $(sort $(wildcard tb/models/*.sv))
+TB_RTL     ?= $(sort $(wildcard rtl/*.sv))
+TB_CASES   := $(wildcard tests/cases/*.hex)
+
+VERILATOR       := verilator
+VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) -Wno-fatal --top-module $(TB_TOP)
+POPPY           := poppy
+POPPY_FLAGS     := --threads $(TB_THREADS) --top $(TB_TOP)
+
+.PHONY: tb tb-lanes16 tb-poppy tb-model tb-cases
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+# Runs every entry of TB_RUNS from the project root, as sign-off does, and
+# fails unless each log ends in BENCH PASS with no failure before it. The
+# simulator's own closing lines start with '- ' and are skipped.
+# $(1) command without plusargs, $(2) log folder
+define tb_run_all
+	@mkdir -p $(2)
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+	    start=$$(date +%s%N); \
+	    $(1) +test=$$run +period_ns=1 > $(2)/$$run.log 2>&1; \
+	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    last=$$(grep -v '^- ' $(2)/$$run.log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(2)/$$run.log; then \
+	        result=pass; \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-14s %-4s %6d ms\n' $$run $$result $$milliseconds; \
+	    grep '^FIGURE' $(2)/$$run.log | sed 's/^/    /'; \
+	done; \
+	echo "$$failed failed, logs in $(2)"; \
+	test $$failed -eq 0
+endef
+
+# ------------------------------------------------------------------------------
+# Verilator
+# ------------------------------------------------------------------------------
+
+$(TB_BUILD)/verilator/V$(TB_TOP): $(TB_FILES) $(TB_MODELS) $(TB_RTL)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(@D) $^ > $(TB_BUILD)/verilator.log 2>&1
+
+tb: $(TB_BUILD)/verilator/V$(TB_TOP) $(TB_CASES)
+	$(call tb_run_all,$<,$(TB_BUILD)/logs)
+
+# The top's LANES default is changed in a copy of the RTL, because the
+# testbench never overrides the parameter.
+$(TB_BUILD)/lanes16/rtl/.copied: $(TB_RTL)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(TB_RTL) $(@D)/
+	sed -i 's/^\(\s*parameter\s\+int\s\+LANES\s*=\s*\)32\b/\116/' $(@D)/vse_tile.sv
+	grep -q 'parameter\s\+int\s\+LANES\s*=\s*16\b' $(@D)/vse_tile.sv
+	@touch $@
+
+$(TB_BUILD)/lanes16/verilator/V$(TB_TOP): $(TB_BUILD)/lanes16/rtl/.copied $(TB_FILES) $(TB_MODELS)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(@D) $(TB_FILES) $(TB_MODELS) \
+	    $(addprefix $(TB_BUILD)/lanes16/rtl/,$(notdir $(TB_RTL))) > $(TB_BUILD)/lanes16/verilator.log 2>&1
+
+tb-lanes16: $(TB_BUILD)/lanes16/verilator/V$(TB_TOP) $(TB_CASES)
+	$(call tb_run_all,$<,$(TB_BUILD)/lanes16/logs)
+
+# ------------------------------------------------------------------------------
+# Poppy, four-state
+# ------------------------------------------------------------------------------
+
+$(TB_BUILD)/poppy/files.f: $(TB_FILES) $(TB_MODELS) $(TB_RTL)
+	@mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+tb-poppy: $(TB_BUILD)/poppy/files.f $(TB_CASES)
+	$(call tb_run_all,$(POPPY) sim $(POPPY_FLAGS) --cache $(TB_BUILD)/poppy/cache -f $<,$(TB_BUILD)/poppy/logs)
+
+# ------------------------------------------------------------------------------
+# Reference model and cases
+# ------------------------------------------------------------------------------
+
+tb-model:
+	python3 model/test_vse_model.py
+
+tb-cases:
+	python3 model/make_cases.py
