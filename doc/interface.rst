@@ -298,6 +298,8 @@ Bitmap port: load, scan and filter        Load first, then scan reads, then filt
                                           at its ID register while the scan or load holds the port.
 Scan: first pass against brute pass       A first pass (count) takes the port ahead of a brute
                                           pass, which resumes at its next row afterwards.
+Scan: both slots' brute passes            Rows alternate between the slots that have room in
+                                          their row queues. The order has no effect on results.
 Query store write against lane read       The intake's write wins. The lanes hold ``axi_rready``
                                           low for that cycle.
 Both slots finish together                Slot 0's frame goes first. Frames never interleave.

@@ -209,7 +209,10 @@ completes.
 
 A second pass of the scan reads the rows again in ascending order and writes
 the ID of every passing node into the slot's candidate queue, in ascending ID
-order. The walker fetches each vector and inserts each distance into the beam.
+order. The second passes of both slots run at once and take bitmap rows in
+turn, one row per cycle in all. Each slot has its own queue of four rows and
+its own ID extractor, so a slot with a full candidate queue or with sparse rows
+never holds back the other. The walker fetches each vector and inserts each distance into the beam.
 The query ends when every passing node has been inserted. The result is the 16
 passing nodes with the smallest (distance, ID), or all of them when fewer pass.
 

@@ -295,7 +295,7 @@ module vse_axi #(
       load_beat     <= 11'd0;
       load_beats_in <= 1'b0;
     end else begin
-      load_beats_in <= (load_beat == 11'(LOAD_BEATS));
+      load_beats_in <= (load_state == LOAD_RUN) & (load_beat == 11'(LOAD_BEATS));
       case (load_state)
         LOAD_IDLE: begin
           if (load_request) begin

@@ -18,9 +18,8 @@ module vse_scan (
   output logic [1:0]   count_done,
   output logic [1:0]   count_brute,
   input  logic [1:0]   brute_request,
-  output logic         brute_id_valid,
-  output logic         brute_id_slot,
-  output logic [14:0]  brute_id,
+  output logic [1:0]   brute_id_valid,
+  output logic [1:0][14:0] brute_id,
   input  logic [1:0]   brute_id_room,
   output logic [1:0]   brute_done,
   input  logic         load_valid,
@@ -34,8 +33,8 @@ module vse_scan (
   output logic [7:0]   lookup_terms
 );
 
-  // Rows of a brute pass that may be read ahead of the extractor
-  localparam int QUEUE_DEPTH = 2;
+  // Rows of each slot's brute pass that may be read ahead of its extractor
+  localparam int QUEUE_DEPTH = 4;
 
   // --------------------------------------------------------------------------
   // Declarations
@@ -60,17 +59,15 @@ module vse_scan (
   logic         count_issue;
   logic         count_finish;
 
-  logic [1:0]   brute_pending;
-  logic         brute_older;
-  logic         brute_pick;
-  logic         brute_start;
-  logic         brute_active;
+  logic [1:0]   brute_active;
+  logic [7:0]   brute_row [2];
+  logic [1:0]   brute_reads_done;
+  logic [2:0]   brute_rows_held [2];
+  logic [1:0]   brute_eligible;
   logic         brute_slot;
-  logic [7:0]   brute_row;
-  logic         brute_reads_done;
+  logic         brute_last_slot;
   logic         brute_issue;
-  logic         brute_finish;
-  logic [2:0]   brute_rows_held;
+  logic [1:0]   brute_finish;
 
   logic         read_valid;
   logic         read_brute;
@@ -98,9 +95,11 @@ module vse_scan (
   logic         data_valid;
   logic         data_brute;
   logic [7:0]   data_row;
+  logic         data_slot;
   logic         pass_valid;
   logic         pass_brute;
   logic [7:0]   pass_row;
+  logic         pass_slot;
   logic [127:0] pass_bits;
   logic         pass_any;
 
@@ -114,22 +113,9 @@ module vse_scan (
   logic [15:0]  count_sum;
   logic [15:0]  threshold;
 
-  logic [127:0] queue_bits [QUEUE_DEPTH];
-  logic [7:0]   queue_row  [QUEUE_DEPTH];
-  logic         queue_head;
-  logic         queue_tail;
-  logic [1:0]   queue_count;
-  logic         queue_push;
-  logic         queue_pop;
-
-  logic [127:0] extract_bits;
-  logic [7:0]   extract_row;
-  logic         extract_live;
-  logic [6:0]   lowest_index;
-  logic [127:0] remaining_bits;
-  logic         remaining_any;
-  logic         id_push;
-  logic         id_advance;
+  logic [1:0]   row_push;
+  logic [2:0]   row_queued [2];
+  logic [1:0]   extract_busy;
 
   // --------------------------------------------------------------------------
   // Clock gates
@@ -151,7 +137,7 @@ module vse_scan (
 
   vse_clock_gate u_brute_gate (
     .clk         (clk),
-    .enable      (core_rst | brute_active),
+    .enable      (core_rst | (|brute_active)),
     .test_enable (test_mode),
     .gated_clk   (brute_clk)
   );
@@ -183,28 +169,20 @@ module vse_scan (
   // --------------------------------------------------------------------------
   // Pass requests
   // --------------------------------------------------------------------------
-  // Requests wait in arrival order, slot 0 first when both arrive together
+  // Count requests wait in arrival order, slot 0 first when both arrive
+  // together
   assign count_pick  = (&count_pending) ? count_older : count_pending[1];
   assign count_start = ~count_active & |count_pending;
-  assign brute_pick  = (&brute_pending) ? brute_older : brute_pending[1];
-  assign brute_start = ~brute_active & |brute_pending;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       count_pending <= '0;
       count_older   <= 1'b0;
-      brute_pending <= '0;
-      brute_older   <= 1'b0;
     end else begin
       count_pending <= (count_pending | count_request)
                      & ~({count_start & count_pick, count_start & ~count_pick});
-      brute_pending <= (brute_pending | brute_request)
-                     & ~({brute_start & brute_pick, brute_start & ~brute_pick});
       if (count_pending != 2'b11) begin
         count_older <= count_pending == 2'b10;
-      end
-      if (brute_pending != 2'b11) begin
-        brute_older <= brute_pending == 2'b10;
       end
     end
   end
@@ -244,49 +222,58 @@ module vse_scan (
   end
 
   // --------------------------------------------------------------------------
-  // Brute pass
+  // Brute passes
   // --------------------------------------------------------------------------
-  // A read is issued only when its row has a guaranteed place in the queue,
-  // counting every brute row in the read, data and pass stages.
-  assign brute_rows_held = 3'(read_valid & read_brute)
-                         + 3'(data_valid & data_brute)
-                         + 3'(pass_valid & pass_brute)
-                         + 3'(queue_count);
+  // The passes of both slots run at once and take rows in turn, each with its
+  // own row queue and extractor, so that a slot whose candidate queue is full
+  // or whose rows are sparse never holds back the other slot. A read is issued
+  // only when its row has a guaranteed place in its slot's queue, counting
+  // the slot's rows in the read, data and pass stages.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      brute_rows_held[s] = {2'b00, read_valid & read_brute & (read_slot == 1'(s))}
+                         + {2'b00, data_valid & data_brute & (data_slot == 1'(s))}
+                         + {2'b00, pass_valid & pass_brute & (pass_slot == 1'(s))}
+                         + row_queued[s];
+      brute_eligible[s] = brute_active[s] & ~brute_reads_done[s]
+                        & (brute_rows_held[s] < 3'(QUEUE_DEPTH));
+      brute_finish[s]   = brute_active[s] & brute_reads_done[s]
+                        & (brute_rows_held[s] == 3'd0) & ~extract_busy[s];
+    end
+  end
 
-  assign brute_issue = brute_active & ~brute_reads_done & ~count_issue & ~load_valid
-                     & (brute_rows_held < 3'(QUEUE_DEPTH));
-
-  assign brute_finish = brute_active & brute_reads_done
-                      & ~(read_valid & read_brute)
-                      & ~(data_valid & data_brute)
-                      & ~(pass_valid & pass_brute)
-                      & (queue_count == 2'd0)
-                      & ~extract_live
-                      & ~brute_id_valid;
+  assign brute_slot  = (&brute_eligible) ? ~brute_last_slot : brute_eligible[1];
+  assign brute_issue = (|brute_eligible) & ~count_issue & ~load_valid;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      brute_active     <= 1'b0;
-      brute_slot       <= 1'b0;
-      brute_row        <= '0;
-      brute_reads_done <= 1'b0;
+      brute_active     <= '0;
+      brute_reads_done <= '0;
+      brute_last_slot  <= 1'b0;
       brute_done       <= '0;
+      for (int s = 0; s < 2; s++) begin
+        brute_row[s] <= '0;
+      end
     end else begin
-      if (brute_start) begin
-        brute_active     <= 1'b1;
-        brute_slot       <= brute_pick;
-        brute_row        <= '0;
-        brute_reads_done <= 1'b0;
-      end else if (brute_issue) begin
-        brute_row <= brute_row + 8'd1;
-        if (brute_row == 8'd255) begin
-          brute_reads_done <= 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        if (brute_request[s]) begin
+          brute_active[s]     <= 1'b1;
+          brute_row[s]        <= '0;
+          brute_reads_done[s] <= 1'b0;
+        end else if (brute_issue && brute_slot == 1'(s)) begin
+          brute_row[s] <= brute_row[s] + 8'd1;
+          if (brute_row[s] == 8'd255) begin
+            brute_reads_done[s] <= 1'b1;
+          end
+        end
+        if (brute_finish[s]) begin
+          brute_active[s] <= 1'b0;
         end
       end
-      if (brute_finish) begin
-        brute_active <= 1'b0;
+      if (brute_issue) begin
+        brute_last_slot <= brute_slot;
       end
-      brute_done <= {brute_finish & brute_slot, brute_finish & ~brute_slot};
+      brute_done <= brute_finish;
     end
   end
 
@@ -302,7 +289,7 @@ module vse_scan (
     end else begin
       read_valid <= count_issue | brute_issue;
       read_brute <= ~count_issue;
-      read_row   <= count_issue ? count_row : brute_row;
+      read_row   <= count_issue ? count_row : brute_row[brute_slot];
       read_slot  <= count_issue ? count_slot : brute_slot;
     end
   end
@@ -489,16 +476,20 @@ module vse_scan (
       data_valid <= 1'b0;
       data_brute <= 1'b0;
       data_row   <= '0;
+      data_slot  <= 1'b0;
       pass_valid <= 1'b0;
       pass_brute <= 1'b0;
       pass_row   <= '0;
+      pass_slot  <= 1'b0;
     end else begin
       data_valid <= read_valid;
       data_brute <= read_brute;
       data_row   <= read_row;
+      data_slot  <= read_slot;
       pass_valid <= data_valid;
       pass_brute <= data_brute;
       pass_row   <= data_row;
+      pass_slot  <= data_slot;
     end
   end
 
@@ -548,82 +539,38 @@ module vse_scan (
   end
 
   // --------------------------------------------------------------------------
-  // Row queue
+  // Row queues and extractors
   // --------------------------------------------------------------------------
-  // Rows without a passing node never enter the queue
-  assign queue_push = pass_valid & pass_brute & pass_any;
+  // Rows without a passing node never enter a queue
+  assign row_push[0] = pass_valid & pass_brute & pass_any & ~pass_slot;
+  assign row_push[1] = pass_valid & pass_brute & pass_any & pass_slot;
 
-  always_ff @(posedge brute_clk) begin
-    if (queue_push) begin
-      queue_bits[queue_tail] <= pass_bits;
-      queue_row[queue_tail]  <= pass_row;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      queue_head  <= 1'b0;
-      queue_tail  <= 1'b0;
-      queue_count <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_tail <= ~queue_tail;
-      end
-      if (queue_pop) begin
-        queue_head <= ~queue_head;
-      end
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // ID extraction
-  // --------------------------------------------------------------------------
-  vse_scan_lowest u_lowest (
-    .bits          (extract_bits),
-    .index         (lowest_index),
-    .remaining     (remaining_bits),
-    .remaining_any (remaining_any)
+  vse_scan_extract #(.DEPTH(QUEUE_DEPTH)) u_extract0 (
+    .clk       (clk),
+    .gated_clk (brute_clk),
+    .core_rst  (core_rst),
+    .push      (row_push[0]),
+    .push_bits (pass_bits),
+    .push_row  (pass_row),
+    .queued    (row_queued[0]),
+    .busy      (extract_busy[0]),
+    .id_valid  (brute_id_valid[0]),
+    .id        (brute_id[0]),
+    .id_room   (brute_id_room[0])
   );
 
-  // A row is taken from the queue only once the extractor is empty. Taking it
-  // in the cycle of the last bit would put the lowest-bit search, the queue
-  // and the 128-bit load select on one path.
-  assign id_push    = brute_id_valid & brute_id_room[brute_id_slot];
-  assign id_advance = extract_live & (~brute_id_valid | id_push);
-  assign queue_pop  = (queue_count != 2'd0) & ~extract_live;
-
-  always_ff @(posedge brute_clk) begin
-    if (queue_pop) begin
-      extract_bits <= queue_bits[queue_head];
-      extract_row  <= queue_row[queue_head];
-    end else if (id_advance) begin
-      extract_bits <= remaining_bits;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      extract_live <= 1'b0;
-    end else if (queue_pop) begin
-      extract_live <= 1'b1;
-    end else if (id_advance) begin
-      extract_live <= remaining_any;
-    end
-  end
-
-  always_ff @(posedge brute_clk) begin
-    if (core_rst) begin
-      brute_id_valid <= 1'b0;
-      brute_id       <= '0;
-    end else if (id_advance) begin
-      brute_id_valid <= 1'b1;
-      brute_id       <= {extract_row, lowest_index};
-    end else if (id_push) begin
-      brute_id_valid <= 1'b0;
-    end
-  end
-
-  assign brute_id_slot = brute_slot;
+  vse_scan_extract #(.DEPTH(QUEUE_DEPTH)) u_extract1 (
+    .clk       (clk),
+    .gated_clk (brute_clk),
+    .core_rst  (core_rst),
+    .push      (row_push[1]),
+    .push_bits (pass_bits),
+    .push_row  (pass_row),
+    .queued    (row_queued[1]),
+    .busy      (extract_busy[1]),
+    .id_valid  (brute_id_valid[1]),
+    .id        (brute_id[1]),
+    .id_room   (brute_id_room[1])
+  );
 
 endmodule

@@ -190,9 +190,8 @@ module vse_tile #(
   logic [1:0]   count_done;
   logic [1:0]   count_brute;
   logic [1:0]   brute_request;
-  logic         brute_id_valid;
-  logic         brute_id_slot;
-  logic [14:0]  brute_id;
+  logic [1:0]   brute_id_valid;
+  logic [1:0][14:0] brute_id;
   logic [1:0]   brute_id_room;
   logic [1:0]   brute_done;
   logic         load_valid;
@@ -221,7 +220,6 @@ module vse_tile #(
     .count_brute         (count_brute),
     .brute_request       (brute_request),
     .brute_id_valid      (brute_id_valid),
-    .brute_id_slot       (brute_id_slot),
     .brute_id            (brute_id),
     .brute_id_room       (brute_id_room),
     .brute_done          (brute_done),
@@ -352,7 +350,6 @@ module vse_tile #(
     .count_brute           (count_brute),
     .brute_request         (brute_request),
     .brute_id_valid        (brute_id_valid),
-    .brute_id_slot         (brute_id_slot),
     .brute_id              (brute_id),
     .brute_id_room         (brute_id_room),
     .brute_done            (brute_done),
