@@ -170,6 +170,8 @@ $(EQUIV)/report.json: $(STAMPS)/equiv.sha
 	$(file >$(EQUIV)/job.yaml,$(equiv_job))
 	$(call run,6_equiv,$(call equiv_command,$(realpath $(EQUIV))))
 
+-include flow/backend.mk
+
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
@@ -197,5 +199,32 @@ ci-flow: place equiv
 	        printf "%-12s %5d s\n" $$stage $$seconds; \
 	    fi; \
 	done; printf "%-12s %5d s\n" total $$total
+
+# The cases are regenerated into a scratch folder and must equal the committed
+# ones, so that the model, the cases and the testbench never disagree.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_BUILD       := build/ci
+CI_SIGNOFF     := lock,design,bench,mutants,coverage
+
+.PHONY: ci ci-model ci-floorplan ci-early ci-signoff
+
+ci-model:
+	python3 model/test_vse_model.py
+	@rm -rf $(CI_BUILD)/cases
+	python3 model/make_cases.py --out $(CI_BUILD)/cases > /dev/null
+	diff -r -x README.rst -x floorplan $(CI_BUILD)/cases tests/cases
+
+ci-floorplan: ci-flow
+	python3 scripts/check_floorplan.py --selftest
+	python3 scripts/check_floorplan.py
+	python3 scripts/check_size.py
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(CI_BUILD)/signoff_early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(CI_BUILD)/signoff_bench
+
+ci: ci-model ci-flow ci-floorplan ci-early ci-signoff
 
 FORCE:
