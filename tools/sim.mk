@@ -101,3 +101,34 @@ tb-model:
 
 tb-cases:
 	python3 model/make_cases.py
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+# No control output may be unknown after a reset has acted. The self-test runs
+# the same check on a copy of the RTL in which query_ready has lost its reset,
+# and passes only when the check fails there.
+XCHECK_TB    := tb/vse_reset_xcheck_tb.sv
+XCHECK_BUILD := $(TB_BUILD)/xcheck
+
+.PHONY: xcheck xcheck-selftest
+
+# $(1) folder, $(2) RTL files
+xcheck_command = mkdir -p $(1) && printf '%s\n' $(TB_MODELS) $(2) $(XCHECK_TB) > $(1)/files.f && \
+                 $(POPPY) sim -f $(1)/files.f --top vse_reset_xcheck_tb --threads $(TB_THREADS) \
+                 --cache $(1)/cache > $(1)/run.log 2>&1 && grep -q '^BENCH PASS$$' $(1)/run.log
+
+xcheck: $(TB_MODELS) $(TB_RTL) $(XCHECK_TB)
+	$(call xcheck_command,$(XCHECK_BUILD)/good,$(TB_RTL))
+	@echo "xcheck: every control output known after each reset"
+
+xcheck-selftest: $(TB_MODELS) $(TB_RTL) $(XCHECK_TB)
+	@rm -rf $(XCHECK_BUILD)/bad
+	@mkdir -p $(XCHECK_BUILD)/bad/rtl
+	cp $(TB_RTL) $(XCHECK_BUILD)/bad/rtl/
+	sed -i "/query_ready <= 1'b0;/d" $(XCHECK_BUILD)/bad/rtl/vse_intake.sv
+	! grep -q "query_ready <= 1'b0;" $(XCHECK_BUILD)/bad/rtl/vse_intake.sv
+	! ( $(call xcheck_command,$(XCHECK_BUILD)/bad,$(addprefix $(XCHECK_BUILD)/bad/rtl/,$(notdir $(TB_RTL)))) )
+	grep -q 'BENCH FAIL' $(XCHECK_BUILD)/bad/run.log
+	@echo "xcheck-selftest: the check fails on RTL without the query_ready reset"
