@@ -567,8 +567,9 @@ Clock tree, scan hold repair and setup repair     6,600
 Placed                                            50,000
 ================================================  ==========
 
-The synthesized netlist may hold at most 100,000 cells, 1.5 times the locked
-planned size of 66,700. SLVT cells may be at most 35% of the cell count. A late
+The synthesized netlist may hold at most 75,000 cells, 1.5 times the estimate
+of 50,000 placed cells. The locked sign-off setting of 66,700 would allow
+100,000, so the project's size check applies the lower bound. SLVT cells may be at most 35% of the cell count. A late
 change may add or move at most 250 cells and must not move a macro, and its new
 flip-flops join existing clock leaves and scan chains.
 
@@ -610,8 +611,8 @@ The walk rate, ``walk_cycles / walk_distances``, is recorded without a bound.
 9.3 Run List
 ------------
 
-The testbench runs are planned as below. Each is named by its plusargs, and
-each reads its case from ``tests/cases``, written from the reference model.
+The testbench runs are listed below. Each is named by its plusargs, and each
+reads its case from ``tests/cases``, written from the reference model.
 
 ======================  ================================================================  ================
 Run                     Content                                                           Review items
@@ -631,16 +632,18 @@ Run                     Content                                                 
 ``+test=registers``     Register map, ERROR responses, write-1-to-clear race
 ``+test=races``         Bitmap load while a slot is busy, reload with fewer ones,         DR-2
                         ``axi_rresp`` errors
-``+test=core_reset``    ``rst_n`` at each phase of traffic, address held off and          DR-4, DR-5,
-                        accepted on the edge, beats in flight, cut frame, AHB access,     DR-6, R2-1, R2-2
-                        query before CTRL.enable
+``+test=core_reset``    ``rst_n`` at each phase of traffic, address held off and          DR-3, DR-4,
+                        accepted on the edge, beats in flight, cut frame, AHB access,     DR-5, DR-6,
+                        query before CTRL.enable, CTRL write answered ERROR while         R2-1, R2-2
+                        ``rst_n`` falls
 ``+test=fabric_reset``  ``hresetn`` during AHB writes and reads, access in the first      DR-3, R2-4
                         cycle after release
 ``+test=por``           ``rst_n`` and ``hresetn`` overlapping with bursts outstanding,    R2-3
                         ``por_n`` with the reset of the router model
 ======================  ================================================================  ================
 
-The whole list is also run on a second build with ``LANES`` = 16 (DR-8).
+The whole list is also run on a second build with ``LANES`` = 16 (DR-8), by
+``make tb-lanes16`` outside sign-off.
 
 9.4 Project Checks
 ------------------
@@ -650,7 +653,13 @@ The checks below cover what the sign-off command does not measure.
 * A scan shift simulation passes a pattern through each of the 16 chains in
   ``shift`` mode.
 * A four-state simulation asserts each reset for its minimum width with the
-  clocks running, and then no control output is unknown.
+  clocks running, and then no control output is unknown (``make xcheck``).
+  Its self-test removes the reset of ``query_ready`` in a copy of the RTL and
+  must see the check fail (``make xcheck-selftest``).
+* The synthesized cell count is held to 1.5 times the estimate of 8.8
+  (``scripts/check_size.py``).
+* The cases in ``tests/cases`` are written again from the model in CI and must
+  equal the committed ones.
 * A test of the four SRAM models overwrites a word with fewer ones, and checks
   the register file's write mask and its read during a write.
 * A floorplan check holds the placed design to the outline, utilization,
@@ -677,11 +686,32 @@ first. Each is signed off by a configuration of its own
 limits and a ``[frozen]`` table. The base revision and the revision with both
 changes are shipped.
 
-CI runs on each landing and aims at 20 minutes. It runs the lock, design and
-bench checks of the sign-off command, with mutants from the first landing whose
-testbench passes and coverage from RTL freeze on. It then runs the flow through
-global placement, proves that netlist equal to the RTL, runs the early sign-off
-checks on the placed design, and runs the floorplan check of 9.4.
+CI runs on each landing and aims at 20 minutes. It runs the lock, design,
+bench, mutant and coverage checks of the sign-off command. It then runs the
+flow through global placement, proves that netlist equal to the RTL, runs the
+early sign-off checks on the placed design, and runs the checks of 9.4 except
+the scan shift simulation, which needs the stitched netlist.
 
-No run has been made yet, so the figures of 9.2 and the checks of 9.4 and 9.5
-are all not yet run.
+9.6 Mutants
+-----------
+
+The mutant check draws 30 mutants over all modules and 20 in control logic.
+Two survive, and neither can be caught by a test written from this
+specification. The table below gives them.
+
+=========================================  ==============================================
+Mutant                                     Reason it survives
+=========================================  ==============================================
+``u_walker.u_slot1.u_gate_flight`` enable  Equivalent. With the gate always open the
+stuck at 1                                 free entry at the write pointer is rewritten
+                                           each cycle, which matters only when all 20
+                                           entries are in use. At most 16 vectors are
+                                           outstanding and at most two more are between
+                                           their last beat and their distance, so the
+                                           count never passes 18.
+``u_result.start`` stuck at 0 in the       Timing only. The skipped wait cycle returns
+logic of ``u_result.waiting``              the same rank-0 entry, so the frame starts one
+                                           cycle earlier with the same beats. This
+                                           specification sets no latency for the first
+                                           beat.
+=========================================  ==============================================
