@@ -132,3 +132,35 @@ xcheck-selftest: $(TB_MODELS) $(TB_RTL) $(XCHECK_TB)
 	! ( $(call xcheck_command,$(XCHECK_BUILD)/bad,$(addprefix $(XCHECK_BUILD)/bad/rtl/,$(notdir $(TB_RTL)))) )
 	grep -q 'BENCH FAIL' $(XCHECK_BUILD)/bad/run.log
 	@echo "xcheck-selftest: the check fails on RTL without the query_ready reset"
+
+# ------------------------------------------------------------------------------
+# Macro models
+# ------------------------------------------------------------------------------
+
+# The self-test builds the same bench on a copy of the 256x128 model that ORs
+# each write into the old word, as the kit's own model does, and passes only
+# when the bench fails there.
+MODELS_TB    := tests/models/macro_models_tb.sv
+MODELS_BUILD := $(TB_BUILD)/models
+
+.PHONY: tb-models tb-models-selftest
+
+# $(1) folder, $(2) model files
+models_command = mkdir -p $(1) && \
+                 $(VERILATOR) --binary --timing -j $(TB_THREADS) -Wno-fatal --top-module macro_models_tb \
+                 -Mdir $(1)/obj $(2) $(MODELS_TB) > $(1)/build.log 2>&1 && \
+                 $(1)/obj/Vmacro_models_tb > $(1)/run.log 2>&1 && grep -q '^BENCH PASS$$' $(1)/run.log
+
+tb-models: $(TB_MODELS) $(MODELS_TB)
+	$(call models_command,$(MODELS_BUILD)/good,$(filter-out %/ICGx1_ASAP7_75t_R.sv,$(TB_MODELS)))
+	@echo "tb-models: every macro model overwrites"
+
+tb-models-selftest: $(TB_MODELS) $(MODELS_TB)
+	@rm -rf $(MODELS_BUILD)/bad
+	@mkdir -p $(MODELS_BUILD)/bad/models
+	cp $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(TB_MODELS)) $(MODELS_BUILD)/bad/models/
+	sed -i 's/memory\[addr_in\] <= wd_in;/memory[addr_in] <= memory[addr_in] | wd_in;/' $(MODELS_BUILD)/bad/models/fakeram_256x128.sv
+	grep -q 'memory\[addr_in\] | wd_in' $(MODELS_BUILD)/bad/models/fakeram_256x128.sv
+	! ( $(call models_command,$(MODELS_BUILD)/bad,$(addprefix $(MODELS_BUILD)/bad/models/,$(notdir $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(TB_MODELS))))) )
+	grep -q 'overwrite with fewer ones' $(MODELS_BUILD)/bad/run.log
+	@echo "tb-models-selftest: the bench fails on a model that ORs writes"
