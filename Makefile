@@ -225,6 +225,6 @@ ci-early: ci-flow
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(CI_BUILD)/signoff_bench
 
-ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest
+ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest
 
 FORCE:
