@@ -16,8 +16,10 @@ Section numbers in the table refer to *vse_tile Specification* (Spec) and
 *vse_tile Interface* (Interface). Runs are the testbench runs of Spec 9.3, and
 checks are those of the sign-off command or of Spec 9.4.
 
-None of the runs or checks below has been made yet, so each coverage entry is
-marked as planned.
+Each coverage entry says whether its run or check passes, fails or is not yet
+run. The testbench runs and the model tests passed on commit 1342450, in the
+simulator and in the sign-off command's bench check. Entries that rest on the
+layout give the run of ``runs/`` that made them.
 
 The table below lists every finding with its resolution.
 
@@ -39,7 +41,7 @@ The table below lists every finding with its resolution.
        expansion. It enters the beam, already expanded, only if it passes
        (Spec 4.4).
      - ``+test=walk_entry`` with the entry node failing and passing in a
-       symmetric graph (planned)
+       symmetric graph (passes)
    * - DR-2
      - The kit's SRAM models could not be used. The 64x256 had no working
        model, and the 256x128 and 256x64 models OR a write into the old word,
@@ -47,7 +49,8 @@ The table below lists every finding with its resolution.
      - high
      - The project models all four macro types with a plain overwrite
        (Spec 3).
-     - SRAM model test, ``+test=races`` reload with fewer ones (planned)
+     - SRAM model test ``make tb-models``, which fails on a model that ORs
+       its writes, and ``+test=races`` reload with fewer ones (both pass)
    * - DR-3
      - A reset of one side broke the register bridge. ``hresetn`` tore the
        address and data of a request that the core still saw, and ``rst_n``
@@ -58,7 +61,8 @@ The table below lists every finding with its resolution.
        acknowledge falls, and the handshake is reset by ``por_n`` alone
        (Spec 2.6, 5.2).
      - ``+test=fabric_reset``, ``+test=core_reset`` with AHB accesses during
-       and right after each reset (planned)
+       and right after each reset, and a CTRL write answered ERROR while
+       ``rst_n`` falls, which may not take effect (pass)
    * - DR-4
      - ``rst_n`` dropped a pending ``axi_arvalid`` before ``axi_arready``, and
        a burst accepted on the reset edge went uncounted, so its beats became
@@ -69,7 +73,7 @@ The table below lists every finding with its resolution.
        burst before a new request (Spec 2.5, 5.2).
      - ``+test=core_reset`` with the address held off and accepted on the
        reset edge, AXI assertions, first query checked against the model
-       (planned)
+       (passes)
    * - DR-5
      - ``rst_n`` cut a result frame, and the receiver joined its beats to the
        next frame. Queries accepted before the reset vanished without notice.
@@ -77,15 +81,16 @@ The table below lists every finding with its resolution.
      - ``result_first`` and ``result_last`` frame the results and a receiver
        discards a cut frame. Lost queries are stated, and
        FABRIC_STATUS.core_reset records the reset (Interface 4, 8.2).
-     - ``+test=core_reset`` with ``rst_n`` in mid-frame (planned)
+     - ``+test=core_reset`` with ``rst_n`` in mid-frame (passes)
    * - DR-6
      - Registers behind a closed clock gate never saw the synchronous reset,
        and the four-state simulation could not clear them.
      - medium
      - Each clock gate's enable includes its domain's reset, and each reset is
        held for at least four cycles of its clock (Spec 5.2, Interface 8.4).
-     - Four-state reset simulation, ``+test=core_reset`` in mid-traffic
-       (planned)
+     - Four-state reset simulation ``make xcheck``, which fails when
+       ``query_ready`` loses its reset, and ``+test=core_reset`` in
+       mid-traffic (both pass)
    * - DR-7
      - When the candidate queue filled, an ID already past the first stage
        was dropped, or a held decision stage broke the forwarding window and
@@ -94,14 +99,15 @@ The table below lists every finding with its resolution.
      - The filter stalls only at its ID register, and each ring reports full
        early by the IDs in flight (Spec 2.2).
      - ``+test=queue_full`` with full rings and repeated IDs two apart
-       (planned)
+       (passes)
    * - DR-8
      - At 16 lanes two vectors were summed into one distance, and other lane
        counts divided neither 32 nor 128.
      - medium
      - ``LANES`` is 32 or 16, a vector is always four beats, and at 16 lanes
        a beat takes two cycles (Spec 2.1).
-     - Whole run list on the ``LANES`` = 16 build (planned)
+     - Whole run list on the ``LANES`` = 16 build, ``make tb-lanes16``
+       (passes, stream efficiency 1.000)
    * - DR-9
      - One slot's 256-cycle count pass idled the other slot's brute scan,
        because the brute pass was paced by the vector fetches.
@@ -109,7 +115,9 @@ The table below lists every finding with its resolution.
      - The brute pass runs ahead into the vector ring, whose 192 entries hold
        768 cycles of work at 32 lanes (Spec 2.3).
      - ``+test=workload``, stream figures with a query start in the other
-       slot inside the window (planned)
+       slot inside the window. The first run missed the bound at 1.394
+       because one slot's brute pass waited for the other's, and the fix gave
+       1.003 (R03).
    * - DR-10
      - A graph walk is bound by memory latency, estimated at about 11 cycles
        per distance at 50 cycles of latency with both slots walking, and the
@@ -117,7 +125,8 @@ The table below lists every finding with its resolution.
      - medium
      - The walk rate is recorded as its own figure at a stated latency of 50
        cycles (Spec 9.2). Two expansions per decision are not built (R2-5).
-     - ``+test=workload``, ``walk_cycles`` and ``walk_distances`` (planned)
+     - ``+test=workload``, ``walk_cycles`` 2908 and ``walk_distances`` 175,
+       16.6 cycles per distance at 50 cycles of latency (R03)
    * - DR-11
      - Macro pins lie on M4 along a vertical edge, so the bitmap read pins
        could not face north, the channels carried about 530 pins with no
@@ -170,7 +179,9 @@ The table below lists every finding with its resolution.
      - Both edges of each reset pass through two-flop synchronizers, so
        assertion is synchronous too (Spec 5.2).
      - ``+test=core_reset`` with ``rst_n`` at each phase while beats are in
-       flight, sign-off ``crossings`` (planned)
+       flight (passes), early sign-off ``constrained``, which times every
+       reset path (passes), sign-off ``crossings`` (not yet run on the
+       final netlist)
    * - R2-2
      - After a core reset the tile accepted queries with its bases and
        thresholds cleared to 0, and returned wrong results.
@@ -178,7 +189,7 @@ The table below lists every finding with its resolution.
      - CTRL.enable gates the query intake and is cleared by the core reset
        (Spec 5.2, Interface 8.2).
      - ``+test=core_reset`` with a query sent before CTRL.enable is set
-       (planned)
+       (passes)
    * - R2-3
      - ``rst_n`` and ``hresetn`` asserted together formed the combined reset,
        which erased the burst tracking while bursts were still outstanding,
@@ -187,7 +198,7 @@ The table below lists every finding with its resolution.
      - The combined reset is replaced by ``por_n``, which the chip asserts only
        with the router's reset (Spec 5.2, Interface 8.1).
      - ``+test=por`` with the resets overlapping while bursts are outstanding
-       (planned)
+       (passes)
    * - R2-4
      - The AHB slave accepted an access in the first cycle after ``hresetn``,
        before the release had reached its logic, and lost it.
@@ -195,7 +206,7 @@ The table below lists every finding with its resolution.
      - ``ahb_hreadyout`` stays low until the fabric reset has been released
        inside the tile (Spec 5.2, Interface 8.3).
      - ``+test=fabric_reset`` with an access in the first cycle after release
-       (planned)
+       (passes)
    * - R2-5
      - Taking two beam entries per decision could fill the candidate queue
        with two-hop candidates, so that new IDs found no room and the filter
@@ -205,4 +216,4 @@ The table below lists every finding with its resolution.
        split into a 64-entry list ring and a 192-entry vector ring, so vector
        fetches always drain (Spec 2.3).
      - ``+test=queue_full`` with full rings, ``+test=walk_expand`` two-hop
-       expansion (planned)
+       expansion (both pass)
