@@ -1,0 +1,204 @@
+# ==============================================================================
+# backend.mk
+# vse_tile stages from scan stitching to GDS
+# ==============================================================================
+
+# Included by the Makefile after the placement stage, whose folders, stamp
+# and run helpers it uses
+-include tools/backend.mk
+export CTS_OPTIONS   ?=
+export HOLD_OPTIONS  ?=
+export ROUTED_REPAIR ?=
+
+.PHONY: stitch cts groute route final gds scan-shift scan-shift-selftest backend
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+# Scan chains
+export SCAN_CHAINS           := 16
+export SCAN_OUT_BUFFER       := BUFx4_ASAP7_75t_R
+export SCAN_EN_BUFFER        := BUFx4_ASAP7_75t_R
+export SCAN_EN_FANOUT        := 24
+
+# Clock trees
+export CLOCK_PORTS           := clk hclk
+export CLOCK_RC_LAYER        := M5
+export CLOCK_LAYERS          := M4-M6
+export CTS_ROOT_BUFFER       := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS           := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_TOLERANCE := 25
+
+# Timing repair, in ps
+export SETUP_MARGIN          := 10
+export HOLD_MARGIN           := 10
+export HOLD_CELLS            := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+
+# Routing. Detailed routing starts only within GROUTE_SLACK_LIMIT ps of
+# setup and hold on global routes.
+export GROUTE_ADJUSTMENTS    := M1 0.0 M2 0.2 M3 0.0 M4 0.2 M5 0.0 M6 0.0 M7 0.0
+export GROUTE_SLACK_LIMIT    := 20
+export ROUTE_MEND_ROUNDS     := 3
+# Decaps and fillers in every flavor, since a gap takes the implant of its
+# neighbours
+export DECAP_CELLS           := $(foreach tag,$(VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(tag)))
+export FILL_CELLS            := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+
+# Final netlist and parasitics
+export PHYSICAL_CELLS        := $(TAP_CELL) $(DECAP_CELLS) $(FILL_CELLS)
+export RCX_RULES             := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS. No macro of the kit has a layout, so each stays an empty cell.
+KLAYOUT_TECH                 := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS                     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+MACRO_GDS                    :=
+GDS_ALLOW_EMPTY              := fake.*
+
+BACKEND_STAGES := 6_stitch 7_cts 8_groute 9_route final gds
+
+# ------------------------------------------------------------------------------
+# 6 Scan stitching
+# ------------------------------------------------------------------------------
+
+STITCH_SETTINGS := DONT_USE SIGNAL_LAYERS FUNC_SDC TAP_CELL SCAN_CHAINS SCAN_OUT_BUFFER \
+                   SCAN_EN_BUFFER SCAN_EN_FANOUT
+
+stitch: $(BUILD)/6_stitch.odb
+
+$(STAMPS)/stitch.sha: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(BUILD)/5_place.odb $(SDC_FILES) flow/scan_stitch.tcl flow/libraries.tcl,\
+	    $(call pnr_command,flow/scan_stitch.tcl) $(call settings_of,$(STITCH_SETTINGS)))
+
+$(BUILD)/6_stitch.odb $(BUILD)/6_stitch.def $(BUILD)/6_stitch.v $(REPORTS)/6_stitch_chains.txt &: $(STAMPS)/stitch.sha
+	$(call run,6_stitch,PLACE_ODB=$(BUILD)/5_place.odb REPORTS=$(REPORTS) \
+	    STAGE_ODB=$(BUILD)/6_stitch.odb STAGE_DEF=$(BUILD)/6_stitch.def \
+	    STAGE_NETLIST=$(BUILD)/6_stitch.v \
+	    $(call pnr_command,flow/scan_stitch.tcl))
+
+# ------------------------------------------------------------------------------
+# 7 Clock trees and repair
+# ------------------------------------------------------------------------------
+
+CTS_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE SIGNAL_LAYERS TAP_CELL \
+                CLOCK_PORTS CLOCK_RC_LAYER CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_OPTIONS \
+                MACRO_CLOCK_TOLERANCE SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_OPTIONS
+
+cts: $(BUILD)/7_cts.odb
+
+$(STAMPS)/cts.sha: $(BUILD)/6_stitch.odb FORCE
+	$(call stamp,$(BUILD)/6_stitch.odb $(SDC_FILES) flow/cts.tcl,\
+	    $(call pnr_command,flow/cts.tcl) $(call settings_of,$(CTS_SETTINGS)))
+
+$(BUILD)/7_cts.odb $(BUILD)/7_cts.def $(BUILD)/7_cts.v $(REPORTS)/7_cts_macro_clocks.txt &: $(STAMPS)/cts.sha
+	$(call run,7_cts,STITCH_ODB=$(BUILD)/6_stitch.odb REPORTS=$(REPORTS) \
+	    STAGE_ODB=$(BUILD)/7_cts.odb STAGE_DEF=$(BUILD)/7_cts.def \
+	    STAGE_NETLIST=$(BUILD)/7_cts.v \
+	    $(call pnr_command,flow/cts.tcl))
+
+# ------------------------------------------------------------------------------
+# 8 Global route and repair
+# ------------------------------------------------------------------------------
+
+GROUTE_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE SIGNAL_LAYERS THREADS \
+                   CLOCK_RC_LAYER CLOCK_LAYERS GROUTE_ADJUSTMENTS GROUTE_SLACK_LIMIT \
+                   SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_OPTIONS
+
+groute: $(BUILD)/8_groute.odb
+
+$(STAMPS)/groute.sha: $(BUILD)/7_cts.odb FORCE
+	$(call stamp,$(BUILD)/7_cts.odb $(SDC_FILES) flow/route.tcl,\
+	    $(call pnr_command,flow/route.tcl) $(call settings_of,$(GROUTE_SETTINGS)))
+
+$(BUILD)/8_groute.odb: $(STAMPS)/groute.sha
+	$(call run,8_groute,ROUTE_STEP=global ROUTE_INPUT=$(BUILD)/7_cts.odb REPORTS=$(REPORTS) \
+	    STAGE_ODB=$(BUILD)/8_groute.odb \
+	    $(call pnr_command,flow/route.tcl))
+
+# ------------------------------------------------------------------------------
+# 9 Detailed route and fill
+# ------------------------------------------------------------------------------
+
+ROUTE_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE SIGNAL_LAYERS THREADS \
+                  CLOCK_RC_LAYER CLOCK_LAYERS HOLD_CELLS DECAP_CELLS FILL_CELLS ROUTE_MEND_ROUNDS \
+                  RCX_RULES ROUTED_REPAIR
+
+route: $(BUILD)/9_route.odb
+
+$(STAMPS)/route.sha: $(BUILD)/8_groute.odb FORCE
+	$(call stamp,$(BUILD)/8_groute.odb $(SDC_FILES) flow/route.tcl,\
+	    $(call pnr_command,flow/route.tcl) $(call settings_of,$(ROUTE_SETTINGS)))
+
+$(BUILD)/9_route.odb $(BUILD)/9_route.def &: $(STAMPS)/route.sha
+	$(call run,9_route,ROUTE_STEP=detailed ROUTE_INPUT=$(BUILD)/8_groute.odb REPORTS=$(REPORTS) \
+	    STAGE_ODB=$(BUILD)/9_route.odb STAGE_DEF=$(BUILD)/9_route.def \
+	    $(call pnr_command,flow/route.tcl))
+
+# ------------------------------------------------------------------------------
+# Final database, netlist and timing
+# ------------------------------------------------------------------------------
+
+FINAL_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC PHYSICAL_CELLS RCX_RULES
+
+final: $(BUILD)/final.odb
+
+$(STAMPS)/final.sha: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$(BUILD)/9_route.odb $(SDC_FILES) flow/final.tcl,\
+	    $(call pnr_command,flow/final.tcl) $(call settings_of,$(FINAL_SETTINGS)))
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(STAMPS)/final.sha
+	$(call run,final,ROUTE_ODB=$(BUILD)/9_route.odb REPORTS=$(REPORTS) \
+	    FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def \
+	    FINAL_NETLIST=$(BUILD)/final.v FINAL_SPEF=$(BUILD)/final.spef \
+	    $(call pnr_command,flow/final.tcl))
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+GDS_COMMAND = python3 flow/gds.py --def $(BUILD)/final.def --top $(TOP) --tech $(KLAYOUT_TECH) \
+              --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
+              --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(BUILD)/final.gds
+
+gds: $(BUILD)/final.gds
+
+$(STAMPS)/gds.sha: $(BUILD)/final.def FORCE
+	$(call stamp,$(BUILD)/final.def flow/gds.py $(CELL_GDS) $(MACRO_GDS),$(GDS_COMMAND))
+
+$(BUILD)/final.gds: $(STAMPS)/gds.sha
+	$(call run,gds,$(GDS_COMMAND))
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+SCAN_SHIFT_WORK    = $(BUILD)/scan_shift
+SCAN_SHIFT_COMMAND = python3 scripts/scan_shift.py --netlist $(BUILD)/final.v \
+                     --chains $(REPORTS)/6_stitch_chains.txt --work $(SCAN_SHIFT_WORK) \
+                     --simulator '$(call scan_shift_simulator,$(SCAN_SHIFT_WORK))'
+
+scan-shift: $(REPORTS)/scan_shift.txt
+
+$(STAMPS)/scan_shift.sha: $(BUILD)/final.v $(REPORTS)/6_stitch_chains.txt FORCE
+	$(call stamp,$(BUILD)/final.v $(REPORTS)/6_stitch_chains.txt scripts/scan_shift.py $(wildcard tb/models/*.sv),\
+	    $(SCAN_SHIFT_COMMAND))
+
+$(REPORTS)/scan_shift.txt: $(STAMPS)/scan_shift.sha
+	$(call run,scan_shift,$(SCAN_SHIFT_COMMAND))
+	@grep '^scan' $(LOGS)/scan_shift.log > $@
+
+# The same run on a copy of the netlist with one chain cut must catch it
+scan-shift-selftest: $(BUILD)/final.v $(REPORTS)/6_stitch_chains.txt
+	$(call run,scan_shift_selftest,$(SCAN_SHIFT_COMMAND) --break-chain 7)
+
+# ------------------------------------------------------------------------------
+# Whole back end
+# ------------------------------------------------------------------------------
+
+backend: gds scan-shift
+	@total=0; for stage in $(BACKEND_STAGES) scan_shift; do \
+	    if [ -f $(LOGS)/$$stage.seconds ]; then \
+	        seconds=$$(cat $(LOGS)/$$stage.seconds); total=$$((total + seconds)); \
+	        printf "%-12s %5d s\n" $$stage $$seconds; \
+	    fi; \
+	done; printf "%-12s %5d s\n" total $$total
