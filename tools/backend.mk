@@ -1,0 +1,23 @@
+# ==============================================================================
+# backend.mk
+# laypnr options of the back-end stages
+# ==============================================================================
+
+# The tree builder spends skew on timing unless -max_skew bounds it. The
+# bound in ps keeps the port registers inside sign-off's 30 ps window.
+export CTS_OPTIONS  := -max_skew 30
+
+# Hold repair pads ends that already meet the margin unless told otherwise,
+# which took 1,866 buffers for 147 failing ends on global routes
+export HOLD_OPTIONS := -hold_missed_only
+
+# Four-state simulation of the scan shift testbench, given its files.
+# $(1) scratch folder.
+scan_shift_simulator = poppy sim --threads $(THREADS) --cache $(1)/cache --top scan_shift_tb
+
+# Repair on extracted parasitics after the detailed route, which routes its
+# own changes and takes back a round that leaves violations. Without
+# -hold_missed_only its hold step put 1,159 buffers on 12 failing ends.
+export ROUTED_REPAIR = repair_routed_timing -setup_margin 0 -hold_margin 5 \
+                       -hold_args {-hold_missed_only} \
+                       -extract_args {-ext_model_file $(RCX_RULES)}
