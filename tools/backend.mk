@@ -17,7 +17,9 @@ scan_shift_simulator = poppy sim --threads $(THREADS) --cache $(1)/cache --top s
 
 # Repair on extracted parasitics after the detailed route, which routes its
 # own changes and takes back a round that leaves violations. Without
-# -hold_missed_only its hold step put 1,159 buffers on 12 failing ends.
-export ROUTED_REPAIR = repair_routed_timing -setup_margin 0 -hold_margin 5 \
+# -hold_missed_only its hold step put 1,159 buffers on 12 failing ends. A
+# hold margin of 5 ps left one end at -2.8 ps in sign-off (R07), whose
+# extraction reads a few ps below this one, so the margin is 10 ps.
+export ROUTED_REPAIR = repair_routed_timing -setup_margin 0 -hold_margin 10 \
                        -hold_args {-hold_missed_only} \
                        -extract_args {-ext_model_file $(RCX_RULES)}
