@@ -117,6 +117,22 @@ $(BUILD)/3_pdn.odb $(BUILD)/3_pdn.def &: $(STAMPS)/pdn.sha
 	    POWER_SOURCES=$(BUILD)/3_pdn.sources.toml \
 	    $(call pnr_command,flow/pdn.tcl))
 
+# The sign-off configuration includes a committed copy of the feed points,
+# which CI holds equal to the power grid stage's
+SOURCES_TOML := signoff/$(TOP).sources.toml
+
+.PHONY: sources sources-check
+
+SOURCES_RULE := \# ==============================================================================
+
+sources: $(BUILD)/3_pdn.odb
+	{ echo '$(SOURCES_RULE)'; echo '# $(notdir $(SOURCES_TOML))'; \
+	  echo '# Supply feed points under the bump pads, generated'; \
+	  echo '$(SOURCES_RULE)'; echo; cat $(BUILD)/3_pdn.sources.toml; } > $(SOURCES_TOML)
+
+sources-check: $(BUILD)/3_pdn.odb
+	diff <(tail -n +6 $(SOURCES_TOML)) $(BUILD)/3_pdn.sources.toml
+
 # ------------------------------------------------------------------------------
 # 4 Scan flop swap
 # ------------------------------------------------------------------------------
@@ -218,6 +234,7 @@ ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py --selftest
 	python3 scripts/check_floorplan.py
 	python3 scripts/check_size.py
+	$(MAKE) --no-print-directory sources-check
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(CI_BUILD)/signoff_early
@@ -225,6 +242,36 @@ ci-early: ci-flow
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(CI_BUILD)/signoff_bench
 
-ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest
+ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
+    check-final-selftest
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole sign-off of the routed layout, then the project's own checks of
+# what it does not measure. Every check runs, and the target fails if any
+# of them fails. --record goes to the command through SIGNOFF_FLAGS.
+SIGNOFF_OUT   := build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff check-final check-final-selftest
+
+check-final: $(BUILD)/final.def
+	python3 scripts/check_final.py --def $(BUILD)/final.def --leaves $(REPORTS)/final_clock_leaves.txt
+
+check-final-selftest:
+	python3 scripts/check_final.py --selftest
+
+signoff: backend
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in scan-shift-selftest check-final check-final-selftest xcheck xcheck-selftest; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	python3 scripts/check_floorplan.py || failed="$$failed check_floorplan"; \
+	python3 scripts/check_size.py || failed="$$failed check_size"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every project check passed"
 
 FORCE:

@@ -569,9 +569,37 @@ Placed                                            50,000
 
 The synthesized netlist may hold at most 75,000 cells, 1.5 times the estimate
 of 50,000 placed cells. The locked sign-off setting of 66,700 would allow
-100,000, so the project's size check applies the lower bound. SLVT cells may be at most 35% of the cell count. A late
-change may add or move at most 250 cells and must not move a macro, and its new
-flip-flops join existing clock leaves and scan chains.
+100,000, so the project's size check applies the lower bound. SLVT cells may
+be at most 35% of the cell count. A late change may add or move at most 250
+cells and must not move a macro, and its new flip-flops join existing clock
+leaves and scan chains.
+
+Each of the walker, result and AHB units has 24 spare cells placed beside it
+for the late changes: 4 NAND2, 4 NOR2, 4 inverters, 2 AO21, 2 OA21, 2 XOR2,
+2 buffers and 4 scan flip-flops on ``clk``. Seven tie cells for each unit hold
+the spare inputs low until a change uses them. The spare flip-flops sit on the
+scan chains and the clock tree like any other register.
+
+8.9 Clock Trees
+---------------
+
+Each clock has one tree from its west-edge pin, built after the scan chains
+are stitched and before global routing. Clock gates are branch points of the
+tree, and the macro clock pins are leaves beside the registers. The targets
+below apply at the register and macro clock pins of each clock.
+
+=========================================  ==============  ===========
+Figure                                     Corner          Target
+=========================================  ==============  ===========
+Skew, latest against earliest leaf         slow and fast   30 ps
+Insertion delay, latest leaf               slow            400 ps
+Clock-pin slew                             typical         60 ps
+=========================================  ==============  ===========
+
+The skew target equals the window that the sign-off command allows for the
+registers on port paths, so that any register can serve a port. The insertion
+delay is what the chip's tree must match at each of the 16 tiles. The slew is
+the sign-off limit for ASAP7.
 
 9 Verification
 ==============
@@ -665,8 +693,11 @@ The checks below cover what the sign-off command does not measure.
 * A floorplan check holds the placed design to the outline, utilization,
   keep-outs, pin edges, macro orientations, scan chains, routing layers and the
   M7 reservation.
-* The SLVT share and the size of each late change are read from the final
-  netlist.
+* The SLVT share of the routed layout and the skew and insertion delay of
+  8.9 at every register and macro clock pin are read from the final database
+  (``make check-final``). Its self-test must see each of these checks fail on
+  the inputs in ``tests/cases/check_final``.
+* The size of each late change is read from its netlist.
 
 9.5 Sign-off
 ------------

@@ -10,17 +10,23 @@ export CTS_OPTIONS   ?=
 export HOLD_OPTIONS  ?=
 export ROUTED_REPAIR ?=
 
-.PHONY: stitch cts groute route final gds scan-shift scan-shift-selftest backend
+.PHONY: spares stitch cts groute route mend final gds scan-shift scan-shift-selftest backend
 
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
+
+# Spare cells, a set beside each of these units
+export SPARE_GROUPS          := u_walker u_result u_ahb
 
 # Scan chains
 export SCAN_CHAINS           := 16
 export SCAN_OUT_BUFFER       := BUFx4_ASAP7_75t_R
 export SCAN_EN_BUFFER        := BUFx4_ASAP7_75t_R
 export SCAN_EN_FANOUT        := 24
+
+# Port buffers
+export PORT_BUFFER           := BUFx2_ASAP7_75t_R
 
 # Clock trees
 export CLOCK_PORTS           := clk hclk
@@ -33,13 +39,16 @@ export MACRO_CLOCK_TOLERANCE := 25
 # Timing repair, in ps
 export SETUP_MARGIN          := 10
 export HOLD_MARGIN           := 10
-export HOLD_CELLS            := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+# HB4xp67 is left out, since the router could not reach its A pin without an
+# M1 corner spacing marker where neighbours were close (R08)
+export HOLD_CELLS            := $(foreach size,1 2 3,HB$(size)xp67_ASAP7_75t_R)
 
 # Routing. Detailed routing starts only within GROUTE_SLACK_LIMIT ps of
 # setup and hold on global routes.
 export GROUTE_ADJUSTMENTS    := M1 0.0 M2 0.2 M3 0.0 M4 0.2 M5 0.0 M6 0.0 M7 0.0
 export GROUTE_SLACK_LIMIT    := 20
 export ROUTE_MEND_ROUNDS     := 3
+export MEND_ROUNDS           := 4
 # Decaps and fillers in every flavor, since a gap takes the implant of its
 # neighbours
 export DECAP_CELLS           := $(foreach tag,$(VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(tag)))
@@ -55,7 +64,24 @@ CELL_GDS                     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asa
 MACRO_GDS                    :=
 GDS_ALLOW_EMPTY              := fake.*
 
-BACKEND_STAGES := 6_stitch 7_cts 8_groute 9_route final gds
+BACKEND_STAGES := 5_spares 6_stitch 7_cts 8_groute 9_route 9_mend final gds
+
+# ------------------------------------------------------------------------------
+# 5 Spare cells
+# ------------------------------------------------------------------------------
+
+SPARES_SETTINGS := DONT_USE SIGNAL_LAYERS FUNC_SDC SPARE_GROUPS
+
+spares: $(BUILD)/5_spares.odb
+
+$(STAMPS)/spares.sha: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(BUILD)/5_place.odb $(SDC_FILES) flow/spares.tcl flow/libraries.tcl,\
+	    $(call pnr_command,flow/spares.tcl) $(call settings_of,$(SPARES_SETTINGS)))
+
+$(BUILD)/5_spares.odb $(BUILD)/5_spares.def &: $(STAMPS)/spares.sha
+	$(call run,5_spares,PLACE_ODB=$(BUILD)/5_place.odb \
+	    STAGE_ODB=$(BUILD)/5_spares.odb STAGE_DEF=$(BUILD)/5_spares.def \
+	    $(call pnr_command,flow/spares.tcl))
 
 # ------------------------------------------------------------------------------
 # 6 Scan stitching
@@ -66,12 +92,12 @@ STITCH_SETTINGS := DONT_USE SIGNAL_LAYERS FUNC_SDC TAP_CELL SCAN_CHAINS SCAN_OUT
 
 stitch: $(BUILD)/6_stitch.odb
 
-$(STAMPS)/stitch.sha: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.odb $(SDC_FILES) flow/scan_stitch.tcl flow/libraries.tcl,\
+$(STAMPS)/stitch.sha: $(BUILD)/5_spares.odb FORCE
+	$(call stamp,$(BUILD)/5_spares.odb $(SDC_FILES) flow/scan_stitch.tcl flow/libraries.tcl,\
 	    $(call pnr_command,flow/scan_stitch.tcl) $(call settings_of,$(STITCH_SETTINGS)))
 
 $(BUILD)/6_stitch.odb $(BUILD)/6_stitch.def $(BUILD)/6_stitch.v $(REPORTS)/6_stitch_chains.txt &: $(STAMPS)/stitch.sha
-	$(call run,6_stitch,PLACE_ODB=$(BUILD)/5_place.odb REPORTS=$(REPORTS) \
+	$(call run,6_stitch,PLACE_ODB=$(BUILD)/5_spares.odb REPORTS=$(REPORTS) \
 	    STAGE_ODB=$(BUILD)/6_stitch.odb STAGE_DEF=$(BUILD)/6_stitch.def \
 	    STAGE_NETLIST=$(BUILD)/6_stitch.v \
 	    $(call pnr_command,flow/scan_stitch.tcl))
@@ -80,7 +106,7 @@ $(BUILD)/6_stitch.odb $(BUILD)/6_stitch.def $(BUILD)/6_stitch.v $(REPORTS)/6_sti
 # 7 Clock trees and repair
 # ------------------------------------------------------------------------------
 
-CTS_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE SIGNAL_LAYERS TAP_CELL \
+CTS_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE SIGNAL_LAYERS TAP_CELL PORT_BUFFER \
                 CLOCK_PORTS CLOCK_RC_LAYER CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_OPTIONS \
                 MACRO_CLOCK_TOLERANCE SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_OPTIONS
 
@@ -135,6 +161,23 @@ $(BUILD)/9_route.odb $(BUILD)/9_route.def &: $(STAMPS)/route.sha
 	    $(call pnr_command,flow/route.tcl))
 
 # ------------------------------------------------------------------------------
+# 9 Mending the last router markers
+# ------------------------------------------------------------------------------
+
+MEND_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS THREADS DECAP_CELLS FILL_CELLS TAP_CELL MEND_ROUNDS
+
+mend: $(BUILD)/9_mend.odb
+
+$(STAMPS)/mend.sha: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$(BUILD)/9_route.odb $(REPORTS)/9_route_drc.rpt flow/drc_mend.tcl,\
+	    $(call pnr_command,flow/drc_mend.tcl) $(call settings_of,$(MEND_SETTINGS)))
+
+$(BUILD)/9_mend.odb $(BUILD)/9_mend.def &: $(STAMPS)/mend.sha
+	$(call run,9_mend,ROUTE_ODB=$(BUILD)/9_route.odb ROUTE_DRC=$(REPORTS)/9_route_drc.rpt \
+	    REPORTS=$(REPORTS) STAGE_ODB=$(BUILD)/9_mend.odb STAGE_DEF=$(BUILD)/9_mend.def \
+	    $(call pnr_command,flow/drc_mend.tcl))
+
+# ------------------------------------------------------------------------------
 # Final database, netlist and timing
 # ------------------------------------------------------------------------------
 
@@ -142,12 +185,12 @@ FINAL_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC PHYSICAL_CELLS RCX_RUL
 
 final: $(BUILD)/final.odb
 
-$(STAMPS)/final.sha: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$(BUILD)/9_route.odb $(SDC_FILES) flow/final.tcl,\
+$(STAMPS)/final.sha: $(BUILD)/9_mend.odb FORCE
+	$(call stamp,$(BUILD)/9_mend.odb $(SDC_FILES) flow/final.tcl,\
 	    $(call pnr_command,flow/final.tcl) $(call settings_of,$(FINAL_SETTINGS)))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(STAMPS)/final.sha
-	$(call run,final,ROUTE_ODB=$(BUILD)/9_route.odb REPORTS=$(REPORTS) \
+	$(call run,final,ROUTE_ODB=$(BUILD)/9_mend.odb REPORTS=$(REPORTS) \
 	    FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def \
 	    FINAL_NETLIST=$(BUILD)/final.v FINAL_SPEF=$(BUILD)/final.spef \
 	    $(call pnr_command,flow/final.tcl))

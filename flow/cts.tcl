@@ -43,8 +43,14 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # ------------------------------------------------------------------------------
 
 # Sign-off asks for a buffer at every port that switches, and placement left
-# many ports wired straight to logic or registers
-buffer_ports -inputs -outputs
+# many ports wired straight to logic or registers. The cell is named, since
+# the smallest usable buffer is now a delay cell.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# Delay cells abutting one another left M1 corner spacing markers that the
+# router could not clear, all on nets between them (R08). A free site on
+# each side gives their pins room.
+set_placement_padding -masters $::env(HOLD_CELLS) -left 1 -right 1
 detailed_placement
 
 # ------------------------------------------------------------------------------

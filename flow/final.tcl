@@ -79,6 +79,43 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area
 
 # ------------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------------
+
+# Rising clock arrival, early and late, at every register and macro clock pin.
+# Clock gates are branch points of the tree, not leaves.
+proc clock_leaves {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && (![$master isSequential] || [string match ICG* [$master getName]])} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}
+
+set leaves [open $reports/final_clock_leaves.txt w]
+puts $leaves [format "%-5s %-5s %9s %9s  %s" clock corner early late pin]
+foreach pin [clock_leaves] {
+    set clocks [lmap clock [get_property [get_pins $pin] clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+        error "final: $pin is reached by [llength $clocks] clocks"
+    }
+    foreach corner {slow fast} {
+        with_output_to_variable text {report_arrival -scene $corner -digits 1 [get_pins $pin]}
+        if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "final: no rising clock arrival at $pin"
+        }
+        puts $leaves [format "%-5s %-5s %9.1f %9.1f  %s" $clocks $corner $early $late $pin]
+    }
+}
+close $leaves
+
+# ------------------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------------------
 

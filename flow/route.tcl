@@ -132,6 +132,9 @@ report_slack "global routes"
 # Repair on global routes
 # ------------------------------------------------------------------------------
 
+# As in the tree stage, delay cells keep a free site on each side
+set_placement_padding -masters $::env(HOLD_CELLS) -left 1 -right 1
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -290,11 +293,11 @@ puts "route: $violations violations, $antennas antenna violations, [count_cells]
 write_db  $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_slack "extracted"
-
-if {$violations} {
-    error "route: $violations violations are left, see $reports/9_route_drc.rpt"
+# The markers left here are mended by the next stage, on this database.
+# Extraction refuses a layout with shorts, so it waits for a clean route.
+if {!$violations} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    report_slack "extracted"
 }
 
 }

@@ -52,8 +52,11 @@ export SITE             := asap7sc7p5t
 export TAP_CELL         := TAPCELL_ASAP7_75t_R
 
 # Rising-edge DFFHQN flops only, since each has an SDFH twin for the scan
-# swap. Latches and scan flops are not for synthesis.
-export DONT_USE         := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
+# swap. Latches and scan flops are not for synthesis. The router left an M1
+# corner spacing marker on the B2 pin of AOI221x1 in every detailed route
+# (R07, R08), so that cell is barred too.
+export DONT_USE         := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* \
+                           AOI221x1_ASAP7*
 
 # ------------------------------------------------------------------------------
 # Floorplan

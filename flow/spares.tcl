@@ -20,7 +20,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 # Each group gets the same set. The flops are scan flops on the core clock, so
-# the tree and the chains take them in like any other register.
+# the tree and the chains take them in like any other register. Repair must
+# not remove the unloaded gates and ties, so they are marked dont_touch. The
+# flops stay free, since the tree builder stops on a dont_touch sink, and
+# each gets an output net, which the scan chain then carries on.
 set spare_set {
     NAND2x1_ASAP7_75t_R  4
     NOR2x1_ASAP7_75t_R   4
@@ -35,16 +38,18 @@ set tie_master  TIELOx1_ASAP7_75t_R
 set tie_fanout  8
 set groups      $::env(SPARE_GROUPS)
 
-set clock_net [$block findNet clk]
-if {$clock_net eq "NULL"} {
-    error "spares: no net clk"
+set clock_net   [$block findNet clk]
+set scan_enable [$block findNet scan_en]
+if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
+    error "spares: no net clk or scan_en"
 }
 
 # ------------------------------------------------------------------------------
 # Placement beside each group
 # ------------------------------------------------------------------------------
 
-set created 0
+set created   0
+set untouched {}
 foreach group $groups {
 
     # Centre of the group's placed cells
@@ -79,11 +84,18 @@ foreach group $groups {
             set inst [odb::dbInst_create $block $master "spare_${group}_$index"]
             $inst setLocation $center_x [expr {$center_y + ($index % 8) * 270}]
             $inst setPlacementStatus PLACED
+            if {![$master isSequential]} {
+                lappend untouched $inst
+            }
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} continue
                 if {[$mterm getName] eq "CLK"} {
                     $iterm connect $clock_net
+                } elseif {[$mterm getName] eq "SE"} {
+                    $iterm connect $scan_enable
+                } elseif {[$iterm isOutputSignal] && [$master isSequential]} {
+                    $iterm connect [odb::dbNet_create $block "spare_${group}_q$index"]
                 } elseif {[$iterm isInputSignal]} {
                     lappend inputs $iterm
                 }
@@ -100,6 +112,7 @@ foreach group $groups {
         set tie_inst [odb::dbInst_create $block $tie "spare_${group}_tie$number"]
         $tie_inst setLocation $center_x $center_y
         $tie_inst setPlacementStatus PLACED
+        lappend untouched $tie_inst
         set net [odb::dbNet_create $block "spare_${group}_low$number"]
         [$tie_inst findITerm L] connect $net
         foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] {
@@ -116,6 +129,9 @@ foreach group $groups {
 global_connect
 detailed_placement
 check_placement -verbose
+foreach inst $untouched {
+    $inst setDoNotTouch 1
+}
 puts "spares: $created cells added"
 
 report_cell_mix spares

@@ -3,7 +3,7 @@
 # Sign-off configuration of the vse_tile block
 # ==============================================================================
 
-include = "signoff/vse_tile.limits.toml"
+include = ["signoff/vse_tile.limits.toml", "signoff/vse_tile.sources.toml"]
 design  = "design.json"
 
 [files]
@@ -81,6 +81,23 @@ reason = "register index and write data held while the request is high, used onc
 scheme = "qualified"
 from   = ["u_ahb.u_bridge.acknowledge_error", "u_ahb.u_bridge.acknowledge_rdata"]
 reason = "outcome and read data held while the acknowledge is high, used once the acknowledge is seen"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["result_data[23]", "result_data[53]", "result_data[55]", "result_data[56]",
+          "result_data[57]", "result_data[58]", "result_data[59]", "result_data[60]",
+          "result_data[61]", "result_data[62]", "result_data[63]"]
+reason = "reserved result bits and the fallback flag, which are 0 in this revision"
+
+# IDLE and BUSY both have htrans[1] low, and neither starts a transfer
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by htrans[1] alone"
 
 # ------------------------------------------------------------------------------
 # Scan
