@@ -14,8 +14,10 @@ Every run that decided something is listed below, failed ones too, with the
 commit that it ran on. Slacks are at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and 30 ps setup uncertainty, in ps. Before the clock tree they use ideal
 clocks, and wires are estimated from the placement or the global routes, as the
-stage column says. Overflow is in global-route tracks. Area is the standard
-cell area without the macros, in um2.
+stage column says. Hold is at the fast corner. Overflow is in global-route
+tracks. DRC counts the router's markers, or after a sign-off run the deck's
+markers of rules that stock blocks do not break. Area is the standard cell
+area without the macros, in um2.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +100,39 @@ cell area without the macros, in um2.
      - 41,400
      - 6,394
      - `r06`_
+   * - R07
+     - fd901bf
+     - Routed, whole sign-off
+     - +96 (sign-off)
+     - 0
+     - -2.85
+     - 0
+     - 1
+     - --
+     - --
+     - `r07`_
+   * - R08
+     - 1bb23fb
+     - Two detailed routes, not closed
+     - +21.4 (routed)
+     - --
+     - +10.1
+     - 0
+     - 7, 6
+     - 44,409
+     - --
+     - `r08`_
+   * - R09
+     - 1bb23fb
+     - Routed, whole sign-off
+     - +85.6 (sign-off)
+     - 0
+     - +8.3
+     - 0
+     - 2
+     - 45,089
+     - 6,709
+     - `r09`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -105,3 +140,6 @@ cell area without the macros, in um2.
 .. _r04: r04_lanes.rst
 .. _r05: r05_floorplan_ir.rst
 .. _r06: r06_placement.rst
+.. _r07: r07_first_route.rst
+.. _r08: r08_route_markers.rst
+.. _r09: r09_clean_route.rst
