@@ -44,8 +44,11 @@ export HOLD_MARGIN           := 10
 export HOLD_CELLS            := $(foreach size,1 2 3,HB$(size)xp67_ASAP7_75t_R)
 
 # Routing. Detailed routing starts only within GROUTE_SLACK_LIMIT ps of
-# setup and hold on global routes.
-export GROUTE_ADJUSTMENTS    := M1 0.0 M2 0.2 M3 0.0 M4 0.2 M5 0.0 M6 0.0 M7 0.0
+# setup and hold on global routes. M1 carries the cells' pins alone: routed
+# M1 that met a pin widened it over the cell's V0, which the sign-off deck
+# fails (V0.M1.AUX.3 in R07 and R09), and the stock platform routes from M2.
+export ROUTE_LAYERS          := M2-M7
+export GROUTE_ADJUSTMENTS    := M2 0.2 M3 0.0 M4 0.2 M5 0.0 M6 0.0 M7 0.0
 export GROUTE_SLACK_LIMIT    := 20
 export ROUTE_MEND_ROUNDS     := 3
 export MEND_ROUNDS           := 4
@@ -106,7 +109,7 @@ $(BUILD)/6_stitch.odb $(BUILD)/6_stitch.def $(BUILD)/6_stitch.v $(REPORTS)/6_sti
 # 7 Clock trees and repair
 # ------------------------------------------------------------------------------
 
-CTS_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE SIGNAL_LAYERS TAP_CELL PORT_BUFFER \
+CTS_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE ROUTE_LAYERS TAP_CELL PORT_BUFFER \
                 CLOCK_PORTS CLOCK_RC_LAYER CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_OPTIONS \
                 MACRO_CLOCK_TOLERANCE SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_OPTIONS
 
@@ -126,7 +129,7 @@ $(BUILD)/7_cts.odb $(BUILD)/7_cts.def $(BUILD)/7_cts.v $(REPORTS)/7_cts_macro_cl
 # 8 Global route and repair
 # ------------------------------------------------------------------------------
 
-GROUTE_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE SIGNAL_LAYERS THREADS \
+GROUTE_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE ROUTE_LAYERS THREADS \
                    CLOCK_RC_LAYER CLOCK_LAYERS GROUTE_ADJUSTMENTS GROUTE_SLACK_LIMIT \
                    SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_OPTIONS
 
@@ -145,7 +148,7 @@ $(BUILD)/8_groute.odb: $(STAMPS)/groute.sha
 # 9 Detailed route and fill
 # ------------------------------------------------------------------------------
 
-ROUTE_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE SIGNAL_LAYERS THREADS \
+ROUTE_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE ROUTE_LAYERS THREADS \
                   CLOCK_RC_LAYER CLOCK_LAYERS HOLD_CELLS DECAP_CELLS FILL_CELLS ROUTE_MEND_ROUNDS \
                   RCX_RULES ROUTED_REPAIR
 
@@ -164,7 +167,7 @@ $(BUILD)/9_route.odb $(BUILD)/9_route.def &: $(STAMPS)/route.sha
 # 9 Mending the last router markers
 # ------------------------------------------------------------------------------
 
-MEND_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS THREADS DECAP_CELLS FILL_CELLS TAP_CELL MEND_ROUNDS
+MEND_SETTINGS := ROUTE_LAYERS CLOCK_LAYERS THREADS DECAP_CELLS FILL_CELLS TAP_CELL MEND_ROUNDS
 
 mend: $(BUILD)/9_mend.odb
 

@@ -36,7 +36,7 @@ set_dont_use $::env(DONT_USE)
 # The delay cells are barred for synthesis but serve hold repair, where each
 # takes the place of two or three buffers
 unset_dont_use $::env(HOLD_CELLS)
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # ------------------------------------------------------------------------------
 # Port buffers

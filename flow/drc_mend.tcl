@@ -10,7 +10,7 @@ set reports $::env(REPORTS)
 set scale   [$block getDbUnitsPerMicron]
 
 set_thread_count $::env(THREADS)
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # ------------------------------------------------------------------------------
 # Procedures

@@ -34,7 +34,7 @@ set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 set_dont_use $::env(DONT_USE)
 unset_dont_use $::env(HOLD_CELLS)
 set_thread_count $::env(THREADS)
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 proc report_slack {stage} {
     foreach corner {slow fast} {
