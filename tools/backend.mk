@@ -3,10 +3,12 @@
 # laypnr options of the back-end stages
 # ==============================================================================
 
-# The tree builder spends skew on timing unless -max_skew bounds it. Its
-# bound holds on estimated wires, and the routed tree read 3 to 5 ps more
-# (32.9 ps against the 30 ps target in R10's first route), so it is 20 ps.
-export CTS_OPTIONS  := -max_skew 20
+# The tree builder spends skew on timing unless -max_skew bounds it. The
+# bound in ps keeps the port registers inside sign-off's 30 ps window. A
+# bound of 20 ps gave a deeper tree with more skew once routed (36.1 ps and
+# 412.7 ps of insertion in R10, against 32.9 and 374.2 at 30 ps), because
+# lone leaves on their own buffer still arrive early.
+export CTS_OPTIONS  := -max_skew 30
 
 # Hold repair pads ends that already meet the margin unless told otherwise,
 # which took 1,866 buffers for 147 failing ends on global routes
