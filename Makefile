@@ -84,7 +84,7 @@ $(BUILD)/1_synth.v $(EQUIV)/in/reference.v &: $(STAMPS)/synth.sha
 # 2 Floorplan
 # ------------------------------------------------------------------------------
 
-FLOORPLAN_SETTINGS := TOP SITE TAP_CELL CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO \
+FLOORPLAN_SETTINGS := TOP SITE TAP_CELL CORE_UTILIZATION CORE_SIZE CORE_ASPECT CORE_MARGIN MACRO_HALO \
                       PIN_EDGE_ROOM FILTER_WIDTH CHANNEL_MIN CHANNEL_MAX TAP_DISTANCE M7_RESERVED
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -201,6 +201,11 @@ $(STAMPS)/image.sha: $(BUILD)/5_place.def FORCE
 
 $(BUILD)/5_place.png: $(STAMPS)/image.sha
 	$(call run,5_image,IMAGE_DEF=$(BUILD)/5_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 $(IMAGE_COMMAND))
+
+# The README's picture, drawn from the routed layout and committed
+.PHONY: layout-image
+layout-image: $(BUILD)/final.def
+	$(call run,final_image,IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/$(TOP).png IMAGE_WIDTH=800 $(IMAGE_COMMAND))
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -364,9 +364,9 @@ Integration Notes*, section 2.
 7.1 Outline and Macros
 ----------------------
 
-The outline is a rectangle of 1.6:1 with the long edge north, and the core is
-about 305 x 190 um (8.1). The outline is recomputed from the first synthesized
-netlist and is fixed at RTL freeze.
+The outline is a rectangle of 1.6:1 with the long edge north. The plan sized
+the core at about 305 x 190 um, and RTL freeze fixed it at 295.218 x
+184.680 um from the frozen netlist (8.1).
 
 The eight bitmaps stand along the south edge in four facing pairs, one macro in
 R180 and the other in MX. Each pair's pin edges face a common channel of 15 to
@@ -428,6 +428,18 @@ Core at 46%                                          57,950
 The average cell area is an estimate until the first synthesized netlist gives
 the real one. A core of 57,950 um2 at 1.6:1 is 305 um wide and 190 um high,
 snapped to the row and track grid. Macros take 34% of it.
+
+The outline was fixed at RTL freeze from the frozen netlist, whose 38,218
+cells cover 5,494 um2. With the macros that is 25,050 um2, which at 46% and
+1.6:1 gives the outline below, snapped to the site and row grid. The margin
+between core and die is 2.16 um on each side.
+
+=========  ======================  ===========
+Outline    Size (um)               Area (um2)
+=========  ======================  ===========
+Core       295.218 x 184.680       54,521
+Die        299.538 x 189.000       56,613
+=========  ======================  ===========
 
 8.2 Bitmap Channels
 -------------------
@@ -576,7 +588,7 @@ leaves and scan chains.
 
 Each of the walker, result and AHB units has 24 spare cells placed beside it
 for the late changes: 4 NAND2, 4 NOR2, 4 inverters, 2 AO21, 2 OA21, 2 XOR2,
-2 buffers and 4 scan flip-flops on ``clk``. Seven tie cells for each unit hold
+2 buffers and 4 scan flip-flops on ``clk``. Six tie cells for each unit hold
 the spare inputs low until a change uses them. The spare flip-flops sit on the
 scan chains and the clock tree like any other register.
 

@@ -39,11 +39,17 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-set core_area   [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width  [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set core_height [expr {$core_width / $::env(CORE_ASPECT)}]
-set core_width  [expr {ceil($core_width  / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# The outline follows the netlist's area at the starting utilization until
+# RTL freeze, and is fixed by CORE_SIZE from then on
+if {$::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+} else {
+    set core_area   [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+    set core_width  [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+    set core_height [expr {$core_width / $::env(CORE_ASPECT)}]
+}
+set core_width  [expr {ceil($core_width  / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 
 set margin     $::env(CORE_MARGIN)
 set die_width  [expr {$core_width  + 2 * $margin}]
@@ -55,9 +61,10 @@ initialize_floorplan -site $::env(SITE) \
 
 report_cell_mix netlist
 puts [format "outline: %d cells %.1f um2, %d macros %.1f um2" $cell_count $cell_area [llength $macros] $macro_area]
-puts [format "outline: core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um (%.0f um2)" \
+puts [format "outline: core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um (%.0f um2), utilization %.1f%%" \
     $core_width $core_height [expr {$core_width * $core_height}] \
-    $die_width $die_height [expr {$die_width * $die_height}]]
+    $die_width $die_height [expr {$die_width * $die_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ------------------------------------------------------------------------------
 # Routing tracks

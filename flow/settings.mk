@@ -63,6 +63,8 @@ export DONT_USE         := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* S
 # ------------------------------------------------------------------------------
 
 export CORE_UTILIZATION := 0.46
+# Core outline in um, fixed at RTL freeze from the frozen netlist at 46%
+export CORE_SIZE        := 295.218 184.680
 export CORE_ASPECT      := 1.6
 export CORE_MARGIN      := 2.16
 export MACRO_HALO       := 1.08
