@@ -135,8 +135,8 @@ The table below lists every finding with its resolution.
      - Bitmap pairs in MX and R180 face channels of 15 to 20 um derived from
        the pin count, the combine chain runs on M5 and M6 over the macros,
        and the query store faces the lane row (Spec 7.1, 8.2).
-     - Floorplan check of orientations and channel widths, global-route
-       overflow map of the channels (planned)
+     - Floorplan check of orientations and channels (18.27 um), no gcell
+       over capacity in the global route stage, sign-off ``routing`` (R10)
    * - DR-12
      - The visited banks packed in one corner put 16 mW on 2,250 um2, and a
        sheet model gave 3.0 to 5.1% static drop with point feeds on a 50 um
@@ -145,15 +145,16 @@ The table below lists every finding with its resolution.
      - The banks stand in two groups, bumps are modeled as pieces of M9 under
        their pads, straps are denser over the macros, and the drop is
        estimated before the outline is frozen (Spec 7.2, 8.7).
-     - Power-grid analysis with the macro power map at the first floorplan,
-       sign-off ``ir`` (planned)
+     - Power-grid analysis at the first floorplan (R05), sign-off ``ir``
+       with 2.02% on VDD and 1.57% on VSS (R10)
    * - DR-13
      - M6 and M8 both run horizontally, so the grid needs M7 straps, which
        the M7 budget did not count.
      - medium
      - M7 straps lie only on unreserved tracks and are counted in the track
        split (Spec 8.6).
-     - Floorplan check of the M7 reservation, global-route M7 usage (planned)
+     - Floorplan check, 33.3% of 4,680 M7 tracks reserved and no strap on
+       them, sign-off ``routing`` with no net above M7 (R10)
    * - DR-14
      - Each macro input has 50 ps of hold at the fast corner, which needs
        about two buffers on each of about 3,200 nets, and neither the cell
@@ -161,16 +162,16 @@ The table below lists every finding with its resolution.
      - medium
      - Macro clock pins are balanced to the leaves that drive them, and 6,400
        hold buffers are in the cell budget (Spec 7.1, 8.5, 8.8).
-     - Sign-off ``slack`` for hold at FF after the clock tree, placed cell
-       count against Spec 8.8 (planned)
+     - Sign-off ``slack``, hold +8.0 ps at FF, with 2,122 delay cells and
+       45,122 placed cells against the 50,000 of Spec 8.8 (R10)
    * - DR-15
      - The query store read address came from ``axi_rid`` at the pins, which
        put a macro 100 um away on a 400 ps port path.
      - medium
      - The read channel is registered at the edge before any use, and the
        vector word takes one more stage (Spec 2.4).
-     - Port path report at the slow corner, sign-off ``slack`` and ``clocks``
-       (planned)
+     - Sign-off ``slack`` and ``clocks``, every port path met at SS and the
+       ``clk`` port registers within 17.1 ps of their mean (R10)
    * - R2-1
      - With asynchronous reset assertion the burst tracking could change
        state away from a clock edge, and so count a beat that the router had

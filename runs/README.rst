@@ -133,6 +133,17 @@ area without the macros, in um2.
      - 45,089
      - 6,709
      - `r09`_
+   * - R10
+     - f7a036c
+     - Routed from M2, whole sign-off passes
+     - +92.3 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 45,122
+     - 6,723
+     - `r10`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -143,3 +154,4 @@ area without the macros, in um2.
 .. _r07: r07_first_route.rst
 .. _r08: r08_route_markers.rst
 .. _r09: r09_clean_route.rst
+.. _r10: r10_signoff_pass.rst
