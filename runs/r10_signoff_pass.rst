@@ -27,8 +27,10 @@ longer competed with routed wire.
 A tighter bound for the tree builder was tried on the way. At 20 ps in place
 of 30 ps the routed tree of ``clk`` read 36.1 ps of skew and 412.7 ps of
 insertion at the slow corner, against 32.9 ps and 374.2 ps, so the bound went
-back to 30 ps. The skew stays 2.9 ps over the 30 ps of Spec 8.9, and
-``make check-final`` lists it. The sign-off window for port registers is met
+back to 30 ps. A third try routed the 566 clock nets first in the detailed
+route, and gave the same 32.9 ps, so the gap lies between the tree builder's
+wire estimate (22.8 ps) and extraction, not in the routing. The skew stays
+2.9 ps over the 30 ps of Spec 8.9, and ``make check-final`` lists it. The sign-off window for port registers is met
 with 17.1 ps.
 
 =================================  ============  ============
