@@ -4,7 +4,7 @@
 # ==============================================================================
 
 # Included by the Makefile after the placement stage, whose folders, stamp
-# and run helpers it uses
+# and run functions it uses
 -include tools/backend.mk
 export CTS_OPTIONS   ?=
 export HOLD_OPTIONS  ?=

@@ -16,7 +16,7 @@ set block   [ord::get_db_block]
 set reports $::env(REPORTS)
 
 # ------------------------------------------------------------------------------
-# Netlist helpers
+# Netlist procedures
 # ------------------------------------------------------------------------------
 
 proc driver_of {net} {
