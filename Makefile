@@ -233,7 +233,7 @@ ci-model:
 	python3 model/test_vse_model.py
 	@rm -rf $(CI_BUILD)/cases
 	python3 model/make_cases.py --out $(CI_BUILD)/cases > /dev/null
-	diff -r -x README.rst -x floorplan -x check_final $(CI_BUILD)/cases tests/cases
+	diff -r -x README.rst -x floorplan -x check_final -x check_handoff $(CI_BUILD)/cases tests/cases
 
 ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py --selftest
@@ -248,7 +248,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(CI_BUILD)/signoff_bench
 
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
-    check-final-selftest
+    check-final-selftest check-handoff-selftest
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -260,7 +260,7 @@ ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-
 SIGNOFF_OUT   := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff check-final check-final-selftest
+.PHONY: signoff check-final check-final-selftest check-handoff check-handoff-selftest
 
 check-final: $(BUILD)/final.def
 	python3 scripts/check_final.py --def $(BUILD)/final.def --leaves $(REPORTS)/final_clock_leaves.txt
@@ -268,10 +268,17 @@ check-final: $(BUILD)/final.def
 check-final-selftest:
 	python3 scripts/check_final.py --selftest
 
-signoff: backend
+check-handoff: handoff
+	python3 scripts/check_handoff.py --folder $(HANDOFF) --top $(TOP) --floorplan $(BUILD)/2_floorplan.def
+
+check-handoff-selftest:
+	python3 scripts/check_handoff.py --selftest
+
+signoff: backend handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in scan-shift-selftest check-final check-final-selftest xcheck xcheck-selftest; do \
+	for check in scan-shift-selftest check-final check-final-selftest check-handoff check-handoff-selftest \
+	             xcheck xcheck-selftest; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	python3 scripts/check_floorplan.py || failed="$$failed check_floorplan"; \

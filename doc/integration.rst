@@ -140,7 +140,10 @@ outside the tile. The pin shapes and positions are given in the abstract view.
 ================
 
 Two revisions are handed off, the base and the revision with both late changes.
-Each comes with the views below. None of them has been built yet.
+Each comes with the views below. ``make handoff`` builds those of the base in
+``build/vse_tile/handoff``, and ``scripts/check_handoff.py`` checks that each is
+there and that the abstract leaves every reserved M7 track free. The views of
+the revision with the late changes are not built yet.
 
 =========================  ====================================================================
 View                       Content
@@ -156,4 +159,6 @@ Equivalence                Proof of each late change against its patched RTL
 =========================  ====================================================================
 
 The macro timing inside these views rests on typical-only SRAM models, so the
-timing figures are estimates.
+timing figures are estimates. The timing models are written one corner to a
+session, from the functional constraints without their port driving cell, so
+that the chip's own drivers are not counted twice.

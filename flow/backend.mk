@@ -248,3 +248,44 @@ backend: gds scan-shift
 	        printf "%-12s %5d s\n" $$stage $$seconds; \
 	    fi; \
 	done; printf "%-12s %5d s\n" total $$total
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, netlist and parasitics are copies of the final stage's. The timing
+# models are written one corner to a session, from a copy of the constraints
+# without set_driving_cell.
+HANDOFF     := $(BUILD)/handoff
+VIEW_SDC    := $(HANDOFF)/model_sdc/$(notdir $(FUNC_SDC))
+VIEW_LIBS_slow    = $(SLOW_LIBS)
+VIEW_LIBS_typical = $(TYPICAL_LIBS)
+VIEW_LIBS_fast    = $(FAST_LIBS)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef .sdc _slow.lib _typical.lib _fast.lib)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_FILES)
+
+$(VIEW_SDC): $(SDC_FILES)
+	@mkdir -p $(@D)
+	for file in $(filter constraints/%,$^); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	! grep -q set_driving_cell $(@D)/*.sdc
+
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef &: $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(TOP).v
+	cp $(BUILD)/final.spef $(HANDOFF)/$(TOP).spef
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).sdc &: $(BUILD)/final.odb $(SDC_FILES) flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	$(call run,handoff_abstract,VIEW=abstract VIEW_LIBS="$(SLOW_LIBS)" VIEW_SDC=$(FUNC_SDC) \
+	    FINAL_ODB=$(BUILD)/final.odb VIEW_LEF=$(HANDOFF)/$(TOP).lef VIEW_OUT_SDC=$(HANDOFF)/$(TOP).sdc \
+	    $(call pnr_command,flow/handoff.tcl))
+
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_SDC) flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	$(call run,handoff_$*,VIEW=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) \
+	    FINAL_ODB=$(BUILD)/final.odb FINAL_SPEF=$(BUILD)/final.spef VIEW_LIB=$@ \
+	    $(call pnr_command,flow/handoff.tcl))
