@@ -709,6 +709,9 @@ The checks below cover what the sign-off command does not measure.
   8.9 at every register and macro clock pin are read from the final database
   (``make check-final``). Its self-test must see each of these checks fail on
   the inputs in ``tests/cases/check_final``.
+* The hand-off views of the base are all built, and the abstract obstructs
+  none of the reserved M7 tracks (``make check-handoff``). Its self-test must
+  fail on a blocked abstract in ``tests/cases/check_handoff``.
 * The size of each late change is read from its netlist.
 
 9.5 Sign-off
