@@ -579,9 +579,12 @@ Clock tree, scan hold repair and setup repair     6,600
 Placed                                            50,000
 ================================================  ==========
 
-The synthesized netlist may hold at most 75,000 cells, 1.5 times the estimate
-of 50,000 placed cells. The locked sign-off setting of 66,700 would allow
-100,000, so the project's size check applies the lower bound. SLVT cells may
+The size ceiling of this specification is the sign-off cell setting of
+66,700. The synthesized netlist may hold 1.5 times that, 100,000 cells with
+buffers and ties aside, which is twice the estimate, because synthesis
+settings alone move the count by half. The estimate of 50,000 placed cells is
+held by the project's size check, which allows the synthesized netlist 1.5
+times the estimate, 75,000 cells. SLVT cells may
 be at most 35% of the cell count. A late change may add or move at most 250
 cells and must not move a macro, and its new flip-flops join existing clock
 leaves and scan chains.
