@@ -10,8 +10,8 @@ vse_tile Design Review
 1 Findings
 ==========
 
-The design of ``vse_tile`` was reviewed twice. The first review, of the plan,
-raised DR-1 to DR-15, and the second, of the design, raised R2-1 to R2-5.
+The design of ``vse_tile`` was reviewed twice. Both reviews were of the plan. The
+first raised DR-1 to DR-15, and the second raised R2-1 to R2-5.
 Section numbers in the table refer to *vse_tile Specification* (Spec) and
 *vse_tile Interface* (Interface). Runs are the testbench runs of Spec 9.3, and
 checks are those of the sign-off command or of Spec 9.4.

@@ -16,10 +16,9 @@ paths in ``runs/signoff/r10_worst_paths.txt``.
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed
-   PASS  drc          4 of 4 items passed
-   SIGNOFF PASS vse_tile: 28 passed; not applicable: frozen, antenna,
-         rebuilt, levels, faults, record
+   PASS  slack        36 of 36 items passed, 218 s
+   PASS  drc          3 of 3 items passed, 852 s
+   SIGNOFF PASS vse_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The detailed route stage also fell from 517 s to 75 s, since M1 pin access no
 longer competed with routed wire.
