@@ -227,8 +227,11 @@ node *x* is the following.
    order (entry 0 first).
 2. An entry that passes and was not visited is *new*.
 3. An entry that fails and was not visited is a *two-hop candidate*.
-4. The pass count is the number of tested entries that pass, whether visited
-   or not. An entry that appears twice counts twice.
+4. The pass count is the number of new entries of step 2 in revisions eco1
+   and eco2 (4.6). A passing entry that was visited before its test, by an
+   earlier list or by an earlier copy in the same list, does not count. In the
+   base revision the pass count is the number of tested entries that pass,
+   whether visited or not, and an entry that appears twice counts twice.
 5. When the pass count is below MIN_PASS, fetch the list of each two-hop
    candidate in the order it was found, and test its entries in list order.
    Entries that pass and were not visited are new. Nothing found in these
@@ -260,6 +263,30 @@ therefore predict every frame exactly.
 A walk is bound by memory latency. A brute scan is bound by the lanes, at one
 distance per 128 / LANES cycles, because the second pass runs ahead of the
 vector fetches into the candidate queue.
+
+4.6 Revisions
+-------------
+
+The tile is built in three revisions, and the base and eco2 are shipped. The
+table below gives what each one contains.
+
+=========  ============================================================
+Revision   Content
+=========  ============================================================
+base       The design as frozen
+eco1       The base with the pass count of 4.4 taken over new entries
+           only
+eco2       Eco1 with a sticky fallback flag for each slot
+=========  ============================================================
+
+In eco2 the decision of 4.2 also sets the slot's fallback flag when the query
+runs as a brute scan. Software reads and clears the flags in STATUS, and each
+result beat carries the flag of its slot. Their timing, clearing and resets
+are given in *vse_tile Interface*, sections 4, 6.4 and 8. The flag does not
+change the search, so eco2 returns the same nodes and distances as eco1.
+
+Each late revision is built from the frozen sources with its patches applied
+in a copy of its own, and its testbench reads that copy's cases (9.3).
 
 5 Clocks, Resets and Modes
 ==========================
@@ -612,7 +639,18 @@ Clock-pin slew                             typical         60 ps
 =========================================  ==============  ===========
 
 The skew target equals the window that the sign-off command allows for the
-registers on port paths, so that any register can serve a port. The insertion
+registers on port paths, so that any register can serve a port.
+
+The tree builder balances the tree on its own wire estimate, and the
+extracted tree of ``clk`` came out 10 ps wider. Its earliest leaves were
+small groups on a lightly loaded leaf buffer and the registers behind one
+clock gate of the bridge, while the latest sat behind the beam's clock gates,
+one level deeper. A balance stage after routing therefore reads the extracted
+arrivals and gives each leaf group that starts more than 27 ps before the
+latest leaf a weaker buffer, a delay cell or a weaker clock gate of no greater
+width, so that the cell stays in place. A change is kept only if the group
+then lies inside the window at both corners, the slew stays within 55 ps at
+the slow corner, and setup and hold keep their repair margins. The insertion
 delay is what the chip's tree must match at each of the 16 tiles. The slew is
 the sign-off limit for ASAP7.
 
@@ -683,10 +721,33 @@ Run                     Content                                                 
                         cycle after release
 ``+test=por``           ``rst_n`` and ``hresetn`` overlapping with bursts outstanding,    R2-3
                         ``por_n`` with the reset of the router model
+``+test=walk_visited``  Eco1 and eco2: lists whose passing entries were visited before
+                        their test, by an earlier list or an earlier copy in the same
+                        list, so that only the new pass count falls below MIN_PASS
+``+test=fallback``      Eco2: brute and walked queries in each slot with their flags in
+                        frames and STATUS, write-1-to-clear of each bit, a clear in the
+                        cycle of a brute decision, each reset alone
 ======================  ================================================================  ================
 
 The whole list is also run on a second build with ``LANES`` = 16 (DR-8), by
 ``make tb-lanes16`` outside sign-off.
+
+The base runs the first eleven. Eco1 adds ``walk_visited``, whose case is
+chosen so that the base and the new pass count give different frames. Eco2
+runs ``walk_visited`` after ``fallback`` in one run (``+test=fallback
++then=walk_visited``), because the sign-off command takes at most twelve runs.
+In eco1 and eco2 every run also names the folder of that revision's cases with
+``+cases=``. In eco2 the testbench checks bit 53 of every beat and the STATUS
+flags of every run against the flags it derives from the model's brute
+decisions, the STATUS writes seen on the bus and the resets.
+
+The fallback run places a clear in the cycle of a brute decision by timing
+alone (*vse_tile Interface*, 6.3). It repeats one brute query in slot 0 with
+a STATUS read posted a stepped number of cycles after the header, always at
+the same phase of ``hclk`` against ``clk``. The first offset whose read finds
+the flag set lies one cycle past the decision, so clears posted one and two
+offsets earlier must leave the flag set and a clear at that offset must clear
+it.
 
 9.4 Project Checks
 ------------------

@@ -10,7 +10,7 @@ export CTS_OPTIONS   ?=
 export HOLD_OPTIONS  ?=
 export ROUTED_REPAIR ?=
 
-.PHONY: spares stitch cts groute route mend final gds scan-shift scan-shift-selftest backend
+.PHONY: spares stitch cts groute route mend balance final gds scan-shift scan-shift-selftest backend
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -52,6 +52,17 @@ export GROUTE_ADJUSTMENTS    := M2 0.2 M3 0.0 M4 0.2 M5 0.0 M6 0.0 M7 0.0
 export GROUTE_SLACK_LIMIT    := 20
 export ROUTE_MEND_ROUNDS     := 3
 export MEND_ROUNDS           := 4
+# Clock balance on the routed tree. The target is the skew of Spec 8.9, and
+# a leaf group's driver is changed only for a cell that keeps the group inside
+# the target less the margin at both corners. Buffers are exchanged for
+# weaker buffers or delay cells, clock gates for weaker gates of the same
+# width. The slew bound at the slow corner keeps sign-off's typical limit.
+export CLOCK_SKEW_TARGET     := 30
+export CLOCK_SKEW_MARGIN     := 3
+export CLOCK_SLEW_LIMIT      := 55
+export BALANCE_BUFFERS       := $(foreach size,1 2 3,HB$(size)xp67_ASAP7_75t_R) \
+                                $(foreach tag,R L,$(foreach size,2 3 4 5 6f,BUFx$(size)_ASAP7_75t_$(tag)))
+export BALANCE_GATES         := $(foreach tag,$(VT_TAGS),$(foreach size,4DC 5p33DC 6p67DC 8DC,ICGx$(size)_ASAP7_75t_$(tag)))
 # Decaps and fillers in every flavor, since a gap takes the implant of its
 # neighbours
 export DECAP_CELLS           := $(foreach tag,$(VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(tag)))
@@ -67,7 +78,7 @@ CELL_GDS                     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asa
 MACRO_GDS                    :=
 GDS_ALLOW_EMPTY              := fake.*
 
-BACKEND_STAGES := 5_spares 6_stitch 7_cts 8_groute 9_route 9_mend final gds
+BACKEND_STAGES := 5_spares 6_stitch 7_cts 8_groute 9_route 9_mend 9_balance final gds
 
 # ------------------------------------------------------------------------------
 # 5 Spare cells
@@ -181,6 +192,25 @@ $(BUILD)/9_mend.odb $(BUILD)/9_mend.def &: $(STAMPS)/mend.sha
 	    $(call pnr_command,flow/drc_mend.tcl))
 
 # ------------------------------------------------------------------------------
+# 9 Clock balance on the extracted tree
+# ------------------------------------------------------------------------------
+
+BALANCE_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC ROUTE_LAYERS CLOCK_LAYERS THREADS RCX_RULES \
+                    FILL_CELLS SETUP_MARGIN HOLD_MARGIN CLOCK_SKEW_TARGET CLOCK_SKEW_MARGIN \
+                    CLOCK_SLEW_LIMIT BALANCE_BUFFERS BALANCE_GATES
+
+balance: $(BUILD)/9_balance.odb
+
+$(STAMPS)/balance.sha: $(BUILD)/9_mend.odb FORCE
+	$(call stamp,$(BUILD)/9_mend.odb $(SDC_FILES) flow/clock_balance.tcl,\
+	    $(call pnr_command,flow/clock_balance.tcl) $(call settings_of,$(BALANCE_SETTINGS)))
+
+$(BUILD)/9_balance.odb $(BUILD)/9_balance.def &: $(STAMPS)/balance.sha
+	$(call run,9_balance,MEND_ODB=$(BUILD)/9_mend.odb REPORTS=$(REPORTS) \
+	    STAGE_ODB=$(BUILD)/9_balance.odb STAGE_DEF=$(BUILD)/9_balance.def \
+	    $(call pnr_command,flow/clock_balance.tcl))
+
+# ------------------------------------------------------------------------------
 # Final database, netlist and timing
 # ------------------------------------------------------------------------------
 
@@ -188,12 +218,12 @@ FINAL_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC PHYSICAL_CELLS RCX_RUL
 
 final: $(BUILD)/final.odb
 
-$(STAMPS)/final.sha: $(BUILD)/9_mend.odb FORCE
-	$(call stamp,$(BUILD)/9_mend.odb $(SDC_FILES) flow/final.tcl,\
+$(STAMPS)/final.sha: $(BUILD)/9_balance.odb FORCE
+	$(call stamp,$(BUILD)/9_balance.odb $(SDC_FILES) flow/final.tcl,\
 	    $(call pnr_command,flow/final.tcl) $(call settings_of,$(FINAL_SETTINGS)))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(STAMPS)/final.sha
-	$(call run,final,ROUTE_ODB=$(BUILD)/9_mend.odb REPORTS=$(REPORTS) \
+	$(call run,final,ROUTE_ODB=$(BUILD)/9_balance.odb REPORTS=$(REPORTS) \
 	    FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def \
 	    FINAL_NETLIST=$(BUILD)/final.v FINAL_SPEF=$(BUILD)/final.spef \
 	    $(call pnr_command,flow/final.tcl))
