@@ -144,6 +144,17 @@ area without the macros, in um2.
      - 45,122
      - 6,723
      - `r10`_
+   * - R11
+     - 806e871
+     - Clock balance after routing, timing groups of sign-off pass
+     - +92.3 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 45,122
+     - --
+     - `r11`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -155,3 +166,4 @@ area without the macros, in um2.
 .. _r08: r08_route_markers.rst
 .. _r09: r09_clean_route.rst
 .. _r10: r10_signoff_pass.rst
+.. _r11: r11_clock_balance.rst
