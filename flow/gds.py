@@ -83,7 +83,10 @@ def main():
     if errors:
         sys.exit("gds: %d errors" % errors)
 
-    result.write(args.out)
+    # Without time stamps the same layout always gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print("gds: wrote %s" % args.out)
 
 
