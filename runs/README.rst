@@ -155,6 +155,17 @@ area without the macros, in um2.
      - 45,122
      - --
      - `r11`_
+   * - R12
+     - 5c50dcf
+     - Clean rebuild, whole sign-off and project checks pass, rebuild repeats
+     - +92.3 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 45,122
+     - 6,722
+     - `r12`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -167,3 +178,4 @@ area without the macros, in um2.
 .. _r09: r09_clean_route.rst
 .. _r10: r10_signoff_pass.rst
 .. _r11: r11_clock_balance.rst
+.. _r12: r12_clean_signoff.rst
