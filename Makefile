@@ -11,6 +11,7 @@ SHELL       := bash
 include flow/settings.mk
 include tools/tools.mk
 -include tools/sim.mk
+-include eco/sources.mk
 
 BUILD   := build/$(TOP)
 LOGS    := $(BUILD)/logs
