@@ -19,6 +19,23 @@ status register, which lives in the ``hclk`` domain.
 
 All buses are little-endian. Bit 0 of a field is its least significant bit.
 
+The tile is built in three revisions: the base revision, revision eco1 and
+revision eco2. Eco1 changes only how the graph walk counts passing entries
+(*vse_tile Specification*, 4.4), and its ports, registers and formats are
+those of the base. Eco2 contains eco1 and adds a sticky fallback flag for each
+slot, which is read in STATUS and carried in every result beat. The base and
+eco2 are shipped. The table below lists what differs among them.
+
+=========  ==================================  ===================================
+Revision   Walk pass count                     Fallback flags
+=========  ==================================  ===================================
+base       Every tested entry that passes      None, STATUS[4:3] and bit 53 read 0
+eco1       New entries only                    None, STATUS[4:3] and bit 53 read 0
+eco2       New entries only                    STATUS[4:3], result bit 53
+=========  ==================================  ===================================
+
+The ID register reads the same value in all three revisions.
+
 2 Ports
 =======
 
@@ -169,7 +186,7 @@ Bits          Field       Meaning
 [47:40]       tag         The query's tag
 [51:48]       rank        0 to 15
 [52]          slot        Slot that ran the query
-[53]          fallback    0 in this revision
+[53]          fallback    Fallback flag of the slot in eco2, 0 in base and eco1
 [54]          empty       1 when the beam holds fewer entries than rank + 1
 [63:55]       reserved    0
 ============  ==========  ======================================================
@@ -177,6 +194,13 @@ Bits          Field       Meaning
 An empty beat carries distance 0 and ID 0. Frames never interleave. When both
 slots finish in the same cycle, slot 0's frame is sent first. A slot is free
 for a new query in the cycle after its last beat has been accepted.
+
+In eco2 each beat carries the fallback flag of the frame's slot (6.4) as it
+stands when the beat is loaded into the result output register. The flag is
+set when the query starts as a brute scan, and the slot stays busy until its
+last beat, so every beat of a brute scan's frame carries 1. A walked query's
+frame carries 1 when an earlier brute scan in the same slot set the flag and
+no clear has come since. A clear during a frame shows from a later beat on.
 
 5 Memory Formats
 ================
@@ -246,6 +270,9 @@ Offset   Name                  Access  Reset       Domain
 0x28     FABRIC_STATUS         W1C     0           ``hclk``
 =======  ====================  ======  ==========  ======================================
 
+In eco2 the fallback field of STATUS is write-1-to-clear, and the other STATUS
+bits stay read-only.
+
 6.2 Fields
 ----------
 
@@ -262,7 +289,8 @@ CTRL                  [8]      load            Write 1 to request a bitmap load,
 STATUS                [0]      load_busy       A load is pending or running
 STATUS                [1]      slot0_busy      Slot 0 holds a query
 STATUS                [2]      slot1_busy      Slot 1 holds a query
-STATUS                [4:3]    fallback        0 in this revision
+STATUS                [4:3]    fallback        Flags of slot 0 (bit 3) and slot 1 (bit 4) in
+                                               eco2, write 1 to clear (6.4), 0 in base and eco1
 ERROR                 [0]      axi             A read beat returned an error response
 BRUTE_THRESHOLD       [15:0]   threshold       A query whose count is below this runs as a brute scan
 MIN_PASS              [5:0]    min_pass        A list with fewer passing entries is expanded two hops
@@ -284,6 +312,26 @@ is in reset the bridge completes such an access with the ERROR response and
 without touching a register. FABRIC_STATUS is served in the fabric domain with
 no wait state.
 
+The bridge performs each access to a ``clk`` register in a single ``clk``
+cycle. A read returns the register as it stands in that cycle, and a write
+takes effect at the end of it. Two accesses that start with the bridge idle
+and at the same phase of ``hclk`` against ``clk`` are performed the same number
+of ``clk`` cycles after their start.
+
+6.4 Fallback Flags
+------------------
+
+Eco2 has one sticky fallback flag for each slot in the ``clk`` domain. A flag
+is set in the cycle in which a query of its slot is decided to run as a brute
+scan, that is when its selectivity count completes below BRUTE_THRESHOLD. It
+stays set until software clears it or a reset clears it. STATUS bit 3 reads
+the flag of slot 0 and bit 4 that of slot 1. A write to STATUS with 1 in bit 3
+clears the flag of slot 0, and 1 in bit 4 clears that of slot 1. A write during
+the core reset gets the ERROR response and clears nothing. Result bit 53 carries
+the flag of the frame's slot (4). The core and power-on resets clear both
+flags, and the fabric reset leaves them as they are (8). When a clear and a
+set of the same flag fall in one ``clk`` cycle, the set wins.
+
 7 Ordering Where Requests Meet
 ==============================
 
@@ -304,7 +352,11 @@ Query store write against lane read       The intake's write wins. The lanes hol
                                           low for that cycle.
 Both slots finish together                Slot 0's frame goes first. Frames never interleave.
 AHB write racing a status update          ERROR.axi: a new error in the cycle of a write-1-to-clear
-                                          stays set. QUERY_COUNT, STATUS: writes are ignored.
+                                          stays set. QUERY_COUNT and STATUS bits [2:0]: writes are
+                                          ignored.
+STATUS clear racing a brute decision      Eco2: a brute decision of the slot in the cycle of the
+                                          clear leaves the flag set. A clear one cycle later
+                                          clears it.
 Load request while a slot is busy         The load stays pending (STATUS.load_busy reads 1), no
                                           new header is accepted, and the load starts once both
                                           slots are free. A second request while one is pending
@@ -327,7 +379,8 @@ Both slots' requests at the AR channel    Fixed order: load, lists, vectors, slo
 
 ``por_n`` is asserted only together with the reset of the network-on-chip
 router that serves the AXI port. It resets the whole tile, and it alone resets
-the AXI read address register, the burst tracking and the bridge handshake.
+the AXI read address register, the burst tracking and the bridge handshake. In
+eco2 it clears both fallback flags.
 
 8.2 Core Reset Alone
 --------------------
@@ -351,6 +404,7 @@ AXI read data              ``axi_rready`` high. Every beat of every burst that w
                            the reset, or accepted during it, is taken and discarded before any
                            new request is issued.
 AHB bridge                 The core half acknowledges each access with the error bit set.
+Fallback flags (eco2)      Cleared.
 FABRIC_STATUS.core_reset   Set.
 =========================  =======================================================================
 
@@ -368,6 +422,7 @@ AHB slave                  Returns to idle. ``ahb_hreadyout`` is low until the r
 Bridge request             A request already raised to the core keeps its address and data until
                            its acknowledge has fallen. Its outcome is not reported.
 Core registers             Keep their values.
+Fallback flags (eco2)      Keep their values.
 FABRIC_STATUS              Cleared.
 =========================  =======================================================================
 
