@@ -216,14 +216,18 @@ $(BUILD)/9_balance.odb $(BUILD)/9_balance.def &: $(STAMPS)/balance.sha
 
 FINAL_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC PHYSICAL_CELLS RCX_RULES
 
+# A late change gives the final stage its own database, since the base's
+# clock tree must stay as routed
+FINAL_INPUT ?= $(BUILD)/9_balance.odb
+
 final: $(BUILD)/final.odb
 
-$(STAMPS)/final.sha: $(BUILD)/9_balance.odb FORCE
-	$(call stamp,$(BUILD)/9_balance.odb $(SDC_FILES) flow/final.tcl,\
+$(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
+	$(call stamp,$(FINAL_INPUT) $(SDC_FILES) flow/final.tcl,\
 	    $(call pnr_command,flow/final.tcl) $(call settings_of,$(FINAL_SETTINGS)))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(STAMPS)/final.sha
-	$(call run,final,ROUTE_ODB=$(BUILD)/9_balance.odb REPORTS=$(REPORTS) \
+	$(call run,final,ROUTE_ODB=$(FINAL_INPUT) REPORTS=$(REPORTS) \
 	    FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def \
 	    FINAL_NETLIST=$(BUILD)/final.v FINAL_SPEF=$(BUILD)/final.spef \
 	    $(call pnr_command,flow/final.tcl))
@@ -248,15 +252,18 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sha
 # Scan shift simulation
 # ------------------------------------------------------------------------------
 
+# A late change shifts through the chains of the base, which hold its spares
+CHAIN_REPORT ?= $(REPORTS)/6_stitch_chains.txt
+
 SCAN_SHIFT_WORK    = $(BUILD)/scan_shift
 SCAN_SHIFT_COMMAND = python3 scripts/scan_shift.py --netlist $(BUILD)/final.v \
-                     --chains $(REPORTS)/6_stitch_chains.txt --work $(SCAN_SHIFT_WORK) \
+                     --chains $(CHAIN_REPORT) --work $(SCAN_SHIFT_WORK) \
                      --simulator '$(call scan_shift_simulator,$(SCAN_SHIFT_WORK))'
 
 scan-shift: $(REPORTS)/scan_shift.txt
 
-$(STAMPS)/scan_shift.sha: $(BUILD)/final.v $(REPORTS)/6_stitch_chains.txt FORCE
-	$(call stamp,$(BUILD)/final.v $(REPORTS)/6_stitch_chains.txt scripts/scan_shift.py $(wildcard tb/models/*.sv),\
+$(STAMPS)/scan_shift.sha: $(BUILD)/final.v $(CHAIN_REPORT) FORCE
+	$(call stamp,$(BUILD)/final.v $(CHAIN_REPORT) scripts/scan_shift.py $(wildcard tb/models/*.sv),\
 	    $(SCAN_SHIFT_COMMAND))
 
 $(REPORTS)/scan_shift.txt: $(STAMPS)/scan_shift.sha
@@ -264,7 +271,7 @@ $(REPORTS)/scan_shift.txt: $(STAMPS)/scan_shift.sha
 	@grep '^scan' $(LOGS)/scan_shift.log > $@
 
 # The same run on a copy of the netlist with one chain cut must catch it
-scan-shift-selftest: $(BUILD)/final.v $(REPORTS)/6_stitch_chains.txt
+scan-shift-selftest: $(BUILD)/final.v $(CHAIN_REPORT)
 	$(call run,scan_shift_selftest,$(SCAN_SHIFT_COMMAND) --break-chain 7)
 
 # ------------------------------------------------------------------------------

@@ -11,7 +11,12 @@ export TOP              := vse_tile
 export LANES            := 32
 export THREADS          := 8
 
-export RTL_DIR          ?= rtl
+# The base, or a late change (eco1, eco2) on the routed base, built in a
+# folder of its own from the patched copy of the sources
+REVISION                ?= base
+REVISION_TAG            := $(if $(filter-out base,$(REVISION)),_$(REVISION))
+
+export RTL_DIR          ?= $(if $(REVISION_TAG),build/$(TOP)$(REVISION_TAG)/src/rtl,rtl)
 export RTL_FILES        ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 export FUNC_SDC         ?= constraints/func.sdc

@@ -1,0 +1,96 @@
+# ==============================================================================
+# eco.mk
+# Late changes on the routed base, a folder each
+# ==============================================================================
+
+# Included by the Makefile ahead of the back-end stages, whose final stage
+# and scan shift take FINAL_INPUT and CHAIN_REPORT from here
+
+.PHONY: eco eco-equiv eco-route
+
+# ------------------------------------------------------------------------------
+# Both changes
+# ------------------------------------------------------------------------------
+
+# eco1 starts from the base's final database and eco2 from eco1's, each in a
+# make call of its own. The base must be built first.
+ECO_TARGETS := backend eco-equiv handoff
+
+ifeq ($(REVISION),base)
+
+eco:
+	$(MAKE) --no-print-directory REVISION=eco1 $(ECO_TARGETS)
+	$(MAKE) --no-print-directory REVISION=eco2 $(ECO_TARGETS)
+
+eco-equiv:
+	$(MAKE) --no-print-directory REVISION=eco1 eco-equiv
+	$(MAKE) --no-print-directory REVISION=eco2 eco-equiv
+
+else
+
+ECO_START_eco1 := build/$(TOP)
+ECO_START_eco2 := build/$(TOP)_eco1
+ECO_START      := $(ECO_START_$(REVISION))
+ifeq ($(ECO_START),)
+$(error REVISION is base, eco1 or eco2, not $(REVISION))
+endif
+
+ECO_EDIT     := eco/$(REVISION)/edit.tcl
+FINAL_INPUT  := $(BUILD)/9_eco.odb
+CHAIN_REPORT := build/$(TOP)/reports/6_stitch_chains.txt
+
+# Synthesis reads the patched copy of the RTL
+$(STAMPS)/synth.sha: $(call eco_stamp,$(REVISION))
+
+# ------------------------------------------------------------------------------
+# 9 Change on the routed start
+# ------------------------------------------------------------------------------
+
+ECO_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE ROUTE_LAYERS THREADS CLOCK_RC_LAYER \
+                CLOCK_LAYERS HOLD_CELLS DECAP_CELLS FILL_CELLS TAP_CELL RCX_RULES ROUTED_REPAIR MEND_ROUNDS \
+                SETUP_MARGIN HOLD_MARGIN
+
+eco-route: $(BUILD)/9_eco.odb
+
+$(STAMPS)/eco.sha: $(ECO_START)/final.odb $(ECO_START)/final.spef FORCE
+	$(call stamp,$(ECO_START)/final.odb $(ECO_START)/final.spef $(SDC_FILES) $(ECO_EDIT) \
+	    flow/eco.tcl flow/drc_mend.tcl,\
+	    $(call pnr_command,flow/eco.tcl) $(call pnr_command,flow/drc_mend.tcl) \
+	    $(call settings_of,$(ECO_SETTINGS)))
+
+# The edit with its incremental route, then the base's mend of the last
+# router markers
+$(BUILD)/9_eco.odb $(BUILD)/9_eco.def &: $(STAMPS)/eco.sha
+	$(call run,9_eco,START_ODB=$(ECO_START)/final.odb START_SPEF=$(ECO_START)/final.spef \
+	    EDIT_SCRIPT=$(ECO_EDIT) STAGE=9_eco REPORTS=$(REPORTS) \
+	    STAGE_ODB=$(BUILD)/9_eco_route.odb STAGE_DEF=$(BUILD)/9_eco_route.def \
+	    $(call pnr_command,flow/eco.tcl))
+	$(call run,9_eco_mend,ROUTE_ODB=$(BUILD)/9_eco_route.odb ROUTE_DRC=$(REPORTS)/9_eco_drc.rpt \
+	    REPORTS=$(REPORTS) STAGE_ODB=$(BUILD)/9_eco.odb STAGE_DEF=$(BUILD)/9_eco.def \
+	    $(call pnr_command,flow/drc_mend.tcl))
+
+# ------------------------------------------------------------------------------
+# Equivalence of the final netlist and the patched RTL
+# ------------------------------------------------------------------------------
+
+# The base's job, run on the final netlist with the revision's own reference
+# and synthesis stages. The scan outputs leave a copy of the netlist.
+ECO_EQUIV := $(BUILD)/equiv_final
+
+eco-equiv: $(ECO_EQUIV)/report.json
+
+$(STAMPS)/eco_equiv.sha: $(BUILD)/final.v $(BUILD)/1_synth.v $(EQUIV)/in/reference.v FORCE
+	$(call stamp,$(BUILD)/final.v $(BUILD)/1_synth.v $(EQUIV)/in/reference.v flow/strip_ports.py,\
+	    $(equiv_job))
+
+$(ECO_EQUIV)/report.json: $(STAMPS)/eco_equiv.sha
+	@rm -rf $@ $(ECO_EQUIV)/in
+	@mkdir -p $(ECO_EQUIV)/in
+	@cp $(EQUIV)/in/reference.v $(EQUIV)/in/reference.v.boxes $(ECO_EQUIV)/in/
+	@cp -r $(BUILD)/1_synth.stages $(ECO_EQUIV)/in/stages
+	@python3 flow/strip_ports.py --top $(TOP) --port scan_out $(BUILD)/final.v $(ECO_EQUIV)/in/netlist.v
+	$(shell mkdir -p $(ECO_EQUIV))
+	$(file >$(ECO_EQUIV)/job.yaml,$(equiv_job))
+	$(call run,eco_equiv,$(call equiv_command,$(realpath $(ECO_EQUIV))))
+
+endif
