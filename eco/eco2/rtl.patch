@@ -68,7 +68,7 @@ index 03ba38d..9efa3e7 100644
        INDEX_BRUTE_THRESHOLD: access_rdata = {16'd0, cfg_brute_threshold};
        INDEX_MIN_PASS:        access_rdata = {26'd0, cfg_min_pass};
 diff --git a/rtl/vse_result.sv b/rtl/vse_result.sv
-index ed3b1f1..0f2db20 100644
+index ed3b1f1..ffb4fff 100644
 --- a/rtl/vse_result.sv
 +++ b/rtl/vse_result.sv
 @@ -10,6 +10,7 @@ module vse_result (
@@ -87,23 +87,22 @@ index ed3b1f1..0f2db20 100644
  
    assign beam_count = active_slot ? beam1_count : beam0_count;
    assign beam_dist  = active_slot ? beam1_read_dist : beam0_read_dist;
-@@ -132,6 +134,7 @@ module vse_result (
-       data_rank  <= '0;
-       data_slot  <= 1'b0;
-       data_empty <= 1'b0;
-+      data_fallback <= 1'b0;
-     end else if (load_beat) begin
-       data_dist  <= empty ? 23'd0 : beam_dist;
-       data_id    <= empty ? 16'd0 : beam_id;
-@@ -139,17 +142,18 @@ module vse_result (
-       data_rank  <= rank;
-       data_slot  <= active_slot;
-       data_empty <= empty;
-+      data_fallback <= fallback[active_slot];
+@@ -142,14 +144,25 @@ module vse_result (
      end
    end
  
 -  // Reserved bits and the fallback flag are constant 0
++  // The fallback bit is loaded on the free clock with its own enable, since
++  // it was added to the routed layout where no spare register sits behind
++  // the data gate
++  always_ff @(posedge clk) begin
++    if (core_rst) begin
++      data_fallback <= 1'b0;
++    end else if (load_beat) begin
++      data_fallback <= fallback[active_slot];
++    end
++  end
++
 +  // Reserved bits are constant 0
    assign result_data[22:0]  = data_dist;
    assign result_data[23]    = 1'b0;
