@@ -13,7 +13,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include eco/sources.mk
 
-BUILD   := build/$(TOP)
+BUILD   := build/$(TOP)$(REVISION_TAG)
 LOGS    := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 STAMPS  := $(BUILD)/stamps
@@ -187,6 +187,7 @@ $(EQUIV)/report.json: $(STAMPS)/equiv.sha
 	$(file >$(EQUIV)/job.yaml,$(equiv_job))
 	$(call run,6_equiv,$(call equiv_command,$(realpath $(EQUIV))))
 
+-include flow/eco.mk
 -include flow/backend.mk
 
 # ------------------------------------------------------------------------------
@@ -224,7 +225,7 @@ ci-flow: place equiv
 
 # The cases are regenerated into a scratch folder and must equal the committed
 # ones, so that the model, the cases and the testbench never disagree.
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP)$(REVISION_TAG).toml
 CI_BUILD       := build/ci
 CI_SIGNOFF     := lock,design,bench,mutants,coverage
 
@@ -249,7 +250,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(CI_BUILD)/signoff_bench
 
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
-    check-final-selftest check-handoff-selftest
+    check-final-selftest check-handoff-selftest ci-eco
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -258,10 +259,10 @@ ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-
 # The whole sign-off of the routed layout, then the project's own checks of
 # what it does not measure. Every check runs, and the target fails if any
 # of them fails. --record goes to the command through SIGNOFF_FLAGS.
-SIGNOFF_OUT   := build/signoff/$(TOP)
+SIGNOFF_OUT   := build/signoff/$(TOP)$(REVISION_TAG)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff check-final check-final-selftest check-handoff check-handoff-selftest
+.PHONY: signoff signoff-revision check-final check-final-selftest check-handoff check-handoff-selftest
 
 check-final: $(BUILD)/final.def
 	python3 scripts/check_final.py --def $(BUILD)/final.def --leaves $(REPORTS)/final_clock_leaves.txt
@@ -270,21 +271,39 @@ check-final-selftest:
 	python3 scripts/check_final.py --selftest
 
 check-handoff: handoff
-	python3 scripts/check_handoff.py --folder $(HANDOFF) --top $(TOP) --floorplan $(BUILD)/2_floorplan.def
+	python3 scripts/check_handoff.py --folder $(HANDOFF) --top $(TOP) --floorplan build/$(TOP)/2_floorplan.def
 
 check-handoff-selftest:
 	python3 scripts/check_handoff.py --selftest
 
-signoff: backend handoff
+# One revision: its build, its whole sign-off and the project's checks of
+# its netlist and layout. A late change also proves its final netlist equal
+# to its patched RTL, and runs the four-state reset check on that RTL.
+signoff-revision: backend handoff $(if $(REVISION_TAG),eco-equiv)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in scan-shift-selftest check-final check-final-selftest check-handoff check-handoff-selftest \
-	             xcheck xcheck-selftest; do \
+	for check in scan-shift-selftest check-final check-handoff; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory xcheck TB_RTL="$(RTL_FILES)" TB_BUILD=$(BUILD)/tb || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "signoff: $(REVISION) failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(REVISION), the command and every project check passed"
+
+# Every revision in order, since each late change starts from the routed
+# database of the one before, and the self-tests and placement checks once
+REVISIONS := base eco1 eco2
+
+signoff:
+	@failed=""; \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || failed="$$failed $$revision"; \
+	done; \
+	for check in check-final-selftest check-handoff-selftest xcheck-selftest; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	python3 scripts/check_floorplan.py || failed="$$failed check_floorplan"; \
 	python3 scripts/check_size.py || failed="$$failed check_size"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command and every project check passed"
+	echo "signoff: every revision, the command and every project check passed"
 
 FORCE:
