@@ -139,11 +139,29 @@ outside the tile. The pin shapes and positions are given in the abstract view.
 8 Hand-off Views
 ================
 
-Two revisions are handed off, the base and the revision with both late changes.
-Each comes with the views below. ``make handoff`` builds those of the base in
-``build/vse_tile/handoff``, and ``scripts/check_handoff.py`` checks that each is
-there and that the abstract leaves every reserved M7 track free. The views of
-the revision with the late changes are not built yet.
+Three revisions are built from one netlist freeze. The base and eco2 are
+shipped, and eco1 is the step between them. The table below gives what each
+carries.
+
+==========  ==================================================================  ==========================
+Revision    Content                                                             Views in
+==========  ==================================================================  ==========================
+base        The frozen design                                                   ``build/vse_tile/handoff``
+eco1        The walk's pass count counts only passing entries not yet visited   ``build/vse_tile_eco1/handoff``
+eco2        Eco1 and a sticky fallback flag per slot, in STATUS[4:3] and        ``build/vse_tile_eco2/handoff``
+            result bit 53
+==========  ==================================================================  ==========================
+
+Eco1 and eco2 are ECOs on the routed database of the base. They keep the
+base's outline, pins, macro places and clock tree, so that an abstract, a pin
+plan or a clock budget taken from the base serves every revision. The
+functional changes are given in *vse_tile Interface*, section 1, and
+*vse_tile Specification*, section 4.6.
+
+``make handoff`` builds the views of all three revisions, each in its own
+folder, and ``scripts/check_handoff.py`` checks in each that every view is
+there and that the abstract leaves every reserved M7 track free. Each folder
+holds the views below.
 
 =========================  ====================================================================
 View                       Content
@@ -152,11 +170,14 @@ GDS                        Full layout with the macros merged
 Abstract (LEF)             Outline, pins, obstructions, reserved M7 tracks left free
 Timing (Liberty)           Port timing at the slow, typical and fast corners
 Netlist (Verilog)          Final netlist with scan
+Parasitics (SPEF)          Extracted parasitics of the final layout
 Constraints (SDC)          Clocks, port budgets and modes of the tile
-Sign-off reports           Report of the sign-off command for the revision
-Run records                Records of the runs that decided the layout
-Equivalence                Proof of each late change against its patched RTL
 =========================  ====================================================================
+
+The sign-off reports of each revision are written by ``make signoff`` to
+``build/signoff``, and their excerpts and the run records are in ``runs/``.
+The equivalence of each late change with its patched RTL is proved by
+``make eco-equiv``.
 
 The macro timing inside these views rests on typical-only SRAM models, so the
 timing figures are estimates. The timing models are written one corner to a

@@ -773,10 +773,17 @@ The checks below cover what the sign-off command does not measure.
   8.9 at every register and macro clock pin are read from the final database
   (``make check-final``). Its self-test must see each of these checks fail on
   the inputs in ``tests/cases/check_final``.
-* The hand-off views of the base are all built, and the abstract obstructs
-  none of the reserved M7 tracks (``make check-handoff``). Its self-test must
-  fail on a blocked abstract in ``tests/cases/check_handoff``.
-* The size of each late change is read from its netlist.
+* The hand-off views of each revision are all built, and the abstract
+  obstructs none of the reserved M7 tracks (``make check-handoff``). Its
+  self-test must fail on a blocked abstract in ``tests/cases/check_handoff``.
+* Each late change is proved equal to its patched RTL by the equivalence
+  checker (``make eco-equiv``), besides the sign-off command's own equivalence
+  checks. Its cells added and moved are held to 250 by a goal of its sign-off
+  configuration.
+* Each late change's patches apply to the frozen sources, its model writes its
+  cases again, and its testbench passes (``make ci-eco``).
+* The scan shift simulation, the four-state reset check and ``check_final``
+  also run on each late change's netlist and layout.
 
 9.5 Sign-off
 ------------
