@@ -270,7 +270,7 @@ check-final: $(BUILD)/final.def
 check-final-selftest:
 	python3 scripts/check_final.py --selftest
 
-check-handoff: handoff
+check-handoff: handoff-revision
 	python3 scripts/check_handoff.py --folder $(HANDOFF) --top $(TOP) --floorplan build/$(TOP)/2_floorplan.def
 
 check-handoff-selftest:
@@ -279,7 +279,7 @@ check-handoff-selftest:
 # One revision: its build, its whole sign-off and the project's checks of
 # its netlist and layout. A late change also proves its final netlist equal
 # to its patched RTL, and runs the four-state reset check on that RTL.
-signoff-revision: backend handoff $(if $(REVISION_TAG),eco-equiv)
+signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in scan-shift-selftest check-final check-handoff; do \

@@ -300,9 +300,18 @@ VIEW_LIBS_typical = $(TYPICAL_LIBS)
 VIEW_LIBS_fast    = $(FAST_LIBS)
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef .sdc _slow.lib _typical.lib _fast.lib)
 
-.PHONY: handoff
+.PHONY: handoff handoff-revision
 
-handoff: $(HANDOFF_FILES)
+handoff-revision: $(HANDOFF_FILES)
+
+# From the base, the views of every revision, each in its own folder
+ifeq ($(REVISION),base)
+handoff: handoff-revision
+	$(MAKE) --no-print-directory REVISION=eco1 handoff-revision
+	$(MAKE) --no-print-directory REVISION=eco2 handoff-revision
+else
+handoff: handoff-revision
+endif
 
 $(VIEW_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
