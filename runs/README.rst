@@ -166,6 +166,28 @@ area without the macros, in um2.
      - 45,122
      - 6,722
      - `r12`_
+   * - R13
+     - 08e1852
+     - eco1 on the routed base, whole sign-off and project checks pass
+     - +92.3 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 45,124
+     - 6,722
+     - `r13`_
+   * - R14
+     - 08e1852
+     - eco2 on eco1, whole sign-off and project checks pass
+     - +84.8 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 45,126
+     - 6,722
+     - `r14`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -179,3 +201,5 @@ area without the macros, in um2.
 .. _r10: r10_signoff_pass.rst
 .. _r11: r11_clock_balance.rst
 .. _r12: r12_clean_signoff.rst
+.. _r13: r13_eco1.rst
+.. _r14: r14_eco2.rst

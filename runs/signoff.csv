@@ -19,3 +19,45 @@ vse_tile,synth_cells,38218
 vse_tile,timed_endpoints,41543
 vse_tile,walk_cycles_per_distance,16.6171
 vse_tile,wire_length_um,559984
+vse_tile_eco1,bench_lanes,32
+vse_tile_eco1,bench_stream_cycles,2428
+vse_tile_eco1,bench_stream_distances,605
+vse_tile_eco1,bench_walk_cycles,4467
+vse_tile_eco1,bench_walk_distances,340
+vse_tile_eco1,cell_area_um2,6722.27
+vse_tile_eco1,core_area_um2,54520.9
+vse_tile_eco1,die_area_um2,56612.7
+vse_tile_eco1,eco_cells,2
+vse_tile_eco1,excepted_endpoints,708
+vse_tile_eco1,exceptions,18
+vse_tile_eco1,hold_slack_ns,0.008017
+vse_tile_eco1,max_delays_ns,13.5
+vse_tile_eco1,period_ns,1
+vse_tile_eco1,power_mw,141.566
+vse_tile_eco1,setup_slack_ns,0.092349
+vse_tile_eco1,stream_efficiency,1.00331
+vse_tile_eco1,synth_cells,38261
+vse_tile_eco1,timed_endpoints,41543
+vse_tile_eco1,walk_cycles_per_distance,13.1382
+vse_tile_eco1,wire_length_um,559990
+vse_tile_eco2,bench_lanes,32
+vse_tile_eco2,bench_stream_cycles,2428
+vse_tile_eco2,bench_stream_distances,605
+vse_tile_eco2,bench_walk_cycles,4467
+vse_tile_eco2,bench_walk_distances,340
+vse_tile_eco2,cell_area_um2,6722.4
+vse_tile_eco2,core_area_um2,54520.9
+vse_tile_eco2,die_area_um2,56612.7
+vse_tile_eco2,eco_cells,5
+vse_tile_eco2,excepted_endpoints,716
+vse_tile_eco2,exceptions,18
+vse_tile_eco2,hold_slack_ns,0.008017
+vse_tile_eco2,max_delays_ns,13.5
+vse_tile_eco2,period_ns,1
+vse_tile_eco2,power_mw,141.566
+vse_tile_eco2,setup_slack_ns,0.084821
+vse_tile_eco2,stream_efficiency,1.00331
+vse_tile_eco2,synth_cells,38284
+vse_tile_eco2,timed_endpoints,41551
+vse_tile_eco2,walk_cycles_per_distance,13.1382
+vse_tile_eco2,wire_length_um,560532
