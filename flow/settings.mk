@@ -16,8 +16,10 @@ export THREADS          := 8
 REVISION                ?= base
 REVISION_TAG            := $(if $(filter-out base,$(REVISION)),_$(REVISION))
 
-export RTL_DIR          ?= $(if $(REVISION_TAG),build/$(TOP)$(REVISION_TAG)/src/rtl,rtl)
-export RTL_FILES        ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
+# Set here, not taken from the environment, since a make call of one
+# revision passes its own to the make calls of the others
+export RTL_DIR          := $(if $(REVISION_TAG),build/$(TOP)$(REVISION_TAG)/src/rtl,rtl)
+export RTL_FILES         = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 export FUNC_SDC         ?= constraints/func.sdc
 export SIGNOFF_SDC_DIR  := /opt/signoff
