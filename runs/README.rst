@@ -188,6 +188,17 @@ area without the macros, in um2.
      - 45,126
      - 6,722
      - `r14`_
+   * - R15
+     - cc2002d, 0ea6b31
+     - Release runs: base passes, late changes fail on the base RTL, repeat passes
+     - +92.3, +92.3, +84.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 45,126
+     - 6,722
+     - `r15`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -203,3 +214,4 @@ area without the macros, in um2.
 .. _r12: r12_clean_signoff.rst
 .. _r13: r13_eco1.rst
 .. _r14: r14_eco2.rst
+.. _r15: r15_release.rst
