@@ -291,7 +291,7 @@ signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 
 # Every revision in order, since each late change starts from the routed
 # database of the one before, and the self-tests and placement checks once
-REVISIONS := base eco1 eco2
+REVISIONS := base eco1 eco2 eco3
 
 signoff:
 	@failed=""; \

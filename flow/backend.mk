@@ -178,7 +178,7 @@ $(BUILD)/9_route.odb $(BUILD)/9_route.def &: $(STAMPS)/route.sha
 # 9 Mending the last router markers
 # ------------------------------------------------------------------------------
 
-MEND_SETTINGS := ROUTE_LAYERS CLOCK_LAYERS THREADS DECAP_CELLS FILL_CELLS TAP_CELL MEND_ROUNDS
+MEND_SETTINGS := ROUTE_LAYERS CLOCK_LAYERS THREADS DECAP_CELLS FILL_CELLS TAP_CELL MEND_ROUNDS METAL_ONLY
 
 mend: $(BUILD)/9_mend.odb
 
@@ -309,6 +309,7 @@ ifeq ($(REVISION),base)
 handoff: handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco1 handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco2 handoff-revision
+	$(MAKE) --no-print-directory REVISION=eco3 handoff-revision
 else
 handoff: handoff-revision
 endif

@@ -104,6 +104,9 @@ proc signal_nets {inst} {
 # on the same nets sits at a pin that cannot be reached where its cell
 # stands, so the signal cells under it then move by a few sites. Fill goes
 # back at the end as plain fillers, which carry no metal but the rails.
+# After a metal-only change the rounds only route the nets again, and cells
+# and fill stay as they are
+set metal_only [expr {$::env(METAL_ONLY) eq "1"}]
 set markers [read_markers $::env(ROUTE_DRC)]
 puts "drc_mend: [llength $markers] markers from the routed database"
 set previous {}
@@ -114,6 +117,7 @@ for {set round 1} {[llength $markers] && $round <= $::env(MEND_ROUNDS)} {incr ro
     foreach marker $markers {
         lassign $marker names x0 y0 x1 y1
         lappend nets {*}$names
+        if {$metal_only} continue
         foreach inst [cells_in [expr {$x0 - $scale}] [expr {$y0 - $scale / 4}] [expr {$x1 + $scale}] [expr {$y1 + $scale / 4}]] {
             if {[is_filler $inst]} {
                 odb::dbInst_destroy $inst
@@ -150,7 +154,9 @@ for {set round 1} {[llength $markers] && $round <= $::env(MEND_ROUNDS)} {incr ro
     set markers  [read_markers $reports/9_mend_drc.rpt]
 }
 
-filler_placement $::env(FILL_CELLS)
+if {!$metal_only} {
+    filler_placement $::env(FILL_CELLS)
+}
 check_placement -verbose
 global_connect
 

@@ -6,14 +6,14 @@
 # Included by the Makefile ahead of the back-end stages, whose final stage
 # and scan shift take FINAL_INPUT and CHAIN_REPORT from here
 
-.PHONY: eco eco-equiv eco-route
+.PHONY: eco eco-equiv eco-route eco-masks
 
 # ------------------------------------------------------------------------------
-# Both changes
+# Every change
 # ------------------------------------------------------------------------------
 
-# eco1 starts from the base's final database and eco2 from eco1's, each in a
-# make call of its own. The base must be built first.
+# eco1 starts from the base's final database, eco2 from eco1's and eco3 from
+# eco2's, each in a make call of its own. The base must be built first.
 ECO_TARGETS := backend eco-equiv handoff
 
 ifeq ($(REVISION),base)
@@ -21,18 +21,21 @@ ifeq ($(REVISION),base)
 eco:
 	$(MAKE) --no-print-directory REVISION=eco1 $(ECO_TARGETS)
 	$(MAKE) --no-print-directory REVISION=eco2 $(ECO_TARGETS)
+	$(MAKE) --no-print-directory REVISION=eco3 $(ECO_TARGETS)
 
 eco-equiv:
 	$(MAKE) --no-print-directory REVISION=eco1 eco-equiv
 	$(MAKE) --no-print-directory REVISION=eco2 eco-equiv
+	$(MAKE) --no-print-directory REVISION=eco3 eco-equiv
 
 else
 
 ECO_START_eco1 := build/$(TOP)
 ECO_START_eco2 := build/$(TOP)_eco1
+ECO_START_eco3 := build/$(TOP)_eco2
 ECO_START      := $(ECO_START_$(REVISION))
 ifeq ($(ECO_START),)
-$(error REVISION is base, eco1 or eco2, not $(REVISION))
+$(error REVISION is base, eco1, eco2 or eco3, not $(REVISION))
 endif
 
 ECO_EDIT     := eco/$(REVISION)/edit.tcl
@@ -48,7 +51,7 @@ $(STAMPS)/synth.sha: $(call eco_stamp,$(REVISION))
 
 ECO_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE ROUTE_LAYERS THREADS CLOCK_RC_LAYER \
                 CLOCK_LAYERS HOLD_CELLS DECAP_CELLS FILL_CELLS TAP_CELL RCX_RULES ROUTED_REPAIR MEND_ROUNDS \
-                SETUP_MARGIN HOLD_MARGIN
+                SETUP_MARGIN HOLD_MARGIN METAL_ONLY
 
 eco-route: $(BUILD)/9_eco.odb
 
@@ -92,5 +95,26 @@ $(ECO_EQUIV)/report.json: $(STAMPS)/eco_equiv.sha
 	$(shell mkdir -p $(ECO_EQUIV))
 	$(file >$(ECO_EQUIV)/job.yaml,$(equiv_job))
 	$(call run,eco_equiv,$(call equiv_command,$(realpath $(ECO_EQUIV))))
+
+
+# ------------------------------------------------------------------------------
+# Masks of the change
+# ------------------------------------------------------------------------------
+
+# Layers whose shapes differ from the start's GDS, the masks that the change
+# costs
+KLAYOUT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
+MASKS_COMMAND   = python3 scripts/mask_diff.py --old $(ECO_START)/final.gds --new $(BUILD)/final.gds \
+                  --top $(TOP) --layers $(KLAYOUT_LAYERS)
+
+eco-masks: $(REPORTS)/eco_masks.txt
+
+$(STAMPS)/eco_masks.sha: $(BUILD)/final.gds $(ECO_START)/final.gds FORCE
+	$(call stamp,$(BUILD)/final.gds $(ECO_START)/final.gds scripts/mask_diff.py,$(MASKS_COMMAND))
+
+$(REPORTS)/eco_masks.txt: $(STAMPS)/eco_masks.sha
+	$(MASKS_COMMAND) > $@.new
+	mv $@.new $@
+	cat $@
 
 endif

@@ -342,6 +342,21 @@ dict for {name entry} $cells_after {
     }
 }
 
+# A metal-only change keeps every cell as it stands
+set metal_only [expr {$::env(METAL_ONLY) eq "1"}]
+if {$metal_only} {
+    set gone {}
+    foreach name [dict keys $cells_before] {
+        if {![dict exists $cells_after $name]} {
+            lappend gone $name
+        }
+    }
+    if {[llength $added] || [llength $resized] || [llength $gone]} {
+        error "eco: a metal-only edit added [llength $added], resized [llength $resized] and removed\
+            [llength $gone] cells: [lrange [concat $added $resized $gone] 0 9]"
+    }
+}
+
 set changed {}
 dict for {name pins} $nets_after {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
@@ -410,6 +425,37 @@ set reroute [lsort -unique $reroute]
 # Incremental route
 # ------------------------------------------------------------------------------
 
+# A metal-only change has its nets' routes guided no higher than their old
+# wires went, so that the masks above those stay as they are. The layers above
+# lose their global-route capacity, since a layer range would reach the
+# detailed router too, which then routes every net again.
+if {$metal_only} {
+    set top_level 0
+    foreach name $reroute {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                set top_level [$layer getRoutingLevel]
+                set top_layer [$layer getName]
+            }
+        }
+    }
+    if {$top_level < 2} {
+        error "eco: the nets of the metal-only change have no wires to follow"
+    }
+    set route_top [[ord::get_db_tech] findLayer [lindex [split $::env(ROUTE_LAYERS) -] 1]]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getRoutingLevel] > $top_level && [$layer getRoutingLevel] <= [$route_top getRoutingLevel]} {
+            set_global_routing_layer_adjustment [$layer getName] 1.0
+        }
+    }
+    puts "eco: metal-only nets guided up to $top_layer"
+}
+
 foreach name $reroute {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -461,6 +507,15 @@ foreach corner {slow fast} {
         [worst_slack -min -corner $corner] < min($hold, $::env(HOLD_MARGIN))} {
         incr misses
     }
+}
+# Repair would add or resize cells, so a metal-only change that misses stops
+# here with the paths that need it
+if {$misses && $metal_only} {
+    foreach corner {slow fast} {
+        report_checks -path_delay min_max -corner $corner -format full_clock_expanded
+    }
+    error "eco: the metal-only change misses the repair margins ($misses corners), see\
+        $reports/${stage}_setup_*.txt and ${stage}_hold_*.txt"
 }
 if {$misses && $::env(ROUTED_REPAIR) ne ""} {
     eval $::env(ROUTED_REPAIR)
@@ -532,6 +587,10 @@ foreach corner {slow fast} {
     puts $table [format "%-16s %8.1f %8.1f" "${corner}_hold" $hold [worst_slack -min -corner $corner]]
 }
 close $table
+
+if {$metal_only && [llength [concat $added $removed $resized $moved]] + $fill_changed} {
+    error "eco: the metal-only change moved or changed cells or fill, see $reports/${stage}_figures.txt"
+}
 
 puts "eco: added [llength $added] [lrange $added 0 19]"
 puts "eco: moved [llength $moved] [lrange $moved 0 19]"

@@ -11,7 +11,7 @@ export TOP              := vse_tile
 export LANES            := 32
 export THREADS          := 8
 
-# The base, or a late change (eco1, eco2) on the routed base, built in a
+# The base, or a late change (eco1, eco2, eco3) on the routed base, built in a
 # folder of its own from the patched copy of the sources
 REVISION                ?= base
 REVISION_TAG            := $(if $(filter-out base,$(REVISION)),_$(REVISION))
@@ -20,6 +20,11 @@ REVISION_TAG            := $(if $(filter-out base,$(REVISION)),_$(REVISION))
 # revision passes its own to the make calls of the others
 export RTL_DIR          := $(if $(REVISION_TAG),build/$(TOP)$(REVISION_TAG)/src/rtl,rtl)
 export RTL_FILES         = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+# Eco3 keeps the base layers of eco2. Its ECO and mend stages then refuse any
+# change of a cell or of the fill, and a timing miss stops them in place of
+# repair.
+export METAL_ONLY       := $(if $(filter eco3,$(REVISION)),1,0)
 
 export FUNC_SDC         ?= constraints/func.sdc
 export SIGNOFF_SDC_DIR  := /opt/signoff
