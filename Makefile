@@ -229,7 +229,7 @@ SIGNOFF_CONFIG := signoff/$(TOP)$(REVISION_TAG).toml
 CI_BUILD       := build/ci
 CI_SIGNOFF     := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-floorplan ci-early ci-signoff
+.PHONY: ci ci-model ci-floorplan ci-early ci-signoff mask-diff-selftest
 
 ci-model:
 	python3 model/test_vse_model.py
@@ -249,8 +249,11 @@ ci-early: ci-flow
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(CI_BUILD)/signoff_bench
 
+mask-diff-selftest:
+	python3 scripts/mask_diff.py --selftest
+
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
-    check-final-selftest check-handoff-selftest ci-eco
+    check-final-selftest check-handoff-selftest mask-diff-selftest ci-eco
 
 # ------------------------------------------------------------------------------
 # Sign-off

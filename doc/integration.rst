@@ -105,8 +105,25 @@ tile spends the whole 3% from the M9 pieces under the pads down to the cell
 rails and macro pins. The drop in the bumps, the package and any chip metal
 above the pads is not part of it and must be held by the chip's own budget. A
 coarser bump grid than assumed invalidates the tile's drop figure, which must
-then be computed again. The tile's power at full load has not yet been
-measured. Its 21 macros are budgeted at 50 mW.
+then be computed again.
+
+The table below gives the tile's power on the sustained workload of the
+testbench (``+test=workload``, both slots busy, ``clk`` at 1.0 GHz), at the
+typical corner (TT), from the sign-off run R12 of the base. The macros' part
+is the 50 mW of macro power assumed by *vse_tile Specification*, 8.7, and
+81.5 mW from the power tables of the SRAM views, neither of which is a
+measured figure of the memories, so it and the total are estimates. The
+tile's drop analysis is fed with this power. The late changes differ from
+the base by less than 0.2 mW (runs R13, R14 and R16).
+
+==============================  ==========
+Part                            Power (mW)
+==============================  ==========
+Macros, assumed power           50.0
+Macros, SRAM view tables        81.5
+Standard cells                  9.9
+Total                           141.4
+==============================  ==========
 
 6 Routing over the Tile
 =======================
@@ -139,9 +156,9 @@ outside the tile. The pin shapes and positions are given in the abstract view.
 8 Hand-off Views
 ================
 
-Three revisions are built from one netlist freeze. The base and eco2 are
-shipped, and eco1 is the step between them. The table below gives what each
-carries.
+Four revisions are built from one netlist freeze. From release 1.1 the base
+and eco3 are shipped. Eco1 and eco2 are the steps between them and stay
+buildable with their views. The table below gives what each carries.
 
 ==========  ==================================================================  ==========================
 Revision    Content                                                             Views in
@@ -150,15 +167,17 @@ base        The frozen design                                                   
 eco1        The walk's pass count counts only passing entries not yet visited   ``build/vse_tile_eco1/handoff``
 eco2        Eco1 and a sticky fallback flag per slot, in STATUS[4:3] and        ``build/vse_tile_eco2/handoff``
             result bit 53
+eco3        Eco2 with ID version 3, a metal-only change                         ``build/vse_tile_eco3/handoff``
 ==========  ==================================================================  ==========================
 
 Eco1 and eco2 are ECOs on the routed database of the base. They keep the
 base's outline, pins, macro places and clock tree, so that an abstract, a pin
-plan or a clock budget taken from the base serves every revision. The
-functional changes are given in *vse_tile Interface*, section 1, and
-*vse_tile Specification*, section 4.6.
+plan or a clock budget taken from the base serves every revision. Eco3 keeps
+every cell and the fill of eco2, and changes only wires and vias on M2 to M5
+and V1 to V4. The functional changes are given in *vse_tile Interface*,
+section 1, and *vse_tile Specification*, section 4.6.
 
-``make handoff`` builds the views of all three revisions, each in its own
+``make handoff`` builds the views of all four revisions, each in its own
 folder, and ``scripts/check_handoff.py`` checks in each that every view is
 there and that the abstract leaves every reserved M7 track free. Each folder
 holds the views below.

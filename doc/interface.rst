@@ -19,22 +19,26 @@ status register, which lives in the ``hclk`` domain.
 
 All buses are little-endian. Bit 0 of a field is its least significant bit.
 
-The tile is built in three revisions: the base revision, revision eco1 and
-revision eco2. Eco1 changes only how the graph walk counts passing entries
+The tile is built in four revisions: the base revision and revisions eco1,
+eco2 and eco3. Eco1 changes only how the graph walk counts passing entries
 (*vse_tile Specification*, 4.4), and its ports, registers and formats are
 those of the base. Eco2 contains eco1 and adds a sticky fallback flag for each
-slot, which is read in STATUS and carried in every result beat. The base and
-eco2 are shipped. The table below lists what differs among them.
+slot, which is read in STATUS and carried in every result beat. Eco3 is eco2
+with a version of its own in the ID register, so that software can tell
+whether the fallback flags exist. From release 1.1 the base and eco3 are
+shipped, and eco3 takes the place of eco2. The table below lists what differs
+among them.
 
-=========  ==================================  ===================================
-Revision   Walk pass count                     Fallback flags
-=========  ==================================  ===================================
-base       Every tested entry that passes      None, STATUS[4:3] and bit 53 read 0
-eco1       New entries only                    None, STATUS[4:3] and bit 53 read 0
-eco2       New entries only                    STATUS[4:3], result bit 53
-=========  ==================================  ===================================
+=========  ==============================  ===================================  ==============
+Revision   Walk pass count                 Fallback flags                       ID, 32 lanes
+=========  ==============================  ===================================  ==============
+base       Every tested entry that passes  None, STATUS[4:3] and bit 53 read 0  0x0565_2001
+eco1       New entries only                None, STATUS[4:3] and bit 53 read 0  0x0565_2001
+eco2       New entries only                STATUS[4:3], result bit 53           0x0565_2001
+eco3       New entries only                STATUS[4:3], result bit 53           0x0565_2003
+=========  ==============================  ===================================  ==============
 
-The ID register reads the same value in all three revisions.
+A driver reads the fallback flags only where ID.version is 3 or more.
 
 2 Ports
 =======
@@ -186,7 +190,7 @@ Bits          Field       Meaning
 [47:40]       tag         The query's tag
 [51:48]       rank        0 to 15
 [52]          slot        Slot that ran the query
-[53]          fallback    Fallback flag of the slot in eco2, 0 in base and eco1
+[53]          fallback    Fallback flag of the slot in eco2 and eco3, 0 in base and eco1
 [54]          empty       1 when the beam holds fewer entries than rank + 1
 [63:55]       reserved    0
 ============  ==========  ======================================================
@@ -195,8 +199,8 @@ An empty beat carries distance 0 and ID 0. Frames never interleave. When both
 slots finish in the same cycle, slot 0's frame is sent first. A slot is free
 for a new query in the cycle after its last beat has been accepted.
 
-In eco2 each beat carries the fallback flag of the frame's slot (6.4) as it
-stands when the beat is loaded into the result output register. The flag is
+In eco2 and eco3 each beat carries the fallback flag of the frame's slot
+(6.4) as it stands when the beat is loaded into the result output register. The flag is
 set when the query starts as a brute scan, and the slot stays busy until its
 last beat, so every beat of a brute scan's frame carries 1. A walked query's
 frame carries 1 when an earlier brute scan in the same slot set the flag and
@@ -270,8 +274,8 @@ Offset   Name                  Access  Reset       Domain
 0x28     FABRIC_STATUS         W1C     0           ``hclk``
 =======  ====================  ======  ==========  ======================================
 
-In eco2 the fallback field of STATUS is write-1-to-clear, and the other STATUS
-bits stay read-only.
+In eco2 and eco3 the fallback field of STATUS is write-1-to-clear, and the
+other STATUS bits stay read-only.
 
 6.2 Fields
 ----------
@@ -281,7 +285,7 @@ The fields are listed below.
 ====================  =======  ==============  ===============================================
 Register              Bits     Field           Meaning
 ====================  =======  ==============  ===============================================
-ID                    [7:0]    version         1
+ID                    [7:0]    version         3 in eco3, 1 in base, eco1 and eco2
 ID                    [15:8]   lanes           Distance lanes, 32 or 16
 ID                    [31:16]  device          0x0565
 CTRL                  [0]      enable          The intake accepts headers only while set
@@ -290,7 +294,8 @@ STATUS                [0]      load_busy       A load is pending or running
 STATUS                [1]      slot0_busy      Slot 0 holds a query
 STATUS                [2]      slot1_busy      Slot 1 holds a query
 STATUS                [4:3]    fallback        Flags of slot 0 (bit 3) and slot 1 (bit 4) in
-                                               eco2, write 1 to clear (6.4), 0 in base and eco1
+                                               eco2 and eco3, write 1 to clear (6.4), 0 in base
+                                               and eco1
 ERROR                 [0]      axi             A read beat returned an error response
 BRUTE_THRESHOLD       [15:0]   threshold       A query whose count is below this runs as a brute scan
 MIN_PASS              [5:0]    min_pass        A list with fewer passing entries is expanded two hops
@@ -301,7 +306,8 @@ QUERY_COUNT           [15:0]   count           Frames sent since reset, wraps
 FABRIC_STATUS         [0]      core_reset      The core was in reset since this bit was cleared
 ====================  =======  ==============  ===============================================
 
-The ID reset value is 0x0565_2001 with 32 lanes and 0x0565_1001 with 16.
+The ID reads 0x0565_2003 in eco3 with 32 lanes and 0x0565_1003 with 16. The
+other revisions read 0x0565_2001 and 0x0565_1001.
 
 6.3 Access Timing
 -----------------
@@ -380,7 +386,7 @@ Both slots' requests at the AR channel    Fixed order: load, lists, vectors, slo
 ``por_n`` is asserted only together with the reset of the network-on-chip
 router that serves the AXI port. It resets the whole tile, and it alone resets
 the AXI read address register, the burst tracking and the bridge handshake. In
-eco2 it clears both fallback flags.
+eco2 and eco3 it clears both fallback flags.
 
 8.2 Core Reset Alone
 --------------------
@@ -404,7 +410,7 @@ AXI read data              ``axi_rready`` high. Every beat of every burst that w
                            the reset, or accepted during it, is taken and discarded before any
                            new request is issued.
 AHB bridge                 The core half acknowledges each access with the error bit set.
-Fallback flags (eco2)      Cleared.
+Fallback flags (eco2/3)    Cleared.
 FABRIC_STATUS.core_reset   Set.
 =========================  =======================================================================
 
@@ -422,7 +428,7 @@ AHB slave                  Returns to idle. ``ahb_hreadyout`` is low until the r
 Bridge request             A request already raised to the core keeps its address and data until
                            its acknowledge has fallen. Its outcome is not reported.
 Core registers             Keep their values.
-Fallback flags (eco2)      Keep their values.
+Fallback flags (eco2/3)    Keep their values.
 FABRIC_STATUS              Cleared.
 =========================  =======================================================================
 

@@ -227,8 +227,8 @@ node *x* is the following.
    order (entry 0 first).
 2. An entry that passes and was not visited is *new*.
 3. An entry that fails and was not visited is a *two-hop candidate*.
-4. The pass count is the number of new entries of step 2 in revisions eco1
-   and eco2 (4.6). A passing entry that was visited before its test, by an
+4. The pass count is the number of new entries of step 2 in revisions eco1,
+   eco2 and eco3 (4.6). A passing entry that was visited before its test, by an
    earlier list or by an earlier copy in the same list, does not count. In the
    base revision the pass count is the number of tested entries that pass,
    whether visited or not, and an entry that appears twice counts twice.
@@ -267,23 +267,27 @@ vector fetches into the candidate queue.
 4.6 Revisions
 -------------
 
-The tile is built in three revisions, and the base and eco2 are shipped. The
-table below gives what each one contains.
+The tile is built in four revisions. From release 1.1 the base and eco3 are
+shipped, and eco1 and eco2 stay buildable with their views. The table below
+gives what each one contains and what its ID register reads with 32 lanes.
 
-=========  ============================================================
-Revision   Content
-=========  ============================================================
-base       The design as frozen
-eco1       The base with the pass count of 4.4 taken over new entries
+=========  ============================================================  ===========
+Revision   Content                                                       ID
+=========  ============================================================  ===========
+base       The design as frozen                                          0x0565_2001
+eco1       The base with the pass count of 4.4 taken over new entries    0x0565_2001
            only
-eco2       Eco1 with a sticky fallback flag for each slot
-=========  ============================================================
+eco2       Eco1 with a sticky fallback flag for each slot                0x0565_2001
+eco3       Eco2 with ID version 3                                        0x0565_2003
+=========  ============================================================  ===========
 
 In eco2 the decision of 4.2 also sets the slot's fallback flag when the query
 runs as a brute scan. Software reads and clears the flags in STATUS, and each
 result beat carries the flag of its slot. Their timing, clearing and resets
 are given in *vse_tile Interface*, sections 4, 6.4 and 8. The flag does not
 change the search, so eco2 returns the same nodes and distances as eco1.
+Eco3 behaves exactly as eco2 but for the version field of ID, so that a driver
+can tell whether the flags exist (*vse_tile Interface*, 6.2).
 
 Each late revision is built from the frozen sources with its patches applied
 in a copy of its own, and its testbench reads that copy's cases (9.3).
@@ -614,7 +618,10 @@ held by the project's size check, which allows the synthesized netlist 1.5
 times the estimate, 75,000 cells. SLVT cells may
 be at most 35% of the cell count. A late change may add or move at most 250
 cells and must not move a macro, and its new flip-flops join existing clock
-leaves and scan chains.
+leaves and scan chains. A metal-only change, such as eco3, keeps every cell
+and the fill where they are, uses only placed spare cells and the tie nets,
+and may reroute at most 250 nets. Its routes go no higher than the old wires
+of the nets that it touches, and the M8 and M9 mesh stays as it is.
 
 Each of the walker, result and AHB units has 24 spare cells placed beside it
 for the late changes: 4 NAND2, 4 NOR2, 4 inverters, 2 AO21, 2 OA21, 2 XOR2,
@@ -721,12 +728,15 @@ Run                     Content                                                 
                         cycle after release
 ``+test=por``           ``rst_n`` and ``hresetn`` overlapping with bursts outstanding,    R2-3
                         ``por_n`` with the reset of the router model
-``+test=walk_visited``  Eco1 and eco2: lists whose passing entries were visited before
+``+test=walk_visited``  Eco1 to eco3: lists whose passing entries were visited before
                         their test, by an earlier list or an earlier copy in the same
                         list, so that only the new pass count falls below MIN_PASS
-``+test=fallback``      Eco2: brute and walked queries in each slot with their flags in
-                        frames and STATUS, write-1-to-clear of each bit, a clear in the
-                        cycle of a brute decision, each reset alone
+``+test=fallback``      Eco2 and eco3: brute and walked queries in each slot with their
+                        flags in frames and STATUS, write-1-to-clear of each bit, a
+                        clear in the cycle of a brute decision, each reset alone
+``+test=id_version``    Eco3: ID read after each power-on reset, during and after a
+                        core reset alone, around a fabric reset that cuts one read, and
+                        back to back during traffic
 ======================  ================================================================  ================
 
 The whole list is also run on a second build with ``LANES`` = 16 (DR-8), by
@@ -736,10 +746,13 @@ The base runs the first eleven. Eco1 adds ``walk_visited``, whose case is
 chosen so that the base and the new pass count give different frames. Eco2
 runs ``walk_visited`` after ``fallback`` in one run (``+test=fallback
 +then=walk_visited``), because the sign-off command takes at most twelve runs.
-In eco1 and eco2 every run also names the folder of that revision's cases with
-``+cases=``. In eco2 the testbench checks bit 53 of every beat and the STATUS
-flags of every run against the flags it derives from the model's brute
-decisions, the STATUS writes seen on the bus and the resets.
+Eco3 runs them as eco2 does, and ``id_version`` ahead of ``registers`` in one
+run (``+test=id_version +then=registers``), with the ID checks of the other
+runs expecting version 3. In the late changes every run also names the folder
+of that revision's cases with ``+cases=``. From eco2 on, the testbench checks
+bit 53 of every beat and the STATUS flags of every run against the flags it
+derives from the model's brute decisions, the STATUS writes seen on the bus
+and the resets.
 
 The fallback run places a clear in the cycle of a brute decision by timing
 alone (*vse_tile Interface*, 6.3). It repeats one brute query in slot 0 with
@@ -779,7 +792,14 @@ The checks below cover what the sign-off command does not measure.
 * Each late change is proved equal to its patched RTL by the equivalence
   checker (``make eco-equiv``), besides the sign-off command's own equivalence
   checks. Its cells added and moved are held to 250 by a goal of its sign-off
-  configuration.
+  configuration. For eco3 the goals hold cells added, removed, resized and
+  moved to 0 and rerouted nets to 250, and its ``[frozen]`` table keeps the
+  base layers and the M8 and M9 mesh.
+* The ECO and mend stages of a metal-only change stop with an error on any
+  change of a cell or of the fill, and on a timing miss, in place of repair.
+* The layers whose shapes differ from the start's GDS are listed for each late
+  change (``make eco-masks``). Its self-test must see a changed wire, via
+  and cell each on their own layer (``scripts/mask_diff.py --selftest``).
 * Each late change's patches apply to the frozen sources, its model writes its
   cases again, and its testbench passes (``make ci-eco``).
 * The scan shift simulation, the four-state reset check and ``check_final``
@@ -791,23 +811,25 @@ The checks below cover what the sign-off command does not measure.
 The level ``vse_tile`` is signed off by ``signoff/vse_tile.toml``, which
 includes the locked ``signoff/vse_tile.limits.toml``. The design is signed off
 when one rebuild from a clean checkout gives SIGNOFF PASS for the base and for
-both late changes, and the checks of 9.4 pass. Until then each miss stands in
+every late change, and the checks of 9.4 pass. Until then each miss stands in
 ``signoff/pending`` with its figure.
 
-Two late changes follow on the routed database. The first changes the pass
+Three late changes follow on the routed database. The first changes the pass
 count of 4.4 so that passing entries already visited no longer count, and is
 applied to the base database. The second adds a sticky fallback flag for each
 slot, set when a query ran as a brute scan, and is applied to the result of the
-first. Each is signed off by a configuration of its own
-(``signoff/vse_tile_eco1.toml``, ``signoff/vse_tile_eco2.toml``) with the same
-limits and a ``[frozen]`` table. The base revision and the revision with both
-changes are shipped.
+first. The third gives the ID register version 3, as a metal-only change on
+the result of the second. Each is signed off by a configuration of its own
+(``signoff/vse_tile_eco1.toml`` to ``signoff/vse_tile_eco3.toml``) with the
+same limits and a ``[frozen]`` table. From release 1.1 the base revision and
+eco3 are shipped.
 
 CI runs on each landing and aims at 20 minutes. It runs the lock, design,
 bench, mutant and coverage checks of the sign-off command. It then runs the
 flow through global placement, proves that netlist equal to the RTL, runs the
-early sign-off checks on the placed design, and runs the checks of 9.4 except
-the scan shift simulation, which needs the stitched netlist.
+early sign-off checks on the placed design, and runs the checks of 9.4 that
+need no routed layout, with the self-tests of the others. The late changes'
+patches, cases, models and benches are checked as in 9.4 (``make ci-eco``).
 
 9.6 Mutants
 -----------

@@ -199,6 +199,17 @@ area without the macros, in um2.
      - 45,126
      - 6,722
      - `r15`_
+   * - R16
+     - ee5d2c1
+     - Eco3, metal only: ID version 3, one spare XOR, 4 nets, 8 masks
+     - +83.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 45,126
+     - 6,722
+     - `r16`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -215,3 +226,4 @@ area without the macros, in um2.
 .. _r13: r13_eco1.rst
 .. _r14: r14_eco2.rst
 .. _r15: r15_release.rst
+.. _r16: r16_eco3.rst

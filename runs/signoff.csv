@@ -61,3 +61,25 @@ vse_tile_eco2,synth_cells,38284
 vse_tile_eco2,timed_endpoints,41551
 vse_tile_eco2,walk_cycles_per_distance,13.1382
 vse_tile_eco2,wire_length_um,560532
+vse_tile_eco3,bench_lanes,32
+vse_tile_eco3,bench_stream_cycles,2428
+vse_tile_eco3,bench_stream_distances,605
+vse_tile_eco3,bench_walk_cycles,4467
+vse_tile_eco3,bench_walk_distances,340
+vse_tile_eco3,cell_area_um2,6722.4
+vse_tile_eco3,core_area_um2,54520.9
+vse_tile_eco3,die_area_um2,56612.7
+vse_tile_eco3,eco_cells,0
+vse_tile_eco3,eco_nets,4
+vse_tile_eco3,excepted_endpoints,716
+vse_tile_eco3,exceptions,18
+vse_tile_eco3,hold_slack_ns,0.008017
+vse_tile_eco3,max_delays_ns,13.5
+vse_tile_eco3,period_ns,1
+vse_tile_eco3,power_mw,141.566
+vse_tile_eco3,setup_slack_ns,0.083777
+vse_tile_eco3,stream_efficiency,1.00331
+vse_tile_eco3,synth_cells,38182
+vse_tile_eco3,timed_endpoints,41551
+vse_tile_eco3,walk_cycles_per_distance,13.1382
+vse_tile_eco3,wire_length_um,560552
