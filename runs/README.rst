@@ -210,6 +210,17 @@ area without the macros, in um2.
      - 45,126
      - 6,722
      - `r16`_
+   * - R17
+     - 76e7c6a
+     - Release 1.1: one release run of all four revisions passes
+     - +92.3, +92.3, +84.8, +83.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 45,126
+     - 6,722
+     - `r17`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -227,3 +238,4 @@ area without the macros, in um2.
 .. _r14: r14_eco2.rst
 .. _r15: r15_release.rst
 .. _r16: r16_eco3.rst
+.. _r17: r17_release.rst
