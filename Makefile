@@ -86,7 +86,8 @@ $(BUILD)/1_synth.v $(EQUIV)/in/reference.v &: $(STAMPS)/synth.sha
 # ------------------------------------------------------------------------------
 
 FLOORPLAN_SETTINGS := TOP SITE TAP_CELL CORE_UTILIZATION CORE_SIZE CORE_ASPECT CORE_MARGIN MACRO_HALO \
-                      PIN_EDGE_ROOM FILTER_WIDTH CHANNEL_MIN CHANNEL_MAX TAP_DISTANCE M7_RESERVED
+                      PIN_EDGE_ROOM FILTER_WIDTH CHANNEL_MIN CHANNEL_MAX TAP_DISTANCE M7_RESERVED \
+                      MACRO_PLAN SOUTH_GAP
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -120,7 +121,9 @@ $(BUILD)/3_pdn.odb $(BUILD)/3_pdn.def &: $(STAMPS)/pdn.sha
 
 # The sign-off configuration includes a committed copy of the feed points,
 # which CI holds equal to the power grid stage's
-SOURCES_TOML := signoff/$(TOP).sources.toml
+# The late changes keep the base's outline, and the derivative has its own.
+OUTLINE_BUILD := build/$(TOP)$(filter _compact,$(REVISION_TAG))
+SOURCES_TOML  := signoff/$(TOP)$(filter _compact,$(REVISION_TAG)).sources.toml
 
 .PHONY: sources sources-check
 
@@ -252,8 +255,17 @@ ci-signoff:
 mask-diff-selftest:
 	python3 scripts/mask_diff.py --selftest
 
+# The derivative through global placement, with its equivalence, its early
+# sign-off checks and its floorplan at its own targets
+ci-compact:
+	$(MAKE) --no-print-directory REVISION=compact ci-flow sources-check
+	signoff run signoff/$(TOP)_compact.toml --early build/$(TOP)_compact/5_place.def \
+	    --out $(CI_BUILD)/signoff_early_compact
+	python3 scripts/check_floorplan.py --targets compact
+	python3 scripts/check_size.py --results build/$(TOP)_compact/reports/1_synth_results.txt
+
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
-    check-final-selftest check-handoff-selftest mask-diff-selftest ci-eco
+    check-final-selftest check-handoff-selftest check-ports-selftest mask-diff-selftest ci-eco ci-compact
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -265,7 +277,8 @@ ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-
 SIGNOFF_OUT   := build/signoff/$(TOP)$(REVISION_TAG)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-revision check-final check-final-selftest check-handoff check-handoff-selftest
+.PHONY: signoff signoff-revision check-final check-final-selftest check-handoff check-handoff-selftest \
+        check-ports check-ports-selftest
 
 check-final: $(BUILD)/final.def
 	python3 scripts/check_final.py --def $(BUILD)/final.def --leaves $(REPORTS)/final_clock_leaves.txt
@@ -274,18 +287,34 @@ check-final-selftest:
 	python3 scripts/check_final.py --selftest
 
 check-handoff: handoff-revision
-	python3 scripts/check_handoff.py --folder $(HANDOFF) --top $(TOP) --floorplan build/$(TOP)/2_floorplan.def
+	python3 scripts/check_handoff.py --folder $(HANDOFF) --top $(TOP) --floorplan $(OUTLINE_BUILD)/2_floorplan.def
 
 check-handoff-selftest:
 	python3 scripts/check_handoff.py --selftest
 
+# The derivative's port list against eco3's
+check-ports: $(BUILD)/final.v
+	python3 scripts/check_ports.py --reference build/$(TOP)_eco3/final.v --netlist $(BUILD)/final.v
+
+check-ports-selftest:
+	python3 scripts/check_ports.py --selftest
+
 # One revision: its build, its whole sign-off and the project's checks of
-# its netlist and layout. A late change also proves its final netlist equal
-# to its patched RTL, and runs the four-state reset check on that RTL.
+# its netlist and layout. A late change and the derivative also prove their
+# final netlist equal to their patched RTL, and run the four-state reset
+# check on that RTL. The derivative's port list must equal eco3's, and its
+# floorplan is held to its own targets.
+DERIVATIVE_CHECKS := $(if $(filter compact,$(REVISION)),check-ports check-floorplan-compact)
+
+.PHONY: check-floorplan-compact
+
+check-floorplan-compact:
+	python3 scripts/check_floorplan.py --targets compact
+
 signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in scan-shift-selftest check-final check-handoff; do \
+	for check in scan-shift-selftest check-final check-handoff $(DERIVATIVE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory xcheck TB_RTL="$(RTL_FILES)" TB_BUILD=$(BUILD)/tb || failed="$$failed xcheck"; \
@@ -293,19 +322,22 @@ signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 	echo "signoff: $(REVISION), the command and every project check passed"
 
 # Every revision in order, since each late change starts from the routed
-# database of the one before, and the self-tests and placement checks once
-REVISIONS := base eco1 eco2 eco3
+# database of the one before, then the derivative, and the self-tests and
+# placement checks once
+REVISIONS := base eco1 eco2 eco3 compact
 
 signoff:
 	@failed=""; \
 	for revision in $(REVISIONS); do \
 	    $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || failed="$$failed $$revision"; \
 	done; \
-	for check in check-final-selftest check-handoff-selftest xcheck-selftest; do \
+	for check in check-final-selftest check-handoff-selftest check-ports-selftest xcheck-selftest; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	python3 scripts/check_floorplan.py || failed="$$failed check_floorplan"; \
 	python3 scripts/check_size.py || failed="$$failed check_size"; \
+	python3 scripts/check_size.py --results build/$(TOP)_compact/reports/1_synth_results.txt \
+	    || failed="$$failed check_size_compact"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every revision, the command and every project check passed"
 

@@ -304,12 +304,14 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef .sdc _slow.lib
 
 handoff-revision: $(HANDOFF_FILES)
 
-# From the base, the views of every revision, each in its own folder
+# From the base, the views of every revision and of the derivative, each in
+# its own folder
 ifeq ($(REVISION),base)
 handoff: handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco1 handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco2 handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco3 handoff-revision
+	$(MAKE) --no-print-directory REVISION=compact handoff-revision
 else
 handoff: handoff-revision
 endif

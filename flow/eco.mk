@@ -28,6 +28,12 @@ eco-equiv:
 	$(MAKE) --no-print-directory REVISION=eco2 eco-equiv
 	$(MAKE) --no-print-directory REVISION=eco3 eco-equiv
 
+else ifeq ($(REVISION),compact)
+
+# The derivative is no late change: it synthesizes eco3's patched copy of the
+# RTL and is built afresh, so only its final netlist's equivalence is here
+$(STAMPS)/synth.sha: $(call eco_stamp,eco3)
+
 else
 
 ECO_START_eco1 := build/$(TOP)
@@ -35,7 +41,7 @@ ECO_START_eco2 := build/$(TOP)_eco1
 ECO_START_eco3 := build/$(TOP)_eco2
 ECO_START      := $(ECO_START_$(REVISION))
 ifeq ($(ECO_START),)
-$(error REVISION is base, eco1, eco2 or eco3, not $(REVISION))
+$(error REVISION is base, eco1, eco2, eco3 or compact, not $(REVISION))
 endif
 
 ECO_EDIT     := eco/$(REVISION)/edit.tcl
@@ -72,6 +78,10 @@ $(BUILD)/9_eco.odb $(BUILD)/9_eco.def &: $(STAMPS)/eco.sha
 	    REPORTS=$(REPORTS) STAGE_ODB=$(BUILD)/9_eco.odb STAGE_DEF=$(BUILD)/9_eco.def \
 	    $(call pnr_command,flow/drc_mend.tcl))
 
+endif
+
+ifneq ($(REVISION),base)
+
 # ------------------------------------------------------------------------------
 # Equivalence of the final netlist and the patched RTL
 # ------------------------------------------------------------------------------
@@ -96,6 +106,10 @@ $(ECO_EQUIV)/report.json: $(STAMPS)/eco_equiv.sha
 	$(file >$(ECO_EQUIV)/job.yaml,$(equiv_job))
 	$(call run,eco_equiv,$(call equiv_command,$(realpath $(ECO_EQUIV))))
 
+
+endif
+
+ifneq ($(filter eco%,$(REVISION)),)
 
 # ------------------------------------------------------------------------------
 # Masks of the change

@@ -186,7 +186,7 @@ foreach pair {0 1 2 3} {
     set channel [expr {max($channel, $pins / $vertical_tracks)}]
 }
 set channel [expr {min(max($channel, $::env(CHANNEL_MIN)), $::env(CHANNEL_MAX))}]
-set channel [expr {ceil($channel / $site_width) * $site_width}]
+set channel [expr {min(ceil($channel / $site_width), floor($::env(CHANNEL_MAX) / $site_width + 1e-6)) * $site_width}]
 set pair_width [expr {2 * $bitmap_width + $channel}]
 set pair_gap   [expr {($core_width - 4 * $pair_width) / 4}]
 
@@ -202,20 +202,37 @@ puts [format "bitmaps: channel %.2f um for %s pins, %.2f um between pairs" $chan
 # The query store sits in the north-west corner facing east toward the lane
 # row, with its read data at the north end. The list buffers sit in the
 # north-east corner facing west, with room for hold buffers in front of each.
+# The compact plan mirrors the row, so that the walker's macros stand in the
+# west and the visited banks in the east (Spec 10.3).
+set plan $::env(MACRO_PLAN)
 lassign [macro_size [macro u_intake.u_query_store.u_mem]] store_width store_height
 set north_y [expr {$core_height - $store_height}]
-put_macro u_intake.u_query_store.u_mem 0 $north_y R180
+if {$plan eq "compact"} {
+    set list_x0 [expr {$store_width + 2 * $halo + $room}]
+    put_macro u_intake.u_query_store.u_mem [expr {$core_width - $store_width}] $north_y MX
+    put_macro u_walker.u_list_buffer1.u_mem 0 $north_y MY
+    put_macro u_walker.u_list_buffer0.u_mem $list_x0 $north_y MY
+} else {
+    put_macro u_intake.u_query_store.u_mem 0 $north_y R180
+    set list_x1 [expr {$core_width - $store_width}]
+    set list_x0 [expr {$list_x1 - $store_width - 2 * $halo - $room}]
+    put_macro u_walker.u_list_buffer1.u_mem $list_x1 $north_y R0
+    put_macro u_walker.u_list_buffer0.u_mem $list_x0 $north_y R0
+}
 
-set list_x1 [expr {$core_width - $store_width}]
-set list_x0 [expr {$list_x1 - $store_width - 2 * $halo - $room}]
-put_macro u_walker.u_list_buffer1.u_mem $list_x1 $north_y R0
-put_macro u_walker.u_list_buffer0.u_mem $list_x0 $north_y R0
+# Candidate queues
+# Their channel takes the pins of both on its vertical tracks, and at least
+# the hold-buffer room of both pin edges.
+lassign [macro_size [macro u_walker.u_cand_queue0.u_mem]] queue_width queue_height
+set queue_pins    [signal_pins {u_walker.u_cand_queue0.u_mem u_walker.u_cand_queue1.u_mem}]
+set queue_channel [expr {ceil(max($queue_pins / $vertical_tracks, 2 * ($halo + $room)) / $site_width) * $site_width}]
+set queue_span    [expr {2 * $queue_width + $queue_channel}]
 
 # Middle band
-# Between the bitmaps and the north macros. The filter sits at the centre with
-# a group of four visited banks on each side, slot 0 to the west facing east
-# and slot 1 to the east facing west. The candidate queues face each other
-# across the walker, east of the slot 1 group.
+# Between the bitmaps and the north macros. The filter sits between two groups
+# of four visited banks, slot 0 to the west facing east and slot 1 to the east
+# facing west. The candidate queues face each other across their channel,
+# east of the slot 1 group.
 set bitmap_top  [um [[[macro u_scan.u_bitmap0.u_mem] getBBox] yMax]]
 set store_low   [um [[[macro u_intake.u_query_store.u_mem] getBBox] yMin]]
 set band_bottom [expr {$bitmap_top - $margin + 2 * $halo}]
@@ -225,29 +242,71 @@ set band_middle [expr {($band_bottom + $band_top) / 2}]
 lassign [macro_size [macro u_filter.u_visited0_0.u_mem]] bank_width bank_height
 set bank_step   [expr {$bank_width + 2 * $halo + $room}]
 set filter_half [expr {$::env(FILTER_WIDTH) / 2.0}]
-set bank_y      [expr {$band_middle - $bank_height / 2}]
-set center      [expr {$core_width / 2}]
+set group_span  [expr {$filter_half + $halo + $room + 3 * $bank_step + $bank_width}]
 
-foreach bank {0 1 2 3} {
-    set x [expr {$center - $filter_half - $halo - $room - $bank_width - (3 - $bank) * $bank_step}]
-    put_macro u_filter.u_visited0_$bank.u_mem $x $bank_y MY
-    set x [expr {$center + $filter_half + $halo + $room + $bank * $bank_step}]
-    put_macro u_filter.u_visited1_$bank.u_mem $x $bank_y R0
-}
-set slot1_east [expr {$center + $filter_half + $halo + $room + 3 * $bank_step + $bank_width}]
-
-lassign [macro_size [macro u_walker.u_cand_queue0.u_mem]] queue_width queue_height
-if {$band_top - $band_bottom < $queue_height} {
-    error [format "floorplan: the middle band is %.1f um high, too low for the candidate queues" \
+if {$band_top - $band_bottom < $bank_height} {
+    error [format "floorplan: the middle band is %.1f um high, too low for the visited banks" \
         [expr {$band_top - $band_bottom}]]
 }
-set queue_pins    [signal_pins {u_walker.u_cand_queue0.u_mem u_walker.u_cand_queue1.u_mem}]
-set queue_channel [expr {ceil(max($queue_pins / $vertical_tracks, 2 * ($halo + $room)) / $site_width) * $site_width}]
-set queue_span    [expr {2 * $queue_width + $queue_channel}]
-set queue_x       [expr {($slot1_east + $core_width - $queue_span) / 2}]
-set queue_y       [expr {$band_middle - $queue_height / 2}]
+
+if {$plan eq "tile"} {
+    set center [expr {$core_width / 2}]
+    set queue_x [expr {($center + $group_span + $core_width - $queue_span) / 2}]
+    set queue_y [expr {$band_middle - $queue_height / 2}]
+    if {$band_top - $band_bottom < $queue_height} {
+        error [format "floorplan: the middle band is %.1f um high, too low for the candidate queues" \
+            [expr {$band_top - $band_bottom}]]
+    }
+} elseif {$plan eq "compact"} {
+    # The band is lower than a queue, so the queues stand just east of the
+    # list buffers, where no north macro caps the band, and the banks and the
+    # filter east of them. Queues and banks stand SOUTH_GAP above the
+    # bitmaps, or as high as the macro above them allows, to leave room for
+    # the wires that pass under them on M2 and M4.
+    set queue_x [expr {$list_x0 + $store_width + 2 * $halo + $room}]
+    set queue_y [expr {$bitmap_top - $margin + $::env(SOUTH_GAP)}]
+    set center  [expr {$queue_x + $queue_span + 2 * $halo + $group_span}]
+} else {
+    error "floorplan: MACRO_PLAN is tile or compact, not $plan"
+}
+
+# Highest bank position under the north macros over x0 to x1, in core
+# coordinates. Rows put the pins on M4 tracks every eight rows, and the row
+# chosen can lie four and a half rows above the wish, so the cap is lowered
+# by five rows.
+proc bank_cap {x0 x1} {
+    global margin halo core_height bank_height row_height
+    set cap [expr {$core_height - $bank_height - 5 * $row_height}]
+    foreach path {u_intake.u_query_store.u_mem u_walker.u_list_buffer0.u_mem u_walker.u_list_buffer1.u_mem} {
+        set box [[macro $path] getBBox]
+        if {[um [$box xMin]] - $margin < $x1 + 2 * $halo && $x0 - 2 * $halo < [um [$box xMax]] - $margin} {
+            set cap [expr {min($cap, [um [$box yMin]] - $margin - 2 * $halo - $bank_height - 5 * $row_height)}]
+        }
+    }
+    return $cap
+}
+
+foreach bank {0 1 2 3} {
+    foreach slot {0 1} {
+        if {$slot == 0} {
+            set x [expr {$center - $filter_half - $halo - $room - $bank_width - (3 - $bank) * $bank_step}]
+            set orient MY
+        } else {
+            set x [expr {$center + $filter_half + $halo + $room + $bank * $bank_step}]
+            set orient R0
+        }
+        if {$plan eq "tile"} {
+            set y [expr {$band_middle - $bank_height / 2}]
+        } else {
+            set y [expr {min($queue_y, [bank_cap $x [expr {$x + $bank_width}]])}]
+        }
+        put_macro u_filter.u_visited${slot}_$bank.u_mem $x $y $orient
+    }
+}
 put_macro u_walker.u_cand_queue0.u_mem $queue_x $queue_y MY
 put_macro u_walker.u_cand_queue1.u_mem [expr {$queue_x + $queue_width + $queue_channel}] $queue_y R0
+puts [format "band: %.2f um high between the bitmaps and the north row, filter at %.2f um" \
+    [expr {$band_top - $band_bottom}] [expr {$margin + $center}]]
 
 # Legality
 # Inside the core, no two halos overlapping
@@ -291,9 +350,22 @@ foreach port {axi_rlast axi_rvalid axi_rready} { lappend axi_pins $port }
 
 set m5_pitch  0.048
 set m5_offset 0.012
-set pin_pitch [expr {floor(0.9 * $core_width / [llength $axi_pins] / $m5_pitch) * $m5_pitch}]
-set pin_pitch [expr {max($pin_pitch, 2 * $m5_pitch)}]
-set pin_x     [expr {$die_width / 2 - ([llength $axi_pins] - 1) * $pin_pitch / 2}]
+if {$plan eq "tile"} {
+    set pin_pitch [expr {floor(0.9 * $core_width / [llength $axi_pins] / $m5_pitch) * $m5_pitch}]
+    set pin_pitch [expr {max($pin_pitch, 2 * $m5_pitch)}]
+    set pin_x     [expr {$die_width / 2 - ([llength $axi_pins] - 1) * $pin_pitch / 2}]
+} else {
+    # The read data spans the gap between the list buffers and the query
+    # store, over the lane row, with the address channel west of it and the response
+    # east of it
+    set gap_x0    [expr {[um [[[macro u_walker.u_list_buffer0.u_mem] getBBox] xMax]] + $halo}]
+    set gap_x1    [expr {[um [[[macro u_intake.u_query_store.u_mem] getBBox] xMin]] - $halo}]
+    set first     [lsearch -exact $axi_pins {axi_rdata[0]}]
+    set pin_pitch [expr {floor(0.9 * ($gap_x1 - $gap_x0) / 256 / $m5_pitch) * $m5_pitch}]
+    set pin_pitch [expr {max($pin_pitch, 2 * $m5_pitch)}]
+    set pin_x     [expr {($gap_x0 + $gap_x1) / 2 - ($first + 127.5) * $pin_pitch}]
+    puts [format "pins: read data over %.1f to %.1f um" $gap_x0 $gap_x1]
+}
 set pin_x     [expr {$m5_offset + round(($pin_x - $m5_offset) / $m5_pitch) * $m5_pitch}]
 foreach port $axi_pins {
     if {[$block findBTerm $port] eq "NULL"} {
@@ -306,6 +378,9 @@ puts [format "pins: %d AXI ports on the north edge at %.3f um" [llength $axi_pin
 
 # Everything else on the west edge, clear of the query store
 set store_bottom [expr {$margin + $north_y - $halo}]
+if {$plan eq "compact"} {
+    set store_bottom [expr {[um [[[macro u_walker.u_list_buffer1.u_mem] getBBox] yMin]] - $halo}]
+}
 place_pins -hor_layers M4 -ver_layers M5 \
     -exclude top:* -exclude bottom:* -exclude right:* \
     -exclude left:$store_bottom-$die_height

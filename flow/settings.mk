@@ -11,8 +11,10 @@ export TOP              := vse_tile
 export LANES            := 32
 export THREADS          := 8
 
-# The base, or a late change (eco1, eco2, eco3) on the routed base, built in a
-# folder of its own from the patched copy of the sources
+# The base, a late change (eco1, eco2, eco3) on the routed base, or the
+# compact derivative (compact), each built in a folder of its own. A late
+# change reads the patched copy of the sources, and the derivative that of
+# eco3.
 REVISION                ?= base
 REVISION_TAG            := $(if $(filter-out base,$(REVISION)),_$(REVISION))
 
@@ -87,6 +89,8 @@ export CHANNEL_MAX      := 20.0
 export TAP_DISTANCE     := 25
 export M7_RESERVED      := 0.3333
 export SIGNAL_LAYERS    := M1-M7
+# Macro arrangement of flow/floorplan.tcl: tile (Spec 7.1) or compact (10.3)
+export MACRO_PLAN       := tile
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -104,3 +108,12 @@ export MACRO_POWER_MW   := fakeram_256x128 3.0 fakeram7_64x256 2.0 fakeram_256x6
 
 export PLACE_DENSITY    := 0.62
 export PLACE_SEED       := 1
+
+# ------------------------------------------------------------------------------
+# Compact derivative
+# ------------------------------------------------------------------------------
+
+# Its settings replace those above, and only for REVISION=compact
+ifeq ($(REVISION),compact)
+include flow/compact.mk
+endif
