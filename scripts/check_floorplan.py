@@ -15,9 +15,10 @@ from collections import defaultdict
 # Targets
 # ------------------------------------------------------------------------------
 
-# The outline is rounded to whole sites and rows, which moves the starting
-# utilization by a few tenths of a point
-UTILIZATION        = 0.46
+# Starting utilization of the base tile and of its compact derivative. The
+# outline is rounded to whole sites and rows, which moves it by a few tenths
+# of a point.
+UTILIZATION        = {"tile": 0.46, "compact": 0.52}
 UTILIZATION_SLACK  = 0.01
 ORIENTATIONS       = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 ROTATIONS          = {"W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -43,6 +44,13 @@ BITMAP_PAIRS       = [("u_scan.u_bitmap%d.u_mem" % (2 * pair), "u_scan.u_bitmap%
 ROOT          = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM_LEFS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 CASES         = os.path.join(ROOT, "tests", "cases", "floorplan")
+
+# Build folder and settings overlay of each set of targets
+BUILDS        = {"tile": "vse_tile", "compact": "vse_tile_compact"}
+OVERLAYS      = {"tile": None, "compact": os.path.join(ROOT, "flow", "compact.mk")}
+
+# Checks whose targets differ between the two sets
+COMPACT_CHECKS = ("settings", "utilization")
 
 
 class Unreadable(Exception):
@@ -323,10 +331,11 @@ def number(settings, name):
 
 def check_settings(context):
     settings = context["settings"]
+    wanted = UTILIZATION[context["targets"]]
     problems = []
     utilization = number(settings, "CORE_UTILIZATION")
-    if utilization is None or abs(utilization - UTILIZATION) > 1e-6:
-        problems.append("CORE_UTILIZATION is %s, not %.2f" % (settings.get("CORE_UTILIZATION"), UTILIZATION))
+    if utilization is None or abs(utilization - wanted) > 1e-6:
+        problems.append("CORE_UTILIZATION is %s, not %.2f" % (settings.get("CORE_UTILIZATION"), wanted))
     low, high = number(settings, "CHANNEL_MIN"), number(settings, "CHANNEL_MAX")
     if low is None or high is None or low < CHANNEL_MIN_UM or high > CHANNEL_MAX_UM or low > high:
         problems.append("CHANNEL_MIN and CHANNEL_MAX (%s, %s) leave %.0f to %.0f um" % (
@@ -344,6 +353,7 @@ def check_settings(context):
 
 def check_utilization(context):
     design, masters = context["floorplan"], context["masters"]
+    wanted = UTILIZATION[context["targets"]]
     core = core_box(design)
     core_area = design.um(core[2] - core[0]) * design.um(core[3] - core[1])
     area = 0.0
@@ -355,8 +365,8 @@ def check_utilization(context):
         area += masters[master].width * masters[master].height
     utilization = area / core_area if core_area else 0.0
     text = "%.1f%% of a %.1f x %.1f um core" % (100 * utilization, design.um(core[2] - core[0]), design.um(core[3] - core[1]))
-    if abs(utilization - UTILIZATION) > UTILIZATION_SLACK:
-        return ["starting utilization %s, not %.0f%%" % (text, 100 * UTILIZATION)], text
+    if abs(utilization - wanted) > UTILIZATION_SLACK:
+        return ["starting utilization %s, not %.0f%%" % (text, 100 * wanted)], text
     return [], "starting utilization " + text
 
 
@@ -697,10 +707,13 @@ OUTLINED = {"utilization", "halos", "pins", "m7"}
 # Runs
 # ------------------------------------------------------------------------------
 
-def run(def_path, floorplan_path, settings_path, names, quiet=False):
+def run(def_path, floorplan_path, settings_path, names, quiet=False, targets="tile", overlay_path=None):
     """Run the named checks and return the problems that each found."""
     masters = read_lefs(platform_lefs())
-    context = {"masters": masters, "settings": read_settings(settings_path)}
+    settings = read_settings(settings_path)
+    if overlay_path:
+        settings.update(read_settings(overlay_path))
+    context = {"masters": masters, "settings": settings, "targets": targets}
     if [name for name in names if name != "settings"]:
         context["design"] = read_def(def_path)
         context["floorplan"] = context["design"]
@@ -725,16 +738,32 @@ def selftest():
     """Each check passes its good cases and fails each bad one for the reason that its header gives."""
     cases = sorted(glob.glob(os.path.join(CASES, "*.def")) + glob.glob(os.path.join(CASES, "*.mk")))
     settings_good = os.path.join(CASES, "settings_good.mk")
+    overlay_good = os.path.join(CASES, "compact_settings_good.mk")
     outcomes = []
+    covered = set()
     for case in cases:
         base = os.path.basename(case)
-        check, expect = re.match(r"([a-z0-9]+)_(good|bad)", base).groups()
+        name = re.match(r"(compact_)?([a-z0-9]+)_(good|bad)", base)
+        if name is None:
+            print("WRONG  %-12s  %-28s  %s" % ("", base, "is named after no check"))
+            outcomes.append(False)
+            continue
+        targets = "compact" if name.group(1) else "tile"
+        check, expect = name.group(2), name.group(3)
+        covered.add((targets, check))
         with open(case) as handle:
             reason = re.search(r"^# Fails with: (.*?)\s*$", handle.read(), re.M)
-        if case.endswith(".mk"):
+
+        # A compact settings case is an overlay on the good base settings
+        if case.endswith(".mk") and targets == "compact":
+            problems = run(None, None, settings_good, [check], quiet=True, targets=targets, overlay_path=case)[check]
+        elif case.endswith(".mk"):
             problems = run(None, None, case, [check], quiet=True)[check]
+        elif targets == "compact":
+            problems = run(case, case, settings_good, [check], quiet=True, targets=targets, overlay_path=overlay_good)[check]
         else:
             problems = run(case, case, settings_good, [check], quiet=True)[check]
+
         if expect == "good":
             passed = not problems
             text = "passes" if passed else "fails a good input: " + problems[0]
@@ -745,9 +774,11 @@ def selftest():
             text = "fails: " + reason.group(1) if passed else "misses: " + reason.group(1)
         outcomes.append(passed)
         print("%-5s  %-12s  %-28s  %s" % ("ok" if passed else "WRONG", check, base, text))
-    checked = {re.match(r"([a-z0-9]+)_", os.path.basename(case)).group(1) for case in cases}
-    for name in sorted(set(CHECKS) - checked):
-        print("WRONG  %-12s  no case" % name)
+
+    # Every check needs a case, and so does every check whose compact target differs
+    wanted = {("tile", check) for check in CHECKS} | {("compact", check) for check in COMPACT_CHECKS}
+    for targets, check in sorted(wanted - covered):
+        print("WRONG  %-12s  no %scase" % (check, "compact " if targets == "compact" else ""))
         outcomes.append(False)
     print("%d passed, %d failed" % (outcomes.count(True), outcomes.count(False)))
     return all(outcomes)
@@ -755,17 +786,27 @@ def selftest():
 
 def main():
     parser = argparse.ArgumentParser(description="Check the vse_tile layout against its floorplan and scan targets.")
-    parser.add_argument("--def", dest="def_path", default=os.path.join(ROOT, "build", "vse_tile", "5_place.def"))
-    parser.add_argument("--floorplan", default=os.path.join(ROOT, "build", "vse_tile", "2_floorplan.def"),
-                        help="DEF whose cells give the starting utilization")
+    parser.add_argument("--targets", choices=sorted(BUILDS), default="tile",
+                        help="targets of the base tile or of its compact derivative (default tile)")
+    parser.add_argument("--def", dest="def_path",
+                        help="placed DEF (default 5_place.def in build/vse_tile, or build/vse_tile_compact for "
+                             "the compact targets)")
+    parser.add_argument("--floorplan", help="DEF whose cells give the starting utilization (default 2_floorplan.def "
+                                            "in the same build folder)")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.mk"))
+    parser.add_argument("--overlay", help="settings that replace those of --settings (default flow/compact.mk "
+                                          "for the compact targets)")
     parser.add_argument("--check", action="append", choices=sorted(CHECKS), help="run only these checks")
     parser.add_argument("--selftest", action="store_true", help="run every check on the cases in tests/cases/floorplan")
     args = parser.parse_args()
+    build = os.path.join(ROOT, "build", BUILDS[args.targets])
+    def_path = args.def_path or os.path.join(build, "5_place.def")
+    floorplan = args.floorplan or os.path.join(build, "2_floorplan.def")
+    overlay = args.overlay or OVERLAYS[args.targets]
     try:
         if args.selftest:
             return 0 if selftest() else 1
-        found = run(args.def_path, args.floorplan, args.settings, args.check or list(CHECKS))
+        found = run(def_path, floorplan, args.settings, args.check or list(CHECKS), targets=args.targets, overlay_path=overlay)
     except Unreadable as error:
         print("ERROR %s" % error)
         return 2
