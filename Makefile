@@ -104,8 +104,8 @@ $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/floorplan.sha
 # 3 Power grid
 # ------------------------------------------------------------------------------
 
-PDN_SETTINGS := TYPICAL_LIBS MACRO_LIBS MACRO_HALO BUMP_PITCH BUMP_PAD SUPPLY_VOLTAGE \
-                IR_LIMIT_PCT MACRO_POWER_MW PLACE_DENSITY FUNC_SDC
+PDN_SETTINGS := TYPICAL_LIBS MACRO_LIBS MACRO_HALO SUPPLY_MESH BUMP_PITCH BUMP_PAD SUPPLY_VOLTAGE \
+                IR_LIMIT_PCT MACRO_POWER_MW MACRO_VIEW_POWER_MW PLACE_DENSITY FUNC_SDC
 
 pdn: $(BUILD)/3_pdn.odb
 
@@ -207,10 +207,12 @@ $(STAMPS)/image.sha: $(BUILD)/5_place.def FORCE
 $(BUILD)/5_place.png: $(STAMPS)/image.sha
 	$(call run,5_image,IMAGE_DEF=$(BUILD)/5_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 $(IMAGE_COMMAND))
 
-# The README's picture, drawn from the routed layout and committed
+# The README's pictures of the base and the derivative, drawn from the routed
+# layout and committed
 .PHONY: layout-image
 layout-image: $(BUILD)/final.def
-	$(call run,final_image,IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/$(TOP).png IMAGE_WIDTH=800 $(IMAGE_COMMAND))
+	$(call run,final_image,IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/$(TOP)$(filter _compact,$(REVISION_TAG)).png \
+	    IMAGE_WIDTH=800 $(IMAGE_COMMAND))
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -23,3 +23,10 @@ export SOUTH_GAP        := 11.88
 # north mouth of a bitmap channel 18.25 um wide, so the channels take the
 # widest width of Spec 8.2
 export CHANNEL_MIN      := 20.0
+
+# Power grid
+# Sign-off read a drop of 5.0% at the visited banks by the east edge with the
+# base's mesh, which has 15 bumps for each rail here. The widest M8 and M9
+# straps at the wide-metal spacing, every 6 um, bring the estimate to 2.5%
+# (Spec 10.4).
+export SUPPLY_MESH      := 2.0 1.0 6.0

@@ -40,8 +40,9 @@ set m7_center  [expr {$m7_offset + ($first_band * 24 + 15.5) * $m7_pitch}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$band - $m7_width}] \
     -pitch [expr {6 * $band}] -offset [expr {$m7_center - $core_x0}]
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+lassign $::env(SUPPLY_MESH) mesh_width mesh_spacing mesh_pitch
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -156,13 +157,21 @@ close $file
 
 # The cells are spread by a plain global placement of this session, which is
 # not saved. Each macro draws the fixed power that MACRO_POWER_MW gives its
-# master, the cells their own at the default activity.
+# master and that of its view at the workload (MACRO_VIEW_POWER_MW), the cells
+# their own at the default activity.
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_SCRIPT)
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
-foreach {cell milliwatts} $::env(MACRO_POWER_MW) {
+set macro_power [dict create]
+foreach {cell milliwatts} [concat $::env(MACRO_POWER_MW) $::env(MACRO_VIEW_POWER_MW)] {
+    if {[dict exists $macro_power $cell]} {
+        set milliwatts [expr {[dict get $macro_power $cell] + $milliwatts}]
+    }
+    dict set macro_power $cell $milliwatts
+}
+dict for {cell milliwatts} $macro_power {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $cell} {
             set_pdnsim_inst_power -inst [$inst getName] -power [expr {$milliwatts / 1000.0}]

@@ -96,11 +96,16 @@ export MACRO_PLAN       := tile
 # Power grid
 # ------------------------------------------------------------------------------
 
+# Width, spacing and pitch of the M8 and M9 straps of each rail, in um
+export SUPPLY_MESH      := 1.6 3.8 10.8
 export BUMP_PITCH       := 50
 export BUMP_PAD         := 20
 export IR_LIMIT_PCT     := 3
 export SUPPLY_VOLTAGE   := 0.70
 export MACRO_POWER_MW   := fakeram_256x128 3.0 fakeram7_64x256 2.0 fakeram_256x64 2.0 fakeregfile_128x64 2.0
+# Sign-off adds the SRAM views' own power at the workload to the power above
+# (R12, R19: 5.5 mW for each visited bank), so the drop estimate adds it too
+export MACRO_VIEW_POWER_MW := fakeram_256x128 2.9 fakeram7_64x256 2.7 fakeram_256x64 2.8 fakeregfile_128x64 5.5
 
 # ------------------------------------------------------------------------------
 # Placement
