@@ -10,8 +10,10 @@ vse_tile Design Review
 1 Findings
 ==========
 
-The design of ``vse_tile`` was reviewed twice. Both reviews were of the plan. The
-first raised DR-1 to DR-15, and the second raised R2-1 to R2-5.
+The design of ``vse_tile`` was reviewed three times, each time from the plan
+and the requirements alone. The first review raised DR-1 to DR-15, and the
+second R2-1 to R2-5. The third was of the compact derivative's plan (Spec 10)
+before its layout, and raised R3-1 to R3-14.
 Section numbers in the table refer to *vse_tile Specification* (Spec) and
 *vse_tile Interface* (Interface). Runs are the testbench runs of Spec 9.3, and
 checks are those of the sign-off command or of Spec 9.4.
@@ -218,3 +220,120 @@ The table below lists every finding with its resolution.
        fetches always drain (Spec 2.3).
      - ``+test=queue_full`` with full rings, ``+test=walk_expand`` two-hop
        expansion (both pass)
+   * - R3-1
+     - The derivative starts at 52% utilization, where the requirements ask
+       46% of the tile, so a target would be relaxed.
+     - high
+     - No change. The derivative is a product of its own, whose outline goal
+       (die area at most 50,200 um2) stands in its own locked limits. The
+       base keeps 46%, and each layout is held to its own targets.
+     - ``check_floorplan.py --targets compact`` (passes, R19), sign-off goal
+       ``die_area_um2`` 50,174 um2 (passes, R19)
+   * - R3-2
+     - Four bitmap pairs with 16.00 um gaps take 277.680 um of a 277.668 um
+       core, so the east bitmap sticks out of the core.
+     - medium
+     - No fault. The gap is what the core leaves, 15.996 um, snapped to the
+       site grid, and the east bitmap ends 0.020 um inside the core, flush
+       with its edge as in the base. Its halo outside the core keeps out
+       nothing.
+     - The floorplan stage's legality check and sign-off ``placement``
+       (pass, R19)
+   * - R3-3
+     - The text puts the filter 2.16 um east of the queues and at 205.0 um,
+       71.5 um apart, and does not say which banks stand under the query
+       store.
+     - medium
+     - The slot 0 group starts 2.16 um east of the queues. Spec 10.3 now
+       gives every macro's position and orientation in a table.
+     - ``2_floorplan`` log, ``check_floorplan.py --targets compact`` halos
+       (passes, R19)
+   * - R3-4
+     - Three of four bitmap channel mouths are capped by macros, channel 4
+       by slot 1 banks 3.48 um above it, which leaves about 72 M4 tracks for
+       its nets.
+     - high
+     - No change. The global route shows no overflow at any mouth, and its
+       fullest gcells lie at channel 3, under banks 11.88 um above it. The
+       plan that keeps every raised macro under the lane row needs 194 um of
+       band against 166 um (R18).
+     - Global route of R18 (0 gcells over), sign-off ``routing`` and
+       ``drc`` (pass, R19)
+   * - R3-5
+     - Within a bank group three pin edges face a neighbour's back with no
+       stated room, too little for 210 pins and their hold buffers.
+     - high
+     - The plan has 7.56 um (5.40 um and two halos) in front of every bank's
+       pin edge, as in the base, and Spec 10.3 now says so.
+     - Sign-off ``routing``, ``drc`` and ``slack`` with fast hold (pass, R19)
+   * - R3-6
+     - The hold room of the west list buffer's pin edge lies enclosed between
+       the two list buffers, with 367 tracks for 520 nets.
+     - high
+     - No change. The room is open to the band at its south end, and its nets
+       also leave on M6 over the east list buffer, as in the base, whose list
+       buffers stand the same way.
+     - Global route of R18 (0 gcells over), sign-off ``routing`` and ``drc``
+       (pass, R19)
+   * - R3-7
+     - The drop estimate of 1.58% left out power that sign-off counts, and
+       the derivative's 15 bumps for each rail leave corners far from a
+       bump.
+     - high
+     - The estimate held the cells at the default activity but left out the
+       SRAM views' own power (81.5 mW), and read 1.58% where sign-off read
+       5.00% at the east banks (R19). It now adds that power and read 4.83%.
+       The derivative's M8 and M9 straps are 2.0 um wide every 6.0 um, which
+       reads 2.50%. Spec 8.7 gave the base 24 bumps a rail, where it has 18,
+       and is corrected.
+     - Sign-off ``ir`` (fails with the base's mesh, passes with the
+       derivative's, R19)
+   * - R3-8
+     - The filter at 205 um lies up to 190 um from the bitmap channels, about
+       65 ps more than a centred filter.
+     - medium
+     - No change. The paths keep 694 and 812 ps of budget, and the plan with
+       a centred filter (F3f of R18) placed with twice the congestion and
+       overflowed at a bank corner.
+     - Sign-off ``slack`` at SS (passes, R19)
+   * - R3-9
+     - About 640 long nets cross the lane row on M4 and M6, and the intake's
+       writes are called port paths.
+     - medium
+     - The writes are internal flip-flop to macro paths, and Spec 10.4 now
+       says so. The lane row showed no overflow.
+     - Global route of R18 (0 gcells over), sign-off ``slack`` (passes, R19)
+   * - R3-10
+     - 256 read-data pins at 0.576 um span 146.9 um, not the 168.2 um given.
+     - low
+     - The 168.2 um is the gap over which the read data is centred. Spec 10.3
+       now gives the span of each group of AXI pins.
+     - ``check_floorplan.py --targets compact`` pins (passes, R19)
+   * - R3-11
+     - The band of 36.96 um cannot be rebuilt from the macro heights with one
+       halo at each edge.
+     - low
+     - The band is the height left for a macro, two halos from each of its
+       neighbours. Spec 10.3 says so and gives every macro's y.
+     - ``2_floorplan`` log (band 36.96 um)
+   * - R3-12
+     - The die of 50,174 um2 leaves 26 um2 under the limit, less than a row.
+     - low
+     - The outline is fixed by ``CORE_SIZE`` in the derivative's settings,
+       which the floorplan check reads.
+     - Sign-off goal ``die_area_um2`` (passes, R19),
+       ``check_floorplan.py --targets compact`` settings (passes)
+   * - R3-13
+     - The plan gives no place for the scan unit's 5,000 cells.
+     - low
+     - The placer puts them over the middle bitmap pairs and under the slot 0
+       banks, and Spec 10.3 now says so.
+     - Placement picture and unit positions of R18
+   * - R3-14
+     - Software cannot tell the derivative from eco3, so a fault of one layout
+       cannot be told apart.
+     - low
+     - No change. The derivative carries eco3's function by requirement, so
+       it reads eco3's ID (Interface 1).
+     - Sign-off ``bench`` on eco3's RTL with ``+test=id_version`` and
+       ``gatesim`` on the derivative's netlist (pass, R19)

@@ -12,7 +12,9 @@ vse_tile Integration Notes
 
 ``vse_tile`` is the filtered vector search engine of the vector-database search
 accelerator, and sixteen copies are placed on the chip. Each copy is a hard
-macro in ASAP7 with a core of about 305 x 190 um, fixed at RTL freeze. Its AXI4
+macro in ASAP7 with a core of 295.218 x 184.680 um, fixed at RTL freeze. From
+release 1.2 a compact layout of the same function, ``vse_tile_compact``, is
+shipped for denser tile arrays (section 9). Its AXI4
 read master faces the network-on-chip router on the north edge, and its query
 link, result link and AHB-Lite slave face the west edge. The south and east
 edges abut other tiles. The ports are defined in *vse_tile Interface*, and the
@@ -95,7 +97,7 @@ Interface*, section 8.
 =======
 
 The tile's power mesh is on M8 and M9. Until the chip's bump plan is given, the
-bumps are assumed on a 50 um grid for each rail, about 24 per rail over the
+bumps are assumed on a 50 um grid for each rail, 18 per rail over the
 tile. Each bump is modeled as the piece of M9 strap that lies under its pad,
 taken as 20 um wide, and the tile's power-grid analysis feeds each rail at
 these pieces.
@@ -109,21 +111,29 @@ then be computed again.
 
 The table below gives the tile's power on the sustained workload of the
 testbench (``+test=workload``, both slots busy, ``clk`` at 1.0 GHz), at the
-typical corner (TT), from the sign-off run R12 of the base. The macros' part
-is the 50 mW of macro power assumed by *vse_tile Specification*, 8.7, and
-81.5 mW from the power tables of the SRAM views, neither of which is a
-measured figure of the memories, so it and the total are estimates. The
-tile's drop analysis is fed with this power. The late changes differ from
-the base by less than 0.2 mW (runs R13, R14 and R16).
+typical corner (TT), from the sign-off runs R12 of the base and R19 of the
+derivative. The sign-off command counts the macros twice: the power that
+*vse_tile Specification*, 8.7, assumes for them at full load, and the power
+that the SRAM views' own tables give at the workload. The late changes differ
+from the base by less than 0.2 mW (runs R13, R14 and R16).
 
-==============================  ==========
-Part                            Power (mW)
-==============================  ==========
-Macros, assumed power           50.0
-Macros, SRAM view tables        81.5
-Standard cells                  9.9
-Total                           141.4
-==============================  ==========
+==============================  ==============  ==============
+Part                            Base (mW)       Derivative (mW)
+==============================  ==============  ==============
+Macros, assumed power           50.0            50.0
+Macros, SRAM view tables        81.5            81.7
+Standard cells                  9.9             9.9
+Sign-off total                  141.4           141.6
+==============================  ==============  ==============
+
+The two macro figures are two estimates of the same memories, so the chip's
+power budget takes the macros once, at the views' 81.5 mW (81.7 mW for the
+derivative). That figure is the larger, so it bounds the other, and it is
+the one that the chip's own power analysis will read from the same views.
+Neither is a measured figure of the memories. A tile then draws 91.4 mW at
+full load, or 91.6 mW for the derivative, and 16 tiles about 1.46 W. The
+tile's drop analysis is fed with the sign-off total, both macro figures
+added, so its drop is an upper estimate.
 
 6 Routing over the Tile
 =======================
@@ -156,9 +166,10 @@ outside the tile. The pin shapes and positions are given in the abstract view.
 8 Hand-off Views
 ================
 
-Four revisions are built from one netlist freeze. From release 1.1 the base
-and eco3 are shipped. Eco1 and eco2 are the steps between them and stay
-buildable with their views. The table below gives what each carries.
+Four revisions are built from one netlist freeze, and the derivative from
+eco3's RTL. From release 1.2 the base, eco3 and the derivative are shipped.
+Eco1 and eco2 are the steps between the base and eco3 and stay buildable with
+their views. The table below gives what each carries.
 
 ==========  ==================================================================  ==========================
 Revision    Content                                                             Views in
@@ -168,6 +179,7 @@ eco1        The walk's pass count counts only passing entries not yet visited   
 eco2        Eco1 and a sticky fallback flag per slot, in STATUS[4:3] and        ``build/vse_tile_eco2/handoff``
             result bit 53
 eco3        Eco2 with ID version 3, a metal-only change                         ``build/vse_tile_eco3/handoff``
+compact     Eco3's function on the compact outline of section 9                 ``build/vse_tile_compact/handoff``
 ==========  ==================================================================  ==========================
 
 Eco1 and eco2 are ECOs on the routed database of the base. They keep the
@@ -177,8 +189,8 @@ every cell and the fill of eco2, and changes only wires and vias on M2 to M5
 and V1 to V4. The functional changes are given in *vse_tile Interface*,
 section 1, and *vse_tile Specification*, section 4.6.
 
-``make handoff`` builds the views of all four revisions, each in its own
-folder, and ``scripts/check_handoff.py`` checks in each that every view is
+``make handoff`` builds the views of all four revisions and of the
+derivative, each in its own folder, and ``scripts/check_handoff.py`` checks in each that every view is
 there and that the abstract leaves every reserved M7 track free. Each folder
 holds the views below.
 
@@ -196,9 +208,52 @@ Constraints (SDC)          Clocks, port budgets and modes of the tile
 The sign-off reports of each revision are written by ``make signoff`` to
 ``build/signoff``, and their excerpts and the run records are in ``runs/``.
 The equivalence of each late change with its patched RTL is proved by
-``make eco-equiv``.
+``make eco-equiv``, and that of the derivative with eco3's patched RTL by
+``make REVISION=compact eco-equiv``.
 
 The macro timing inside these views rests on typical-only SRAM models, so the
 timing figures are estimates. The timing models are written one corner to a
 session, from the functional constraints without their port driving cell, so
 that the chip's own drivers are not counted twice.
+
+9 Compact Derivative
+====================
+
+``vse_tile_compact`` carries exactly eco3's function, ports, registers and
+port timing on a smaller outline, with its own layout (*vse_tile
+Specification*, 10). Its ID register reads eco3's value. It is a hard macro
+of its own, and the chip's floorplan takes the figures below for it.
+
+.. image:: vse_tile_compact.png
+   :alt: Layout of vse_tile_compact
+
+The table below gives its outline against the base's.
+
+=======================  ======================  ======================
+Figure                   Base                    Derivative
+=======================  ======================  ======================
+Die (um)                 299.538 x 189.000       281.988 x 177.930
+Die area (um2)           56,613                  50,174
+Core margin (um)         2.16                    2.16
+M7 tracks, reserved      1,588 of 4,765          1,472 of 4,406
+Bumps for each rail      18                      15
+M8 and M9 straps         1.6 um every 10.8 um    2.0 um every 6.0 um
+Insertion, ``clk``, SS   374.3 ps                347.9 ps
+=======================  ======================  ======================
+
+Its pins keep the edges of section 7. The 309 AXI pins stand on M5 at 0.576
+um pitch, from 62.0 to 239.4 um from the west edge, with ``axi_rdata`` in lane
+order from 87.9 to 234.8 um. The other 320 ports stand on M4 on the west edge
+below 126.4 um. The exact pin shapes are in its abstract view. The south and
+east edges carry no pins, so either can abut another tile. The derivative is
+17.55 um narrower and 11.07 um lower than the base, so an array that mixes the
+two aligns them by an edge and leaves the difference free.
+
+A third of the M7 tracks is reserved across the whole width as in section 6,
+1,472 tracks in 184 strips, and the abstract leaves each free. M8 and M9 over
+the tile belong to its denser power mesh. The drop limit and the bump
+assumption of section 5 apply, with 15 bumps for each rail over the smaller
+die, and its sign-off drop is 2.39% on VDD and 1.39% on VSS (R19). A bump grid
+coarser than assumed, or shifted against the tile so that a rail's last
+column lies more than 53 um from the east edge, needs the drop computed
+again, since the slot 1 visited banks stand by that edge.

@@ -36,9 +36,16 @@ base       Every tested entry that passes  None, STATUS[4:3] and bit 53 read 0  
 eco1       New entries only                None, STATUS[4:3] and bit 53 read 0  0x0565_2001
 eco2       New entries only                STATUS[4:3], result bit 53           0x0565_2001
 eco3       New entries only                STATUS[4:3], result bit 53           0x0565_2003
+compact    New entries only                STATUS[4:3], result bit 53           0x0565_2003
 =========  ==============================  ===================================  ==============
 
 A driver reads the fallback flags only where ID.version is 3 or more.
+
+From release 1.2 the compact derivative ``vse_tile_compact`` is shipped
+beside the base and eco3 (*vse_tile Specification*, 10). It is a smaller
+layout of eco3's RTL, with eco3's ports, registers, formats and timing at
+the ports, and its ID register reads eco3's value. Software cannot tell the
+two apart, which is intended, since their function is the same.
 
 2 Ports
 =======

@@ -292,6 +292,10 @@ can tell whether the flags exist (*vse_tile Interface*, 6.2).
 Each late revision is built from the frozen sources with its patches applied
 in a copy of its own, and its testbench reads that copy's cases (9.3).
 
+The compact derivative of 10 is no revision but a second layout of eco3's
+RTL. It contains exactly eco3's function and reads eco3's ID. From release
+1.2 it is shipped beside the base and eco3.
+
 5 Clocks, Resets and Modes
 ==========================
 
@@ -592,8 +596,10 @@ M7, M6 and M5 straps                           7
 M2 and M1 rails, macro M4 supply pins          7
 =============================================  ==========
 
-On a 50 um grid each rail has about 24 bumps over the core, and no point is
-more than 35 um from a bump of each rail. The drop is estimated with this macro
+On a 50 um grid centred on the die each rail has 18 bumps whose pads lie
+wholly over the die, and no point inside the bump grid is more than 35 um from
+a bump of each rail. Near the die's edges points lie farther, up to 68 um
+at the corners. The drop is estimated with this macro
 power map at the first floorplan, before the outline is frozen.
 
 8.8 Cells
@@ -804,6 +810,12 @@ The checks below cover what the sign-off command does not measure.
   cases again, and its testbench passes (``make ci-eco``).
 * The scan shift simulation, the four-state reset check and ``check_final``
   also run on each late change's netlist and layout.
+* The derivative of 10 runs the same checks on its own netlist and layout,
+  with the floorplan check held to its 52% (``check_floorplan.py --targets
+  compact``). Its final netlist is proved equal to eco3's patched RTL, and its
+  port list is shown equal to eco3's (``make check-ports``, whose self-test
+  must fail on a missing, extra, narrowed or turned port in
+  ``tests/cases/ports``).
 
 9.5 Sign-off
 ------------
@@ -824,12 +836,21 @@ the result of the second. Each is signed off by a configuration of its own
 same limits and a ``[frozen]`` table. From release 1.1 the base revision and
 eco3 are shipped.
 
+The derivative of 10 is signed off by ``signoff/vse_tile_compact.toml``,
+which includes the locked ``signoff/vse_tile_compact.limits.toml`` (the
+limits of the tile with its own outline goal) and its own feed points. From
+release 1.2 the base, eco3 and the derivative are shipped, and ``make
+signoff`` runs the five configurations in order.
+
 CI runs on each landing and aims at 20 minutes. It runs the lock, design,
 bench, mutant and coverage checks of the sign-off command. It then runs the
 flow through global placement, proves that netlist equal to the RTL, runs the
 early sign-off checks on the placed design, and runs the checks of 9.4 that
 need no routed layout, with the self-tests of the others. The late changes'
 patches, cases, models and benches are checked as in 9.4 (``make ci-eco``).
+The derivative runs through global placement with its equivalence proof, the
+early sign-off checks on its placed design and its floorplan check
+(``make ci-compact``).
 
 9.6 Mutants
 -----------
@@ -854,3 +875,142 @@ logic of ``u_result.waiting``              the same rank-0 entry, so the frame s
                                            specification sets no latency for the first
                                            beat.
 =========================================  ==============================================
+
+10 Compact Derivative
+=====================
+
+10.1 Function
+-------------
+
+``vse_tile_compact`` is a second implementation of the tile for denser tile
+arrays. It carries exactly the function of eco3. It is built from eco3's
+patched RTL with no RTL change of its own, synthesized afresh, scan
+inserted, floorplanned, placed, clocked, routed, filled and written to GDS
+like the base, with the spare cells of 8.8. Its ports, clocks, modes, pin
+edges, layers and every target but the outline are the base's, and its ID
+register reads eco3's value (4.6). Software cannot tell the two apart, which
+is intended. Its testbench is eco3's patched bench, unchanged.
+
+10.2 Outline
+------------
+
+The derivative's core is sized for 52% starting utilization, counted as in
+8.1 from the frozen netlist's 25,050 um2 of cells and macros. At 1.6:1 that
+gives a core of 277.63 x 173.52 um, which is snapped up to whole sites and
+rows. The derivative's own synthesized netlist holds 38,182 cells of 5,496
+um2, so its starting utilization is also 52.0%. The table below gives the
+outline. The die area limit of the derivative is 50,200 um2, so one more row
+(76 um2) would break it.
+
+=========  ======================  ===========  =============================
+Outline    Size (um)               Area (um2)   Against the base
+=========  ======================  ===========  =============================
+Core       277.668 x 173.610       48,206       11.6% smaller
+Die        281.988 x 177.930       50,174       11.4% smaller
+=========  ======================  ===========  =============================
+
+The macros take 40.6% of the core, against 35.9% in the base, and 47.5% with
+their halos.
+
+10.3 Floorplan
+--------------
+
+The height sets the plan. The bitmaps (84.00 um) stand on the south edge and
+the north row (46.80 um) on the north edge. Two macros stay two halos apart
+(2.16 um), so the band left between them for a macro is 36.96 um high,
+against 47.76 um in the base. That band holds a visited bank (33.60 um) but
+not a candidate queue (42.00 um). The queues therefore stand where no north
+macro caps the band, and the north row is arranged so that this place lies
+next to the walker's other macros.
+
+The north row is the base's mirrored. The list buffers stand in the
+north-west corner in MY, each facing east with 7.56 um of hold-buffer room
+(5.40 um and two halos) in front of it, and the query store stands in the
+north-east corner in MX, facing west toward the lane row with its read data
+at the north end. The candidate queues face each other across a 13.03 um
+channel east of the list buffers, in the band, and reach into the free space
+under the lane row. The walker's logic lies between its four macros and the
+west-edge ports.
+
+The slot 0 group of visited banks starts two halos east of the queues, and
+the filter sits between the two groups at 205.0 um. Each group has four banks
+in a row facing the filter, slot 0 in MY and slot 1 in R0, 15.92 um apart, so
+that each pin edge has the 7.56 um room of the list buffers. Queues and banks
+stand 11.88 um above the bitmaps (``SOUTH_GAP``), which leaves room for the
+wires that run under them on M2 and M4. The three slot 1 banks under the
+query store can only stand 3.48 um above the bitmaps.
+
+The bitmaps stand in four facing pairs as in 7.1. The first global routes
+with the channels of 8.2 at 18.25 um overflowed on M4 at the north mouth of a
+channel, so the derivative's channels are 19.98 um, the widest that 8.2
+allows on the site grid, with 16.0 um between pairs and at the west edge. The
+east bitmap stands flush with the core's east edge, as in the base.
+
+The table below gives every macro's lower-left corner in die coordinates.
+
+=================================  ===========  ==================  ==========
+Macro                              Orient       x (um)              y (um)
+=================================  ===========  ==================  ==========
+``u_walker.u_list_buffer1``        MY           2.160               127.440
+``u_walker.u_list_buffer0``        MY           42.984              127.440
+``u_walker.u_cand_queue0``         MY           83.754              99.360
+``u_walker.u_cand_queue1``         R0           113.508             99.360
+``u_filter.u_visited0_0`` to _3    MY           132.408 + 15.93 k   99.360
+``u_filter.u_visited1_0``          R0           221.454             99.360
+``u_filter.u_visited1_1`` to _3    R0           237.384 + 15.93 k   90.720
+``u_intake.u_query_store``         MX           246.564             128.520
+``u_scan.u_bitmap0``, 2, 4, 6      R180         18.144 + 69.42 k    3.240
+``u_scan.u_bitmap1``, 3, 5, 7      MX           54.864 + 69.42 k    3.240
+=================================  ===========  ==================  ==========
+
+The lane row runs under the AXI read data between the list buffers and the
+query store, 168 um wide. The 309 AXI pins stand on M5 at 0.576 um pitch from
+62.0 to 239.4 um, with the read data in lane order from 87.9 to 234.8 um,
+the address channel west of it and the response east of it. The other 320
+ports stand on the west edge below the list buffers, 124 um of edge, in
+groups at the minimum pitch of two M4 tracks (0.096 um), which needs
+30.7 um.
+
+The placer puts the scan unit's logic over the middle bitmap pairs and under
+the slot 0 banks, and the beams between the western bitmap pairs. The
+intake's write registers lie beside the query store.
+
+10.4 Budgets
+------------
+
+M7 has 4,406 tracks across the die, of which 1,472 (33.4%) are reserved in 184
+blockages as in 8.6. The M1 to M7 part of the power grid is that of 7.2 on
+the new outline. The bump grid of 7.2 is centred on the die, with VSS offset by
+half a pitch, and gives each rail 15 bumps over the derivative, against 18
+over the base, for about the same power. The farthest point then lies 74 um
+from a bump of each rail, against 68 um. The last VDD bump column lies 53 um
+from the east edge, where the slot 1 banks stand.
+
+The drop is estimated at the floorplan before routing, on a trial placement.
+Each macro draws the power of 8.7 and the power that sign-off reads from its
+view at the workload, which is 5.5 mW for a visited bank, 2.7 to 2.9 mW for
+each other macro and 81.5 mW in all. The cells draw their own power at the
+default activity. The table below gives the estimate for the base, for the
+derivative with the base's M8 and M9 mesh, and for the derivative's own mesh,
+with the sign-off figures of R12 and R19.
+
+=====================================  ===========  ===========  ============
+Layout                                 VDD          VSS          Sign-off VDD
+=====================================  ===========  ===========  ============
+Base, straps 1.6 um every 10.8 um      2.35%        1.70%        2.02%
+Derivative, same mesh                  4.83%        2.39%        5.00%
+Derivative, straps 2.0 um every 6 um   2.50%        1.53%        2.39%
+=====================================  ===========  ===========  ============
+
+With the base's mesh the drop at the eastern banks missed the 3% limit, so the
+derivative's M8 and M9 straps are 2.0 um wide, the widest the kit allows, at
+the 1.0 um spacing that the kit asks of wide metal, and each rail has a strap
+every 6.0 um. The mesh then covers two thirds of M8 and M9.
+
+The timing budgets of 8.3 to 8.5 and the cell and clock targets of 8.8 and 8.9
+apply unchanged. The die is 18 um narrower and 11 um lower, so no port path
+grows longer than in the base. Two internal paths do: the intake's writes into
+the query store cross the die from the west-edge ports to the north-east
+corner, and the filter at 205.0 um lies up to 190 um from the bitmap
+channels. Both are flip-flop to macro or macro to flip-flop paths with 812
+and 694 ps of budget (8.3).

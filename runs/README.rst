@@ -222,6 +222,29 @@ area without the macros, in um2.
      - 6,722
      - `r17`_
 
+   * - R18
+     - ce881f7, 4301fb4
+     - Derivative, floorplans F1 to F3f to global route, F2 kept
+     - +56.9, GRT
+     - 0
+     - +9.8
+     - 17, 1, 2, 0, 1
+     - --
+     - 44,806
+     - --
+     - `r18`_
+   * - R19
+     - 4301fb4
+     - Derivative sign-off, drop missed at 5.00%, then SIGNOFF PASS
+     - +52.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 44,998
+     - 6,721
+     - `r19`_
+
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_bench_stream.rst
@@ -239,3 +262,5 @@ area without the macros, in um2.
 .. _r15: r15_release.rst
 .. _r16: r16_eco3.rst
 .. _r17: r17_release.rst
+.. _r18: r18_compact_floorplans.rst
+.. _r19: r19_compact_signoff.rst

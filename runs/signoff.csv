@@ -19,6 +19,26 @@ vse_tile,synth_cells,38218
 vse_tile,timed_endpoints,41543
 vse_tile,walk_cycles_per_distance,16.6171
 vse_tile,wire_length_um,559984
+vse_tile_compact,bench_lanes,32
+vse_tile_compact,bench_stream_cycles,2428
+vse_tile_compact,bench_stream_distances,605
+vse_tile_compact,bench_walk_cycles,4467
+vse_tile_compact,bench_walk_distances,340
+vse_tile_compact,cell_area_um2,6721.42
+vse_tile_compact,core_area_um2,48205.9
+vse_tile_compact,die_area_um2,50174.1
+vse_tile_compact,excepted_endpoints,716
+vse_tile_compact,exceptions,18
+vse_tile_compact,hold_slack_ns,0.008741
+vse_tile_compact,max_delays_ns,13.5
+vse_tile_compact,period_ns,1
+vse_tile_compact,power_mw,141.561
+vse_tile_compact,setup_slack_ns,0.052919
+vse_tile_compact,stream_efficiency,1.00331
+vse_tile_compact,synth_cells,38182
+vse_tile_compact,timed_endpoints,41557
+vse_tile_compact,walk_cycles_per_distance,13.1382
+vse_tile_compact,wire_length_um,574831
 vse_tile_eco1,bench_lanes,32
 vse_tile_eco1,bench_stream_cycles,2428
 vse_tile_eco1,bench_stream_distances,605
