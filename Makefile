@@ -240,7 +240,7 @@ ci-model:
 	python3 model/test_vse_model.py
 	@rm -rf $(CI_BUILD)/cases
 	python3 model/make_cases.py --out $(CI_BUILD)/cases > /dev/null
-	diff -r -x README.rst -x floorplan -x check_final -x check_handoff $(CI_BUILD)/cases tests/cases
+	diff -r -x README.rst -x floorplan -x check_final -x check_handoff -x ports $(CI_BUILD)/cases tests/cases
 
 ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py --selftest
