@@ -244,6 +244,17 @@ area without the macros, in um2.
      - 44,998
      - 6,721
      - `r19`_
+   * - R20
+     - e8a3e8d
+     - Release 1.2: one release run of all five configurations passes
+     - +92.3, +92.3, +84.8, +83.8, +52.9
+     - 0
+     - +8.0, +8.7
+     - 0
+     - 0
+     - 45,126, 44,998
+     - 6,722, 6,721
+     - `r20`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -264,3 +275,4 @@ area without the macros, in um2.
 .. _r17: r17_release.rst
 .. _r18: r18_compact_floorplans.rst
 .. _r19: r19_compact_signoff.rst
+.. _r20: r20_release.rst
