@@ -22,7 +22,11 @@ VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) -Wno-fatal --top-module $(
 POPPY           := poppy
 POPPY_FLAGS     := --threads $(TB_THREADS) --top $(TB_TOP)
 
-.PHONY: tb tb-lanes16 tb-poppy tb-model tb-cases
+# hclk keeps its own period whatever the core period of a speed grade
+TB_HCLK_NS := 2.5
+TB_FAST_NS := 0.833
+
+.PHONY: tb tb-lanes16 tb-poppy tb-model tb-cases tb-speed tb-speed-fast tb-id-selftest
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -31,13 +35,14 @@ POPPY_FLAGS     := --threads $(TB_THREADS) --top $(TB_TOP)
 # Runs every entry of TB_RUNS from the project root, as sign-off does, and
 # fails unless each log ends in BENCH PASS with no failure before it. The
 # simulator's own closing lines start with '- ' and are skipped.
-# $(1) command without plusargs, $(2) log folder
+# $(1) command without plusargs, $(2) log folder, $(3) more plusargs,
+# $(4) core period in ns, 1 when empty
 define tb_run_all
 	@mkdir -p $(2)
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	    start=$$(date +%s%N); \
-	    $(1) +test=$$run +period_ns=1 > $(2)/$$run.log 2>&1; \
+	    $(1) +test=$$run $(3) +period_ns=$(or $(4),1) > $(2)/$$run.log 2>&1; \
 	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    last=$$(grep -v '^- ' $(2)/$$run.log | tail -n 1); \
 	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(2)/$$run.log; then \
@@ -79,7 +84,33 @@ $(TB_BUILD)/lanes16/verilator/V$(TB_TOP): $(TB_BUILD)/lanes16/rtl/.copied $(TB_F
 	    $(addprefix $(TB_BUILD)/lanes16/rtl/,$(notdir $(TB_RTL))) > $(TB_BUILD)/lanes16/verilator.log 2>&1
 
 tb-lanes16: $(TB_BUILD)/lanes16/verilator/V$(TB_TOP) $(TB_CASES)
-	$(call tb_run_all,$<,$(TB_BUILD)/lanes16/logs)
+	$(call tb_run_all,$<,$(TB_BUILD)/lanes16/logs,+lanes=16)
+
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+
+tb-speed-fast: $(TB_BUILD)/verilator/V$(TB_TOP) $(TB_CASES)
+	$(call tb_run_all,$<,$(TB_BUILD)/speed/$(TB_FAST_NS),+hclk_period_ns=$(TB_HCLK_NS),$(TB_FAST_NS))
+
+tb-speed: tb-speed-fast
+	$(call tb_run_all,$(TB_BUILD)/verilator/V$(TB_TOP),$(TB_BUILD)/speed/1,+hclk_period_ns=$(TB_HCLK_NS),1)
+
+# ------------------------------------------------------------------------------
+# ID check self-test
+# ------------------------------------------------------------------------------
+
+# The 32-lane build runs with the 16-lane expectation, and the target passes
+# only when the run ends in BENCH FAIL on the lanes field of ID.
+TB_ID_SELFTEST := $(TB_BUILD)/id_selftest
+
+tb-id-selftest: $(TB_BUILD)/verilator/V$(TB_TOP) $(TB_CASES)
+	@mkdir -p $(TB_ID_SELFTEST)
+	-$< +test=registers +lanes=16 +period_ns=1 > $(TB_ID_SELFTEST)/run.log 2>&1
+	grep -v '^- ' $(TB_ID_SELFTEST)/run.log | tail -n 1 | grep -q '^BENCH FAIL'
+	grep -q 'ERROR: ID reads 0565..0. .*, lanes 32 where 16 are expected' $(TB_ID_SELFTEST)/run.log
+	@grep -m 1 'ERROR: ID reads' $(TB_ID_SELFTEST)/run.log
+	@echo "tb-id-selftest: the ID check fails on the 32-lane build expecting 16 lanes"
 
 # ------------------------------------------------------------------------------
 # Poppy, four-state
