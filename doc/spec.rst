@@ -438,6 +438,11 @@ bumps are assumed on a 50 um grid for each rail, and each bump is modeled as
 the piece of M9 strap under its pad, taken as 20 um wide. The straps are made
 denser over the macros where the drop estimate needs it (8.7).
 
+Sign-off takes the grid centred on the die. The tiles of the array meet the
+chip's grid at different offsets, so the drop limit must also hold with the
+grid shifted over one pitch in x and in y, in steps of at most 12.5 um
+(*vse_tile Integration Notes*, 5).
+
 8 Budgets
 =========
 
@@ -667,6 +672,39 @@ the slow corner, and setup and hold keep their repair margins. The insertion
 delay is what the chip's tree must match at each of the 16 tiles. The slew is
 the sign-off limit for ASAP7.
 
+The skew and insertion delay of the table are read by ``make check-final``
+from the flow's own extraction of the final layout. They take the late
+arrival of the rising clock at every register and macro clock pin, with the
+derates of the functional constraints, at the slow and the fast corner.
+
+The sign-off command also reports a skew figure of its own
+(``clock_skew_ns``), which no limit bounds. It is the spread of the clock
+arrival that the command's timing report gives each register clock pin, on
+the command's own extraction, and it leaves out the 29 macro clock pins. Its
+largest value, and so the figure, is that of ``clk`` at the slow corner, the
+same in both modes. The table below compares the two measures on the final
+layouts of release 1.2.
+
+======================  ==========================================  ==========================================
+Measure                 Base                                        Derivative
+======================  ==========================================  ==========================================
+``check-final``, SS     26.8 ps over 8,704 pins, from               28.5 ps over 8,707 pins, from
+                        ``u_intake.open_slot`` (347.4 ps) to        ``u_dist.square[286]`` (319.4 ps) to
+                        ``u_beam1.pending_expanded`` (374.2 ps)     ``u_beam0.pending_below[11]`` (347.9 ps)
+``clock_skew_ns``, SS   24.0 ps over 8,675 pins, from               32.7 ps over 8,678 pins, from
+                        ``u_intake.open_slot`` (324.0 ps) to        ``u_dist.square[286]`` (297.9 ps) to
+                        ``u_intake.header0[39]`` (348.0 ps)         ``u_intake.write_address[1]`` (330.5 ps)
+======================  ==========================================  ==========================================
+
+The command's arrival of a pin lies between the flow's early and late
+arrivals of the same pin. Both measures start from the same earliest leaf,
+but they differ in the latest. On the derivative the command places
+``u_intake.write_address[1]`` 7.2 ps later than the mean of the flow's early
+and late arrival there, while the flow's latest leaf,
+``u_beam0.pending_below[11]``, reads 323.3 ps in the command. By the command's
+measure the derivative's tree is 2.7 ps over the 30 ps target, which is
+listed as a known limit.
+
 9 Verification
 ==============
 
@@ -678,6 +716,27 @@ self-checking top-level testbench is written from this specification,
 independently of the RTL. It compares each result frame with the model, checks
 the AXI and AHB-Lite protocols with assertions, and checks the register values
 and responses.
+
+The testbench drives ``clk`` at the period of ``+period_ns`` and ``hclk`` at a
+period of its own, 2.5 ns unless ``+hclk_period_ns`` gives another, so that a
+faster speed grade keeps the fabric clock at 400 MHz. Both periods are rounded
+to whole picoseconds, and ``hclk`` starts 0.37 of a ``clk`` period after time
+0. With *g* the greatest common divisor of the two periods in ps, the rising
+edges of ``hclk`` fall at ``clk`` period / *g* phases of ``clk``, *g* apart, and
+each phase comes back every ``hclk`` period / *g* cycles of ``clk``. The table
+below gives the periods that are run.
+
+===========  ===========  ======  ===========  ====================
+``clk``      ``hclk``     *g*     Phases       Phase comes back
+===========  ===========  ======  ===========  ====================
+1.0 ns       2.5 ns       500 ps  2            Every 5 cycles
+0.833 ns     2.5 ns       1 ps    833          Every 2,500 cycles
+===========  ===========  ======  ===========  ====================
+
+Every ID read is compared field by field with the build's own values, never
+with a value derived from the tile's answer: device 0x0565, the lanes of
+``+lanes`` (32 unless given) and the version that the testbench holds for its
+revision (1, and 3 in eco3's testbench).
 
 9.2 Workload Figures
 --------------------
@@ -725,15 +784,16 @@ Run                     Content                                                 
                         together
 ``+test=registers``     Register map, ERROR responses, write-1-to-clear race
 ``+test=races``         Bitmap load while a slot is busy, reload with fewer ones,         DR-2
-                        ``axi_rresp`` errors
+                        ``axi_rresp`` errors, load request meeting a frame's end at
+                        each phase of ``hclk``
 ``+test=core_reset``    ``rst_n`` at each phase of traffic, address held off and          DR-3, DR-4,
                         accepted on the edge, beats in flight, cut frame, AHB access,     DR-5, DR-6,
                         query before CTRL.enable, CTRL write answered ERROR while         R2-1, R2-2
-                        ``rst_n`` falls
+                        ``rst_n`` falls, all traffic cut
 ``+test=fabric_reset``  ``hresetn`` during AHB writes and reads, access in the first      DR-3, R2-4
-                        cycle after release
+                        cycle after release, all traffic held
 ``+test=por``           ``rst_n`` and ``hresetn`` overlapping with bursts outstanding,    R2-3
-                        ``por_n`` with the reset of the router model
+                        ``por_n`` with the reset of the router model, all traffic cut
 ``+test=walk_visited``  Eco1 to eco3: lists whose passing entries were visited before
                         their test, by an earlier list or an earlier copy in the same
                         list, so that only the new pass count falls below MIN_PASS
@@ -746,7 +806,11 @@ Run                     Content                                                 
 ======================  ================================================================  ================
 
 The whole list is also run on a second build with ``LANES`` = 16 (DR-8), by
-``make tb-lanes16`` outside sign-off.
+``make tb-lanes16`` outside sign-off, which adds ``+lanes=16``. ``make
+tb-speed`` runs the whole list of the base at a ``clk`` period of 0.833 ns and
+of 1.0 ns, both with ``hclk`` at 2.5 ns, and ``make eco3-speed`` runs eco3's
+list in the same way. CI runs the 0.833 ns half of each (``make tb-speed-fast``
+and ``make eco3-speed-fast``).
 
 The base runs the first eleven. Eco1 adds ``walk_visited``, whose case is
 chosen so that the base and the new pass count give different frames. Eco2
@@ -760,10 +824,46 @@ bit 53 of every beat and the STATUS flags of every run against the flags it
 derives from the model's brute decisions, the STATUS writes seen on the bus
 and the resets.
 
+The core_reset, fabric_reset and por runs each end with their reset cutting
+all traffic: a frame of slot 0 waiting on the result link, a walk in slot 1
+whose read beats the memory model holds back, and a third header waiting on
+the query link. ID and STATUS are read while the reset is held. Under
+``hresetn`` and ``por_n`` those reads wait and start in the first ``hclk``
+cycle after the release. In the first clock cycle after the release the header
+is still offered, ``result_ready`` is high, the held beats are returned unless
+``por_n`` has reset the router model, and after ``rst_n`` an AHB read of ID and
+STATUS starts. The table below gives the outcomes that are checked
+(*vse_tile Interface*, 7 and 8).
+
+=======================  ==========================  ============================  ==========================
+Access                   ``rst_n``                   ``hresetn``                   ``por_n``
+=======================  ==========================  ============================  ==========================
+ID, STATUS during reset  ERROR response              Held until the release        Held until the release
+Header on the link       Not taken                   Not taken, both slots busy    Not taken
+``result_ready`` high    ``result_valid`` low        The waiting frame is sent     ``result_valid`` low
+Read data                Beat of a stale burst       Beat taken, the walk goes on  No burst is outstanding
+                         taken, no new request
+ID read after release    ERROR or the ID             The ID                        ERROR or the ID
+STATUS read after        ERROR or 0                  No load, slot bits as the     ERROR or 0
+release                                              monitor shows them during
+                                                     the read
+=======================  ==========================  ============================  ==========================
+
+The races run ends with a bitmap load request that meets the end of a frame.
+Slot 0's frame is held on the result link until the request enters the bridge,
+so the request reaches the core while the last beats drain. The request is
+repeated with its address taken at phases of ``hclk`` against ``clk`` spread
+evenly over the phases of 9.1, at most eight: both phases at 1.0 ns, and eight
+phases 104 ps apart at 0.833 ns. Each load must wait for the frame and then
+read all 64 blocks.
+
 The fallback run places a clear in the cycle of a brute decision by timing
 alone (*vse_tile Interface*, 6.3). It repeats one brute query in slot 0 with
 a STATUS read posted a stepped number of cycles after the header, always at
-the same phase of ``hclk`` against ``clk``. The first offset whose read finds
+the same phase of ``hclk`` against ``clk``. To keep the phase for any two
+periods, the header is posted in a ``clk`` cycle chosen so that the access
+starts in a cycle whose number is a multiple of the recurrence of 9.1, every 5
+cycles at 1.0 ns and every 2,500 at 0.833 ns. The first offset whose read finds
 the flag set lies one cycle past the decision, so clears posted one and two
 offsets earlier must leave the flag set and a clear at that offset must clear
 it.
@@ -783,6 +883,8 @@ The checks below cover what the sign-off command does not measure.
   (``scripts/check_size.py``).
 * The cases in ``tests/cases`` are written again from the model in CI and must
   equal the committed ones.
+* The ID check of 9.1 runs on the 32-lane build with ``+lanes=16`` and must end
+  in BENCH FAIL on the lanes field (``make tb-id-selftest``).
 * A test of the four SRAM models overwrites a word with fewer ones, and checks
   the register file's write mask and its read during a write.
 * A floorplan check holds the placed design to the outline, utilization,
@@ -848,6 +950,8 @@ flow through global placement, proves that netlist equal to the RTL, runs the
 early sign-off checks on the placed design, and runs the checks of 9.4 that
 need no routed layout, with the self-tests of the others. The late changes'
 patches, cases, models and benches are checked as in 9.4 (``make ci-eco``).
+The base's and eco3's runs also pass at a ``clk`` period of 0.833 ns (9.3),
+and the ID self-test of 9.4 runs.
 The derivative runs through global placement with its equivalence proof, the
 early sign-off checks on its placed design and its floorplan check
 (``make ci-compact``).

@@ -130,3 +130,10 @@ fast hold in the flow's final report, against +84.4 and +10.1 ps with the
 base's mesh. Its sign-off is R19. Which of the placements' near-full gcells
 lie in each bitmap channel was read from the router's congestion report only
 where it overflowed; no map of usage by region was drawn.
+
+R23 traces the fall from +84.4 to +40.6 ps. The denser mesh leaves every
+signal track over the worst paths as it was, but it lengthens the VSS M7
+straps at the north edge, which changed the placement from its first
+routability estimate on, and the router's repair on global routes then
+settled 22 ps lower on the new placement. R23 also estimates a mesh that is
+dense over the slot 1 banks alone, at 3.03% on VDD.
