@@ -255,6 +255,51 @@ area without the macros, in um2.
      - 45,126, 44,998
      - 6,722, 6,721
      - `r20`_
+   * - R21
+     - 8fca7fe
+     - Testbench: hclk at its own 2.5 ns, whole list at 0.833 and 1.0 ns on base and eco3, resets in traffic, ID from the testbench's settings; coverage, mutants and gate-level runs of all five configurations pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `r21`_
+   * - R22
+     - 8fca7fe
+     - Static drop with the bump grid shifted over one pitch, 16 offsets on base and derivative: worst 2.30%, 2.56% and 2.39%, 2.35%, none over 3%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 45,122, 44,998
+     - --
+     - `r22`_
+   * - R23
+     - 6ea1651, 4301fb4, 8fca7fe
+     - Derivative's mesh: base mesh rebuilt and routed, setup fall traced to placement and repair, local-mesh drop estimate 3.03%
+     - +84.4, +40.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 44,849, 44,998
+     - --
+     - `r23`_
+
+   * - R24
+     - 7d2d811
+     - Release 1.3: one release run of all five configurations passes, layouts equal R20's
+     - +92.3, +92.3, +84.8, +83.8, +52.9
+     - 0
+     - +8.0, +8.7
+     - 0
+     - 0
+     - 45,126, 44,998
+     - 6,722, 6,721
+     - `r24`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -276,3 +321,7 @@ area without the macros, in um2.
 .. _r18: r18_compact_floorplans.rst
 .. _r19: r19_compact_signoff.rst
 .. _r20: r20_release.rst
+.. _r21: r21_bench_clocks.rst
+.. _r22: r22_bump_offsets.rst
+.. _r23: r23_compact_mesh.rst
+.. _r24: r24_release.rst
