@@ -266,10 +266,10 @@ checks of ``make ci-eco``.
 Not judged by this record
 =========================
 
-* ``make ci`` was not run end to end, because other files of the working
-  copy were being edited at the time. The CI targets that this change
-  touches were run instead: ``make ci-signoff ci-eco tb-speed-fast
-  eco3-speed-fast tb-id-selftest``.
+* ``make ci`` was not run end to end on the working copy. The CI targets
+  that this change touches were run instead: ``make ci-signoff ci-eco
+  tb-speed-fast eco3-speed-fast tb-id-selftest``. The whole of CI passed
+  later on a clean clone of 7d2d811 (R24).
 * The first reads after the core and the power-on reset were answered in
   every run, so the branch of that check that accepts an ERROR response was
   never taken.
@@ -278,6 +278,3 @@ Not judged by this record
   also trips the monitors' own reset checks, which fail first.
 * The 16-lane build runs only the base's list (``make tb-lanes16``), not
   eco3's, and the four-state simulator ran only the base's list.
-* The known limits of the project README still name the two testbench
-  weaknesses that this record removes, because the README was not edited
-  here.
