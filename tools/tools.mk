@@ -62,3 +62,26 @@ endef
 
 # $(1) real folder of the job
 equiv_command = (cd $(1) && $(EQCHECK) --config job.yaml)
+
+# The speed grade's synthesized netlist against eco3's RTL, with the base's
+# settings. The references of two RTL copies cannot be compared with each
+# other, since only the golden may hold word-level cells.
+define rtl_equiv_job
+input_paths:
+  - ['in/eco3.v', 'in/eco3.v.boxes']
+  - ['in/netlist.v', 'in/eco3.v.boxes']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'hclk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: 600
+report_json: 'report.json'
+log_file: 'equiv.log'
+endef
