@@ -13,7 +13,9 @@ vse_tile Design Review
 The design of ``vse_tile`` was reviewed three times, each time from the plan
 and the requirements alone. The first review raised DR-1 to DR-15, and the
 second R2-1 to R2-5. The third was of the compact derivative's plan (Spec 10)
-before its layout, and raised R3-1 to R3-14.
+before its layout, and raised R3-1 to R3-14. The fourth was of the speed
+grade's plan (Spec 11) and its first trial layouts, with figures worked from
+their reports, and raised R4-1 to R4-11.
 Section numbers in the table refer to *vse_tile Specification* (Spec) and
 *vse_tile Interface* (Interface). Runs are the testbench runs of Spec 9.3, and
 checks are those of the sign-off command or of Spec 9.4.
@@ -337,3 +339,94 @@ The table below lists every finding with its resolution.
        it reads eco3's ID (Interface 1).
      - Sign-off ``bench`` on eco3's RTL with ``+test=id_version`` and
        ``gatesim`` on the derivative's netlist (pass, R19)
+   * - R4-1
+     - The link ports have less than the 217 ps of the budget table. The port
+       delay counts from a late-derated mean arrival and the register captures
+       at an early-derated leaf, about 34 ps, and the hold window at FF put
+       hold buffers of 110 to 127 ps at SS on ``query_data``, which left 55 to
+       65 ps for the port buffer and wire.
+     - high
+     - Spec 11.2 gives both losses. The link registers stand at the west pins
+       with only the port buffer ahead of their D pins.
+     - Sign-off ``slack`` in ``func`` at SS and FF (passes, R25): worst
+       ``query_data`` path +39.7 ps, ``result_ready`` +24.9 ps, result
+       outputs +30.7 ps in the flow's final timing
+   * - R4-2
+     - The capture gate's enable has about half the time the plan gave it.
+       Its setup is 85 ps and its clock pin 116 ps ahead of the mean leaf, and
+       three more gates of ``u_axi`` take their enable from ports.
+     - high
+     - Spec 11.2 lists the four gates with their clock pins and slacks. All
+       meet without a cloned gate.
+     - Flow's final timing on the four enable pins, +35.8 to +175.0 ps, and
+       sign-off ``slack`` (passes, R25)
+   * - R4-3
+     - The plan's table of failing groups did not match the placed groups of
+       the trials, and the bitmap read and group sum groups were missing.
+     - medium
+     - R25 records every placed list, and Spec 11.3 gives each group with its
+       worst figure and whether the RTL changes.
+     - ``make REVISION=fast paths`` on eco3's RTL and on the speed patch (R25)
+   * - R4-4
+     - The scan ports are timed in ``func`` with the link budget, which the
+       plan left out, and one chain starts in the lane row.
+     - medium
+     - Spec 11.2 adds the scan ports to the budget table.
+     - Sign-off ``slack`` in ``func`` (passes, R25), ``check_floorplan.py
+       --targets fast`` scan (passes)
+   * - R4-5
+     - The ``result_ready`` path was already seven SLVT gates long, so repair
+       had no faster flavor left for it.
+     - medium
+     - No RTL change. In the final layout the path has +24.9 ps at SS.
+     - Flow's final timing and sign-off ``slack`` (passes, R25)
+   * - R4-6
+     - The visited test and set of Spec 2.2 has macro paths of 527 ps at the
+       shorter period, and the bitmap read was the one group of the loop that
+       went negative at placement.
+     - medium
+     - No register stage. Spec 11.3 lists the loop's paths. None is among the
+       200 worst endpoints of the final layout.
+     - Sign-off ``slack`` (passes, R25), ``+test=queue_full`` and
+       ``+test=fallback +then=walk_visited`` at 0.833 ns (pass,
+       ``make fast-bench``)
+   * - R4-7
+     - Hold at FF ended at 10.1 ps in both trials, the flow's repair margin,
+       with 120 endpoints under 12 ps, most of them scan inputs, and SLVT
+       launching flip-flops undercut the hold figures of Spec 8.5.
+     - medium
+     - Hold is repaired after the tree and on global routes and checked at
+       both corners in both modes (Spec 11.7).
+     - Sign-off ``slack`` hold in ``func`` and ``shift`` at FF, +6.0 ps
+       (passes, R25)
+   * - R4-8
+     - The dense straps are not over the banks alone. The grid builder draws
+       each pattern across the core, so dense M9 runs the whole height over a
+       159 um wide band and dense M8 the whole width.
+     - medium
+     - Spec 11.6 describes the mesh as drawn, with its M8 and M9 shares and
+       the M7 to M8 vias, which take no M7 track.
+     - Sign-off ``ir`` at the centred bumps, 1.68% (passes, R25), and
+       ``make REVISION=fast bump-sweep``
+   * - R4-9
+     - The skew came within 0.7 ps of the 30 ps target after the balance
+       stage, and the sign-off command's own skew measure read over the
+       target on the derivative.
+     - medium
+     - Spec 11.5 gives the balance margin and both measures.
+     - ``make check-final`` 29.5 ps at SS (passes), sign-off
+       ``clock_skew_ns`` 25.8 ps (R25)
+   * - R4-10
+     - The Integration Notes, the sign-off list of Spec 9.5 and CI had nothing
+       for the speed grade.
+     - low
+     - Integration Notes 10 gives the grade's clocks, power, insertion, drop
+       and views. Spec 9.5 and CI include it.
+     - ``make ci-fast`` in CI, ``make check-handoff`` on its views
+   * - R4-11
+     - The goal of 0.285 distances per ns holds only with 32 lanes, and the
+       memory model's latency of 50 cycles is 41.7 ns at the shorter period,
+       so walk rates of the two grades cannot be compared.
+     - low
+     - Spec 11.1 says that the grade needs 32 lanes.
+     - Sign-off goal ``stream_distances_per_ns`` 0.299 (passes, R25)

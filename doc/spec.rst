@@ -918,6 +918,16 @@ The checks below cover what the sign-off command does not measure.
   port list is shown equal to eco3's (``make check-ports``, whose self-test
   must fail on a missing, extra, narrowed or turned port in
   ``tests/cases/ports``).
+* The speed grade of 11 runs the same checks on its own netlist and layout,
+  with the floorplan check held to the base's targets (``check_floorplan.py
+  --targets fast``). Its final netlist is proved equal to its own patched RTL
+  and its synthesized netlist to eco3's patched RTL (``make REVISION=fast
+  rtl-equiv``), and its port list is shown equal to eco3's. Its die and pins
+  are compared with the base's final layout, the supply pins by layer only
+  (``make REVISION=fast check-pins``), and the comparison's self-test must
+  fail on a moved, missing or extra pin and on a changed layer, shape, status,
+  orientation or die in ``tests/cases/ports``. The drop is run at every
+  alignment of the bump grid (``make REVISION=fast bump-sweep``).
 
 9.5 Sign-off
 ------------
@@ -944,6 +954,13 @@ limits of the tile with its own outline goal) and its own feed points. From
 release 1.2 the base, eco3 and the derivative are shipped, and ``make
 signoff`` runs the five configurations in order.
 
+The speed grade of 11 is signed off by ``signoff/vse_tile_fast.toml``, which
+includes the locked ``signoff/vse_tile_fast.limits.toml`` (the limits of the
+tile with ``clk`` at 0.833 ns, the macros' power at 1.2 times, the goal of
+0.285 distances per ns and the base's die) and its own feed points. From
+release 1.4 it is shipped beside the base, eco3 and the derivative, and
+``make signoff`` runs six configurations.
+
 CI runs on each landing and aims at 20 minutes. It runs the lock, design,
 bench, mutant and coverage checks of the sign-off command. It then runs the
 flow through global placement, proves that netlist equal to the RTL, runs the
@@ -954,7 +971,9 @@ The base's and eco3's runs also pass at a ``clk`` period of 0.833 ns (9.3),
 and the ID self-test of 9.4 runs.
 The derivative runs through global placement with its equivalence proof, the
 early sign-off checks on its placed design and its floorplan check
-(``make ci-compact``).
+(``make ci-compact``). The speed grade runs the same way with both of its
+equivalence proofs, its pins against the base's floorplan, its feed points and
+its testbench at 0.833 ns (``make ci-fast``).
 
 9.6 Mutants
 -----------
@@ -1118,3 +1137,223 @@ the query store cross the die from the west-edge ports to the north-east
 corner, and the filter at 205.0 um lies up to 190 um from the bitmap
 channels. Both are flip-flop to macro or macro to flip-flop paths with 812
 and 694 ps of budget (8.3).
+
+11 Speed Grade
+==============
+
+11.1 Function
+-------------
+
+``vse_tile_fast`` is the tile at 1.2 GHz, for tile arrays that are binned up
+without a new chip floorplan. It carries exactly the function of eco3, and its
+ID register reads eco3's value (4.6). ``clk`` runs at 833 ps, while ``hclk``
+stays at 2.5 ns and both clocks run at 10 ns in ``shift``. The outline, every
+signal pin with its layer and shape, the abutment, the M7 reservation of 8.6
+and the bump grid of 7.2 are the base's, so that a speed-grade tile can stand
+in any place of the array. Only the M8 and M9 mesh differs (11.6).
+
+Its RTL is eco3's patched RTL with a speed patch of its own, which make
+applies to a copy. The patch restructures two logic cones and keeps every
+register. The speed grade's synthesized netlist is proved equal to eco3's
+RTL, and its placed and final netlists to its own RTL (9.4). The cycle
+figures of *vse_tile Interface* and of 2.2 to 2.5 are therefore unchanged,
+and eco3's testbench applies as it is, with ``clk`` at 833 ps and ``hclk`` at
+2.5 ns (9.1). The grade needs 32 lanes, since 16 lanes would give half the
+distance rate of 11.8.
+
+11.2 Timing Budgets
+-------------------
+
+The corner, the uncertainty, the derates and the cell figures of 8.3 apply at
+the shorter period. The table below gives what is left for logic and wire on
+each kind of path, with the derate applied.
+
+==========================  ===============  ===============
+Path                        At 1000 ps       At 833 ps
+==========================  ===============  ===============
+Flip-flop to flip-flop      831              664
+Macro to flip-flop          694              527
+Flip-flop to macro          812              645
+==========================  ===============  ===============
+
+The port budgets keep their absolute delays outside the tile, because the
+outside paths are wires and the router's own logic. The time inside the tile
+then shrinks by the whole 167 ps, as the table below shows in the form of 8.4.
+The scan ports are timed in ``func`` with the budget of the links beside
+them, ``scan_in[15]`` and ``scan_out[15]`` with that of the AHB ports.
+
+=====================  ========  =============  =============  ===================  ====================
+Ports                  Clock     Outside (ps)   Inside (ps)    Input to D (ps)      Clock to pin (ps)
+=====================  ========  =============  =============  ===================  ====================
+``axi_*``              ``clk``   400            403            367                  300
+``query_*``            ``clk``   550            253            217                  150
+``result_*``           ``clk``   550            253            217                  150
+``scan_*``, 0 to 14    ``clk``   550            253            217                  150
+``ahb_*``              ``hclk``  1250           1220           1184                 1117
+=====================  ========  =============  =============  ===================  ====================
+
+These figures are an upper bound. The port delay counts from the mean leaf
+arrival with the late derate, while a register captures at its own leaf with
+the early derate, so about 0.10 of the 340 ps of insertion, 34 ps, is lost
+without reconvergence credit. The minimum input delay of 0 also needs about
+42 ps of hold delay at FF between a link pin and its register, which a hold
+buffer gives at a cost of 110 to 130 ps at SS. A link input therefore has 55
+to 65 ps for its port buffer and wire, and the link registers stand by the
+west-edge pins with nothing but the port buffer ahead of their D pins.
+
+A clock gate whose enable comes from a port loses more, because its clock
+pin sits above the leaves in the tree and the gate's setup is about 85 ps. The
+table below lists every gate with a port-fed enable and its slack in the
+final layout (R25).
+
+==============================  ================  ===================  ============
+Clock gate                      Enable from       Clock pin, SS (ps)   Slack (ps)
+==============================  ================  ===================  ============
+``u_intake.u_gate_capture``     ``query_valid``   279                  +35.8
+``u_axi.u_gate_rdata``          ``axi_rvalid``    202                  +82.8
+``u_axi.u_gate_skid``           ``axi_arready``   239                  +115.4
+``u_axi.u_gate_output``         ``axi_arready``   275                  +175.0
+==============================  ================  ===================  ============
+
+11.3 Paths
+----------
+
+Each group of failing endpoints was traced to its cause on the placed
+database, with ideal clocks and wires estimated from the placement (R25).
+Synthesized at 833 ps and placed with the base's floorplan and pins, eco3's RTL
+read -39.2 ps at placement and +13.9 ps on the placement's global routes,
+within the 42 ps (5%) that placement is allowed before the tree. The table
+below lists the groups seen in that layout and in the trial layouts, and the
+change made for each.
+
+=========================================  ===================  ============================================
+Group                                      Worst placed (ps)    Change
+=========================================  ===================  ============================================
+Beam compare into ``pending_below``        Chain of 16 AO and   Compare written as a tree of bit-pair
+                                           OA gates             results, six levels deep (RTL)
+Distance magnitude from ``beat_query``     -55.1                Both subtractions side by side, selected
+                                                                by the sign, in place of negating the
+                                                                difference after it (RTL)
+Bitmap read data into ``lookup_terms``     -39.2                None. A 128:1 select after the macro, met
+                                                                by repair and placement
+Distance group sum from ``quad_sum``       -24.7                None. An adder tree, met by repair
+``result_ready`` into the beat registers   -30.0                None. The port feeds the load enable of 60
+                                                                registers, which repair buffers
+Core reset into the AXI read registers     -95.9                None. Placement buffers the reset for slew
+                                                                alone, and repair after the tree for timing
+=========================================  ===================  ============================================
+
+The placed groups move by tens of picoseconds from one placement to the next,
+so each RTL change was judged on its own cone. In the routed layouts the
+worst beam compare went from +57.3 to +70.4 ps and the worst magnitude from
++98.2 to +121.0 ps with fewer fast cells (R25). No register stage is added,
+and no multicycle or false path is used.
+
+The visited test and set of 2.2 keeps its 5 cycles. Its paths are the ID
+register into the bank address (645 ps), the bank's read data through the
+word and bit selects into ``stage3_visited`` (527 ps), the bitmap read data
+into ``lookup_terms`` (527 ps), the write-mask decode (645 ps) and the term
+decision (664 ps). None of them is among the 200 worst endpoints of the final
+layout, which end at +53.3 ps at SS, and the
+macro figures rest on typical-only views.
+
+11.4 Floorplan
+--------------
+
+The macros stand where 7.1 places them. The base places its west-edge pins
+by their connections, so the speed grade's own netlist would move them, and
+its floorplan copies every pin from the base's floorplan instead. The
+project's port check compares the die and every pin with the base's final
+layout, names, directions, layers, shapes and places, with the supply pins
+compared by layer only (9.4).
+
+The band between the bitmaps and the visited banks, 7.8 um high between the
+halos, carries the scan unit's read data east and west on M4. In a trial
+layout the placer packed it with a quarter more cells than in the base, and
+the first global route overflowed at the south-east corner of a slot 0 bank.
+Global placement therefore keeps the band under the banks (x 77.0 to
+222.5 um) free of cells, while legalization and repair may still use it.
+
+Placement buffers some ports itself, and repair after the tree took such a
+buffer out on ``query_valid``, which left the port wired to logic. The port
+nets whose one load is a buffer are held before the tree stage.
+
+11.5 Clock Trees
+----------------
+
+The targets of 8.9 apply: at most 30 ps of skew by the measure of
+``make check-final`` and at most 400 ps of insertion. The skew window is 3.6%
+of the period, against 3.0% at 1.0 ns.
+
+The derate of 8.3 also costs time on the clock paths below the common point
+of launch and capture. With a late derate of 1.05 on the launch clock and an
+early derate of 0.95 on the capture clock, a path whose two clock paths part
+*U* ps above the leaves loses 0.10 *U*, less the reconvergence credit of the
+common part, which the timing report applies. In the final layout the clock
+reaches the registers 323 to 353 ps from the pin at SS, through up to nine
+stages with the clock gates. A path inside one leaf group shares all but the
+last 30 to 40 ps and loses 3 to 4 ps. Paths whose clocks part at the second
+buffer level, about 150 ps below the pin, lose about 21 ps, or 2.5% of the
+period. Those that part at the root buffer, 35 ps below the pin, lose about
+32 ps. Every 10 ps of insertion that the tree saves below its common trunk
+gives back 1 ps on such paths, so the tree is built no deeper than the base's.
+
+The balance stage of 8.9 aims inside the target less a margin. The base's
+3 ps margin refused drivers that would have put two early leaf groups 27.5
+and 28.0 ps before the latest leaf with hold at its repair margin, so the
+speed grade's margin is 1 ps. The balance's own estimate read within 0.2 ps of
+the final extraction. The final tree has 29.5 ps of skew at SS by the measure
+of ``make check-final``, and the sign-off command's ``clock_skew_ns`` reads
+25.8 ps.
+
+11.6 Power Grid
+---------------
+
+The macros draw 1.2 times the power of 8.7 at full load, 3.6 mW for each
+bitmap and 2.4 mW for each other macro, and the cells and the SRAM views'
+own power also scale with the access rate. With the base's mesh the
+sign-off drop read 2.43% at the centred bumps, and the base's worst bump
+offset (2.56% on VSS at the visited banks, R22) would read about 3.1%.
+
+The M8 and M9 straps are therefore made denser over the visited banks, which
+hold the densest load of 8.7. The dense straps are the derivative's, 2.0 um
+wide every 6.0 um for each rail at the wide-metal spacing (10.4). The grid
+builder draws a strap pattern across the whole core, so the dense M8 rows run
+the full width over y 90.8 to 135.8 um and the dense M9 columns the full
+height over x 69.2 to 228.2 um. Elsewhere the base's mesh stays, restarted
+after the dense part. M8 then covers 36.7% of the die against 27.9%, and M9
+47.8% against 28.7%. The M7 to M8 vias grow from 1,088 to 1,312, all inside
+the unchanged M7 straps, so no M7 track is lost. The feed points are the
+speed grade's own, by the rule of 7.2. The drop is judged at the sign-off
+command's feed points and at every alignment of the bump grid (9.4).
+
+11.7 Thresholds and Hold
+------------------------
+
+SLVT cells stay at most 35% of the cell count (8.8). The faster cells that
+setup repair places also shorten the fast corner's early paths, and an SLVT
+launching flip-flop undercuts the 45 ps clock to output that 8.5 counts on.
+Hold is therefore repaired with the margin of 8.5 after the tree and on global
+routes, and checked on the final layout at both corners in ``func`` and
+``shift``.
+
+11.8 Results
+------------
+
+The table below gives the speed grade's sign-off figures of R25 beside the
+targets.
+
+=================================  ==============  ==============
+Figure                             Target          vse_tile_fast
+=================================  ==============  ==============
+Setup slack, SS                    0               +28.1 ps
+Hold slack, FF                     0               +6.0 ps
+Skew, ``make check-final``, SS     30 ps           29.5 ps
+Insertion, latest leaf, SS         400 ps          352.5 ps
+SLVT share                         35%             4.8%
+Drop, centred bumps                3%              1.68%
+Power at the workload              recorded        169.3 mW
+``stream_efficiency``              1.05            1.003
+``stream_distances_per_ns``        0.285           0.299
+Die area                           56,613 um2      56,613 um2
+=================================  ==============  ==============
