@@ -195,3 +195,122 @@ tb-models-selftest: $(TB_MODELS) $(MODELS_TB)
 	! ( $(call models_command,$(MODELS_BUILD)/bad,$(addprefix $(MODELS_BUILD)/bad/models/,$(notdir $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(TB_MODELS))))) )
 	grep -q 'overwrite with fewer ones' $(MODELS_BUILD)/bad/run.log
 	@echo "tb-models-selftest: the bench fails on a model that ORs writes"
+
+# ------------------------------------------------------------------------------
+# Beam unit testbench
+# ------------------------------------------------------------------------------
+
+# The bench runs on the speed grade's copy of vse_beam, with the clock gate
+# and cell model of the same copy. The bench file comes first, so that its
+# timescale covers the others.
+BEAM_TB          := verif/beam/vse_beam_tb.sv
+BEAM_SRC         := build/vse_tile_fast/src
+BEAM_STAMP       := $(BEAM_SRC)/.applied
+BEAM_FILES       := $(BEAM_SRC)/tb/models/ICGx1_ASAP7_75t_R.sv $(BEAM_SRC)/rtl/vse_clock_gate.sv
+BEAM_BUILD       := build/beam_test
+BEAM_PLUSARGS    ?=
+BEAM_ERROR_LIMIT := 100
+
+.PHONY: beam-test beam-test-selftest beam-test-four-state
+
+# $(1) folder, $(2) vse_beam source, $(3) more options
+beam_build = mkdir -p $(1) && \
+             $(VERILATOR) --binary --timing -j $(TB_THREADS) -Wno-fatal --top-module vse_beam_tb $(3) \
+             -Mdir $(1)/obj $(BEAM_TB) $(BEAM_FILES) $(2) > $(1)/build.log 2>&1
+
+# The error limit lets the bench report its first mismatches and end in
+# BENCH FAIL, where the simulator would stop at the first $error.
+# $(1) folder
+beam_run = $(1)/obj/Vvse_beam_tb +verilator+error+limit+$(BEAM_ERROR_LIMIT) $(BEAM_PLUSARGS) > $(1)/run.log 2>&1
+
+# $(1) log, true when it ends in BENCH PASS with no failure before it
+beam_passed = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(1)
+
+beam_milliseconds = $$(( ($$(date +%s%N) - $(1)) / 1000000 ))
+
+$(BEAM_BUILD)/good/obj/Vvse_beam_tb: $(BEAM_STAMP) $(BEAM_TB)
+	@rm -rf $(BEAM_BUILD)/good
+	@start=$$(date +%s%N); \
+	$(call beam_build,$(BEAM_BUILD)/good,$(BEAM_SRC)/rtl/vse_beam.sv) || { tail -n 20 $(BEAM_BUILD)/good/build.log; exit 1; }; \
+	echo "beam-test: built in $(call beam_milliseconds,$$start) ms"
+
+beam-test: $(BEAM_BUILD)/good/obj/Vvse_beam_tb
+	@start=$$(date +%s%N); \
+	$(call beam_run,$(BEAM_BUILD)/good); \
+	status=$$?; \
+	milliseconds=$(call beam_milliseconds,$$start); \
+	grep -v '^- ' $(BEAM_BUILD)/good/run.log | tail -n 4; \
+	if [ $$status -eq 0 ] && $(call beam_passed,$(BEAM_BUILD)/good/run.log); then \
+	    echo "beam-test: pass in $$milliseconds ms, log in $(BEAM_BUILD)/good/run.log"; \
+	else \
+	    echo "beam-test: FAIL in $$milliseconds ms, log in $(BEAM_BUILD)/good/run.log"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Beam testbench self-test
+# ------------------------------------------------------------------------------
+
+# Each mutant is one sed edit of a copy of vse_beam.sv and must change exactly
+# one line. The self-test passes when the bench passes on the real copy and
+# ends in BENCH FAIL on every mutant. The first two are in the speed grade's
+# key compare, and the first of them is the survivor of the sign-off command's
+# mutation check. The others change lines of the frozen RTL.
+BEAM_MUTANTS := equal_stuck combine_and shift_unmasked shift_lost clear_position \
+                count_when_full next_last mark_lost busy_short select_same
+
+BEAM_MUTANT_equal_stuck     := s/equal\[i\] = ~(a\[i\] \^ b\[i\]);/equal[i] = 1'b0;/
+BEAM_MUTANT_combine_and     := s/less\[i + span\] | (equal\[i + span\] & less\[i\])/less[i + span] \& (equal[i + span] \& less[i])/
+BEAM_MUTANT_shift_unmasked  := s/pending_shift = pending_below & {DEPTH{pending_valid}};/pending_shift = pending_below;/
+BEAM_MUTANT_shift_lost      := s/pending_shift = pending_below & {DEPTH{pending_valid}};/pending_shift = '0;/
+BEAM_MUTANT_clear_position  := s/clear ? {DEPTH{1'b1}} : insert_position/insert_position/
+BEAM_MUTANT_count_when_full := s/pending_below\[DEPTH-1\] & ~entry_valid\[DEPTH-1\]/pending_below[DEPTH-1]/
+BEAM_MUTANT_next_last       := s/for (int i = DEPTH - 1; i >= 0; i--)/for (int i = 0; i < DEPTH; i++)/
+BEAM_MUTANT_mark_lost       := s/entry_expanded <= entry_expanded | mark_select;/entry_expanded <= entry_expanded;/
+BEAM_MUTANT_busy_short      := s/insert_busy = pending_valid | changed;/insert_busy = pending_valid;/
+BEAM_MUTANT_select_same     := s/pending_shift\[i-1\] ? insert_below\[i-1\]/pending_shift[i-1] ? insert_below[i]/
+
+# Mutants are compiled without optimization, which nearly halves their build,
+# and most of their runs stop at the bench's first mismatches.
+BEAM_MUTANT_OPTIONS := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# $(1) mutant, a subshell that fails unless the mutant builds and the bench
+# ends in BENCH FAIL on it
+beam_mutant = ( folder=$(BEAM_BUILD)/mutants/$(1); start=$$(date +%s%N); \
+                rm -rf $$folder && mkdir -p $$folder && cp $(BEAM_SRC)/rtl/vse_beam.sv $$folder/ && \
+                sed -i "$(BEAM_MUTANT_$(1))" $$folder/vse_beam.sv && \
+                diff $(BEAM_SRC)/rtl/vse_beam.sv $$folder/vse_beam.sv > $$folder/mutant.diff; \
+                if [ "$$(grep -c '^>' $$folder/mutant.diff)" != 1 ]; then \
+                    echo "$(1): the edit does not change exactly one line"; exit 1; fi; \
+                $(call beam_build,$$folder,$$folder/vse_beam.sv,$(BEAM_MUTANT_OPTIONS)) || { \
+                    echo "$(1): build failed, see $$folder/build.log"; exit 1; }; \
+                $(call beam_run,$$folder); \
+                if $(call beam_passed,$$folder/run.log) || ! grep -q 'BENCH FAIL' $$folder/run.log; then \
+                    printf '%-16s line %-4s NOT CAUGHT %6d ms\n' $(1) "$$(head -n 1 $$folder/mutant.diff | cut -dc -f1)" \
+                        $(call beam_milliseconds,$$start); exit 1; fi; \
+                printf '%-16s line %-4s caught %6d ms  %s\n' $(1) "$$(head -n 1 $$folder/mutant.diff | cut -dc -f1)" \
+                    $(call beam_milliseconds,$$start) "$$(grep -m 1 -o 'cycle [0-9]*, .*' $$folder/run.log)" )
+
+beam-test-selftest: beam-test
+	@failed=0; \
+	$(foreach mutant,$(BEAM_MUTANTS),$(call beam_mutant,$(mutant)) || failed=$$((failed + 1));) \
+	echo "beam-test-selftest: $$failed of $(words $(BEAM_MUTANTS)) mutants not caught, logs in $(BEAM_BUILD)/mutants"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Beam testbench in Poppy, four-state
+# ------------------------------------------------------------------------------
+
+beam-test-four-state: $(BEAM_STAMP) $(BEAM_TB)
+	@mkdir -p $(BEAM_BUILD)/poppy
+	@printf '%s\n' $(BEAM_TB) $(BEAM_FILES) $(BEAM_SRC)/rtl/vse_beam.sv > $(BEAM_BUILD)/poppy/files.f
+	@start=$$(date +%s%N); \
+	$(POPPY) sim -f $(BEAM_BUILD)/poppy/files.f --top vse_beam_tb --threads $(TB_THREADS) \
+	    --cache $(BEAM_BUILD)/poppy/cache $(BEAM_PLUSARGS) > $(BEAM_BUILD)/poppy/run.log 2>&1; \
+	status=$$?; \
+	milliseconds=$(call beam_milliseconds,$$start); \
+	tail -n 4 $(BEAM_BUILD)/poppy/run.log; \
+	if [ $$status -eq 0 ] && $(call beam_passed,$(BEAM_BUILD)/poppy/run.log); then \
+	    echo "beam-test-four-state: pass in $$milliseconds ms, log in $(BEAM_BUILD)/poppy/run.log"; \
+	else \
+	    echo "beam-test-four-state: FAIL in $$milliseconds ms, log in $(BEAM_BUILD)/poppy/run.log"; exit 1; \
+	fi
