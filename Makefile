@@ -20,10 +20,13 @@ STAMPS  := $(BUILD)/stamps
 EQUIV   := $(BUILD)/equiv
 
 # The functional SDC, the files beside it that it names and the sign-off
-# procedures that it sources
-SDC_NAMES := $(shell grep -oh '[A-Za-z0-9_]*\.sdc' $(FUNC_SDC) 2>/dev/null)
-SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(addprefix $(dir $(FUNC_SDC)),$(SDC_NAMES))) \
-                    $(SIGNOFF_SDC_DIR)/sdc.tcl)
+# procedures that it sources. A revision whose constraints are a patched copy
+# takes the names from the committed file that the copy was made from.
+SDC_ORIGIN ?= $(FUNC_SDC)
+SDC_NAMES  := $(shell grep -oh '[A-Za-z0-9_]*\.sdc' $(SDC_ORIGIN) 2>/dev/null)
+SDC_FILES  := $(sort $(FUNC_SDC) \
+                     $(addprefix $(dir $(FUNC_SDC)),$(notdir $(wildcard $(addprefix $(dir $(SDC_ORIGIN)),$(SDC_NAMES))))) \
+                     $(SIGNOFF_SDC_DIR)/sdc.tcl)
 
 .PHONY: synth floorplan pdn scan place equiv image ci-flow FORCE
 
@@ -109,21 +112,41 @@ PDN_SETTINGS := TYPICAL_LIBS MACRO_LIBS MACRO_HALO SUPPLY_MESH BUMP_PITCH BUMP_P
 
 pdn: $(BUILD)/3_pdn.odb
 
-$(STAMPS)/pdn.sha: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.odb $(SDC_FILES) flow/pdn.tcl flow/libraries.tcl,\
-	    $(call pnr_command,flow/pdn.tcl) $(call settings_of,$(PDN_SETTINGS)))
+# A revision that keeps another's pins takes them from that floorplan's DEF
+# (flow/pins.tcl) before its power grid
+PDN_INPUT ?= $(BUILD)/2_floorplan.odb
+
+$(STAMPS)/pins.sha: $(BUILD)/2_floorplan.odb $(PIN_REFERENCE) FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(PIN_REFERENCE) flow/pins.tcl flow/libraries.tcl,\
+	    $(call pnr_command,flow/pins.tcl) PIN_REFERENCE=$(PIN_REFERENCE))
+
+$(BUILD)/2_pins.odb $(BUILD)/2_pins.def &: $(STAMPS)/pins.sha
+	$(call run,2_pins,FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PIN_REFERENCE=$(PIN_REFERENCE) \
+	    STAGE_ODB=$(BUILD)/2_pins.odb STAGE_DEF=$(BUILD)/2_pins.def \
+	    $(call pnr_command,flow/pins.tcl))
+
+# A revision may build its grid with another script that sources
+# flow/pdn.tcl, with settings of its own
+PDN_SCRIPT         ?= flow/pdn.tcl
+PDN_EXTRA_SETTINGS ?=
+
+$(STAMPS)/pdn.sha: $(PDN_INPUT) FORCE
+	$(call stamp,$(PDN_INPUT) $(SDC_FILES) $(sort $(PDN_SCRIPT) flow/pdn.tcl) flow/libraries.tcl,\
+	    $(call pnr_command,$(PDN_SCRIPT)) $(call settings_of,$(PDN_SETTINGS) $(PDN_EXTRA_SETTINGS)))
 
 $(BUILD)/3_pdn.odb $(BUILD)/3_pdn.def &: $(STAMPS)/pdn.sha
-	$(call run,3_pdn,LIBERTY="$(TYPICAL_LIBS) $(MACRO_LIBS)" FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb \
+	$(call run,3_pdn,LIBERTY="$(TYPICAL_LIBS) $(MACRO_LIBS)" FLOORPLAN_ODB=$(PDN_INPUT) \
 	    STAGE_ODB=$(BUILD)/3_pdn.odb STAGE_DEF=$(BUILD)/3_pdn.def REPORTS=$(REPORTS) \
 	    POWER_SOURCES=$(BUILD)/3_pdn.sources.toml \
-	    $(call pnr_command,flow/pdn.tcl))
+	    $(call pnr_command,$(PDN_SCRIPT)))
 
 # The sign-off configuration includes a committed copy of the feed points,
 # which CI holds equal to the power grid stage's
-# The late changes keep the base's outline, and the derivative has its own.
+# The late changes and the speed grade keep the base's outline, and the
+# derivative has its own. The derivative and the speed grade have meshes of
+# their own, and so their own feed points.
 OUTLINE_BUILD := build/$(TOP)$(filter _compact,$(REVISION_TAG))
-SOURCES_TOML  := signoff/$(TOP)$(filter _compact,$(REVISION_TAG)).sources.toml
+SOURCES_TOML  := signoff/$(TOP)$(filter _compact _fast,$(REVISION_TAG)).sources.toml
 
 .PHONY: sources sources-check
 
@@ -160,15 +183,44 @@ PLACE_SETTINGS := DONT_USE SIGNAL_LAYERS PLACE_DENSITY PLACE_SEED FUNC_SDC TAP_C
 
 place: $(BUILD)/5_place.odb
 
-$(STAMPS)/place.sha: $(BUILD)/4_scan.odb FORCE
-	$(call stamp,$(BUILD)/4_scan.odb $(SDC_FILES) flow/place.tcl flow/libraries.tcl,\
+# A revision may place from a copy of the scan database with partial
+# placement blockages (flow/blockages.tcl)
+PLACE_INPUT ?= $(BUILD)/4_scan.odb
+
+$(STAMPS)/blockages.sha: $(BUILD)/4_scan.odb FORCE
+	$(call stamp,$(BUILD)/4_scan.odb flow/blockages.tcl flow/libraries.tcl,\
+	    $(call pnr_command,flow/blockages.tcl) PLACE_BLOCKAGES=$(PLACE_BLOCKAGES))
+
+$(BUILD)/4_blockages.odb: $(STAMPS)/blockages.sha
+	$(call run,4_blockages,SCAN_ODB=$(BUILD)/4_scan.odb STAGE_ODB=$@ PLACE_BLOCKAGES="$(PLACE_BLOCKAGES)" \
+	    $(call pnr_command,flow/blockages.tcl))
+
+$(STAMPS)/place.sha: $(PLACE_INPUT) FORCE
+	$(call stamp,$(PLACE_INPUT) $(SDC_FILES) flow/place.tcl flow/libraries.tcl,\
 	    $(call pnr_command,flow/place.tcl) $(call settings_of,$(PLACE_SETTINGS)))
 
 $(BUILD)/5_place.odb $(BUILD)/5_place.def $(BUILD)/5_place.v &: $(STAMPS)/place.sha
-	$(call run,5_place,SCAN_ODB=$(BUILD)/4_scan.odb REPORTS=$(REPORTS) \
+	$(call run,5_place,SCAN_ODB=$(PLACE_INPUT) REPORTS=$(REPORTS) \
 	    STAGE_ODB=$(BUILD)/5_place.odb STAGE_DEF=$(BUILD)/5_place.def \
 	    STAGE_NETLIST=$(BUILD)/5_place.v \
 	    $(call pnr_command,flow/place.tcl))
+
+# Setup endpoints of the placed database within a slack limit, by unit and
+# path kind, with ideal clocks and wires estimated from the placement
+PATHS_SLACK_LIMIT := 42
+
+.PHONY: paths
+
+paths: $(REPORTS)/5_place_groups.txt
+
+$(REPORTS)/5_place_paths.txt: $(BUILD)/5_place.odb flow/paths.tcl $(SDC_FILES)
+	$(call run,5_paths,PATHS_ODB=$(BUILD)/5_place.odb PATHS_OUT=$@ PATHS_SLACK_LIMIT=$(PATHS_SLACK_LIMIT) \
+	    $(call pnr_command,flow/paths.tcl))
+
+$(REPORTS)/5_place_groups.txt: $(REPORTS)/5_place_paths.txt scripts/path_groups.py
+	{ python3 scripts/path_groups.py $< --limit 0; echo; \
+	  python3 scripts/path_groups.py $< --limit $(PATHS_SLACK_LIMIT); } > $@
+	cat $@
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
@@ -208,11 +260,11 @@ $(STAMPS)/image.sha: $(BUILD)/5_place.def FORCE
 $(BUILD)/5_place.png: $(STAMPS)/image.sha
 	$(call run,5_image,IMAGE_DEF=$(BUILD)/5_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 $(IMAGE_COMMAND))
 
-# The README's pictures of the base and the derivative, drawn from the routed
-# layout and committed
+# The README's pictures of the base, the derivative and the speed grade,
+# drawn from the routed layout and committed
 .PHONY: layout-image
 layout-image: $(BUILD)/final.def
-	$(call run,final_image,IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/$(TOP)$(filter _compact,$(REVISION_TAG)).png \
+	$(call run,final_image,IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/$(TOP)$(filter _compact _fast,$(REVISION_TAG)).png \
 	    IMAGE_WIDTH=800 $(IMAGE_COMMAND))
 
 # ------------------------------------------------------------------------------
@@ -267,10 +319,23 @@ ci-compact:
 	python3 scripts/check_floorplan.py --targets compact
 	python3 scripts/check_size.py --results build/$(TOP)_compact/reports/1_synth_results.txt
 
+# The speed grade through global placement, with the equivalence of its
+# placed netlist to its RTL and of its synthesized netlist to eco3's RTL, its
+# pins against the base's floorplan, its early sign-off checks, its floorplan
+# targets and its testbench at its own period
+ci-fast:
+	$(MAKE) --no-print-directory REVISION=fast ci-flow rtl-equiv sources-check bump-sweep-selftest
+	python3 scripts/check_ports.py --reference-def build/$(TOP)/2_floorplan.def --def build/$(TOP)_fast/5_place.def \
+	    --supply-mesh-differs
+	signoff run signoff/$(TOP)_fast.toml --early build/$(TOP)_fast/5_place.def --out $(CI_BUILD)/signoff_early_fast
+	python3 scripts/check_floorplan.py --targets fast
+	python3 scripts/check_size.py --results build/$(TOP)_fast/reports/1_synth_results.txt
+	$(MAKE) --no-print-directory fast-bench
+
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
-    tb-speed-fast eco3-speed-fast tb-id-selftest \
+    beam-test-selftest beam-test-four-state tb-speed-fast eco3-speed-fast tb-id-selftest \
     check-final-selftest check-handoff-selftest check-ports-selftest mask-diff-selftest bump-sweep-selftest \
-    ci-eco ci-compact
+    ci-eco ci-compact ci-fast
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -297,9 +362,13 @@ check-handoff: handoff-revision
 check-handoff-selftest:
 	python3 scripts/check_handoff.py --selftest
 
-# The derivative's port list against eco3's
+# The derivative's and the speed grade's port lists against eco3's
 check-ports: $(BUILD)/final.v
 	python3 scripts/check_ports.py --reference build/$(TOP)_eco3/final.v --netlist $(BUILD)/final.v
+
+# The speed grade's die and pins against the base's, its denser mesh aside
+check-pins: $(BUILD)/final.def
+	python3 scripts/check_ports.py --reference-def build/$(TOP)/final.def --def $(BUILD)/final.def --supply-mesh-differs
 
 check-ports-selftest:
 	python3 scripts/check_ports.py --selftest
@@ -308,13 +377,19 @@ check-ports-selftest:
 # its netlist and layout. A late change and the derivative also prove their
 # final netlist equal to their patched RTL, and run the four-state reset
 # check on that RTL. The derivative's port list must equal eco3's, and its
-# floorplan is held to its own targets.
-DERIVATIVE_CHECKS := $(if $(filter compact,$(REVISION)),check-ports check-floorplan-compact)
+# floorplan is held to its own targets. The speed grade's pins must equal
+# the base's, its synthesized netlist must equal eco3's RTL, and the drop is
+# judged at every alignment of the bump grid.
+DERIVATIVE_CHECKS := $(if $(filter compact,$(REVISION)),check-ports check-floorplan-compact) \
+                     $(if $(filter fast,$(REVISION)),check-ports check-pins check-floorplan-fast rtl-equiv bump-sweep)
 
-.PHONY: check-floorplan-compact
+.PHONY: check-floorplan-compact check-floorplan-fast check-pins
 
 check-floorplan-compact:
 	python3 scripts/check_floorplan.py --targets compact
+
+check-floorplan-fast:
+	python3 scripts/check_floorplan.py --targets fast
 
 signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 	@failed=""; \
@@ -327,9 +402,9 @@ signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 	echo "signoff: $(REVISION), the command and every project check passed"
 
 # Every revision in order, since each late change starts from the routed
-# database of the one before, then the derivative, and the self-tests and
-# placement checks once
-REVISIONS := base eco1 eco2 eco3 compact
+# database of the one before, then the derivative and the speed grade, and
+# the self-tests and placement checks once
+REVISIONS := base eco1 eco2 eco3 compact fast
 
 signoff:
 	@failed=""; \
@@ -343,6 +418,8 @@ signoff:
 	python3 scripts/check_size.py || failed="$$failed check_size"; \
 	python3 scripts/check_size.py --results build/$(TOP)_compact/reports/1_synth_results.txt \
 	    || failed="$$failed check_size_compact"; \
+	python3 scripts/check_size.py --results build/$(TOP)_fast/reports/1_synth_results.txt \
+	    || failed="$$failed check_size_fast"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every revision, the command and every project check passed"
 
@@ -356,7 +433,7 @@ signoff:
 # with feed points generated by the flow's rule and an output folder each.
 SWEEP_OUT  := build/bump_sweep/$(TOP)$(REVISION_TAG)
 SWEEP_STEP := 12.5
-SWEEP_JOBS := 5
+SWEEP_JOBS := 8
 
 .PHONY: bump-sweep bump-sweep-selftest
 

@@ -58,7 +58,7 @@ export MEND_ROUNDS           := 4
 # weaker buffers or delay cells, clock gates for weaker gates of the same
 # width. The slew bound at the slow corner keeps sign-off's typical limit.
 export CLOCK_SKEW_TARGET     := 30
-export CLOCK_SKEW_MARGIN     := 3
+export CLOCK_SKEW_MARGIN     ?= 3
 export CLOCK_SLEW_LIMIT      := 55
 export BALANCE_BUFFERS       := $(foreach size,1 2 3,HB$(size)xp67_ASAP7_75t_R) \
                                 $(foreach tag,R L,$(foreach size,2 3 4 5 6f,BUFx$(size)_ASAP7_75t_$(tag)))
@@ -126,12 +126,24 @@ CTS_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE ROUTE_LAYERS TA
 
 cts: $(BUILD)/7_cts.odb
 
-$(STAMPS)/cts.sha: $(BUILD)/6_stitch.odb FORCE
-	$(call stamp,$(BUILD)/6_stitch.odb $(SDC_FILES) flow/cts.tcl,\
+# A revision may hold the port nets that placement buffered before the tree
+# stage (flow/ports.tcl)
+CTS_INPUT ?= $(BUILD)/6_stitch.odb
+
+$(STAMPS)/ports.sha: $(BUILD)/6_stitch.odb FORCE
+	$(call stamp,$(BUILD)/6_stitch.odb flow/ports.tcl flow/libraries.tcl,\
+	    $(call pnr_command,flow/ports.tcl) CLOCK_PORTS=$(CLOCK_PORTS))
+
+$(BUILD)/6_ports.odb $(BUILD)/6_ports.def &: $(STAMPS)/ports.sha
+	$(call run,6_ports,STITCH_ODB=$(BUILD)/6_stitch.odb STAGE_ODB=$(BUILD)/6_ports.odb STAGE_DEF=$(BUILD)/6_ports.def \
+	    $(call pnr_command,flow/ports.tcl))
+
+$(STAMPS)/cts.sha: $(CTS_INPUT) FORCE
+	$(call stamp,$(CTS_INPUT) $(SDC_FILES) flow/cts.tcl,\
 	    $(call pnr_command,flow/cts.tcl) $(call settings_of,$(CTS_SETTINGS)))
 
 $(BUILD)/7_cts.odb $(BUILD)/7_cts.def $(BUILD)/7_cts.v $(REPORTS)/7_cts_macro_clocks.txt &: $(STAMPS)/cts.sha
-	$(call run,7_cts,STITCH_ODB=$(BUILD)/6_stitch.odb REPORTS=$(REPORTS) \
+	$(call run,7_cts,STITCH_ODB=$(CTS_INPUT) REPORTS=$(REPORTS) \
 	    STAGE_ODB=$(BUILD)/7_cts.odb STAGE_DEF=$(BUILD)/7_cts.def \
 	    STAGE_NETLIST=$(BUILD)/7_cts.v \
 	    $(call pnr_command,flow/cts.tcl))
@@ -304,21 +316,22 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef .sdc _slow.lib
 
 handoff-revision: $(HANDOFF_FILES)
 
-# From the base, the views of every revision and of the derivative, each in
-# its own folder
+# From the base, the views of every revision, of the derivative and of the
+# speed grade, each in its own folder
 ifeq ($(REVISION),base)
 handoff: handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco1 handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco2 handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco3 handoff-revision
 	$(MAKE) --no-print-directory REVISION=compact handoff-revision
+	$(MAKE) --no-print-directory REVISION=fast handoff-revision
 else
 handoff: handoff-revision
 endif
 
 $(VIEW_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
-	for file in $(filter constraints/%,$^); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	for file in $(filter %.sdc,$^); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	! grep -q set_driving_cell $(@D)/*.sdc
 
 $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef &: $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef

@@ -34,6 +34,42 @@ else ifeq ($(REVISION),compact)
 # RTL and is built afresh, so only its final netlist's equivalence is here
 $(STAMPS)/synth.sha: $(call eco_stamp,eco3)
 
+else ifeq ($(REVISION),fast)
+
+# The speed grade is built afresh from its own patched copy of eco3's RTL
+$(STAMPS)/synth.sha: $(call eco_stamp,fast)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the speed grade's netlist and eco3's RTL
+# ------------------------------------------------------------------------------
+
+# The speed patch only restructures logic, so the speed grade's synthesized
+# netlist must equal eco3's RTL as well as its own
+ECO3_REFERENCE := build/$(TOP)_eco3/equiv/in/reference.v
+RTL_EQUIV      := $(BUILD)/equiv_eco3
+
+.PHONY: rtl-equiv
+
+rtl-equiv: $(RTL_EQUIV)/report.json
+
+$(ECO3_REFERENCE): FORCE
+	$(MAKE) --no-print-directory REVISION=eco3 synth
+
+$(STAMPS)/rtl_equiv.sha: $(ECO3_REFERENCE) $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(ECO3_REFERENCE) $(ECO3_REFERENCE).boxes $(BUILD)/1_synth.v flow/strip_ports.py,\
+	    $(rtl_equiv_job))
+
+$(RTL_EQUIV)/report.json: $(STAMPS)/rtl_equiv.sha
+	@rm -rf $(RTL_EQUIV)/in $@
+	@mkdir -p $(RTL_EQUIV)/in
+	@cp $(ECO3_REFERENCE) $(RTL_EQUIV)/in/eco3.v
+	@cp $(ECO3_REFERENCE).boxes $(RTL_EQUIV)/in/eco3.v.boxes
+	@cp -r $(BUILD)/1_synth.stages $(RTL_EQUIV)/in/stages
+	@python3 flow/strip_ports.py --top $(TOP) --port scan_out $(BUILD)/1_synth.v $(RTL_EQUIV)/in/netlist.v
+	$(shell mkdir -p $(RTL_EQUIV))
+	$(file >$(RTL_EQUIV)/job.yaml,$(rtl_equiv_job))
+	$(call run,rtl_equiv,$(call equiv_command,$(realpath $(RTL_EQUIV))))
+
 else
 
 ECO_START_eco1 := build/$(TOP)
@@ -41,7 +77,7 @@ ECO_START_eco2 := build/$(TOP)_eco1
 ECO_START_eco3 := build/$(TOP)_eco2
 ECO_START      := $(ECO_START_$(REVISION))
 ifeq ($(ECO_START),)
-$(error REVISION is base, eco1, eco2, eco3 or compact, not $(REVISION))
+$(error REVISION is base, eco1, eco2, eco3, compact or fast, not $(REVISION))
 endif
 
 ECO_EDIT     := eco/$(REVISION)/edit.tcl

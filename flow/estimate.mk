@@ -18,10 +18,14 @@ endif
 # The base's M8 and M9 mesh, with the derivative's dense straps over the slot
 # 1 banks by the east edge (x 221.5 to 277.6 um, y 90.7 to 133.0 um) and a few
 # microns around them
+# The speed grade sets LOCAL_MESH and LOCAL_MESH_AREA for its own grid, so
+# these are the derivative's alone
+ifeq ($(REVISION),compact)
 LOCAL_BUILD      := build/$(TOP)_compact_local
 LOCAL_OUTER_MESH := 1.6 3.8 10.8
 LOCAL_MESH       := 2.0 1.0 6.0
 LOCAL_MESH_AREA  := 215.0 88.0 279.8 136.0
+endif
 
 # ------------------------------------------------------------------------------
 # Power grid and drop estimate

@@ -11,10 +11,11 @@ export TOP              := vse_tile
 export LANES            := 32
 export THREADS          := 8
 
-# The base, a late change (eco1, eco2, eco3) on the routed base, or the
-# compact derivative (compact), each built in a folder of its own. A late
-# change reads the patched copy of the sources, and the derivative that of
-# eco3.
+# The base, a late change (eco1, eco2, eco3) on the routed base, the
+# compact derivative (compact) or the speed grade (fast), each built in a
+# folder of its own. A late change reads the patched copy of the sources,
+# the derivative that of eco3 and the speed grade its own patched copy of
+# eco3's.
 REVISION                ?= base
 REVISION_TAG            := $(if $(filter-out base,$(REVISION)),_$(REVISION))
 
@@ -121,4 +122,13 @@ export PLACE_SEED       := 1
 # Its settings replace those above, and only for REVISION=compact
 ifeq ($(REVISION),compact)
 include flow/compact.mk
+endif
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# Its settings replace those above, and only for REVISION=fast
+ifeq ($(REVISION),fast)
+include flow/fast.mk
 endif
