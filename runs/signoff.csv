@@ -103,3 +103,24 @@ vse_tile_eco3,synth_cells,38182
 vse_tile_eco3,timed_endpoints,41551
 vse_tile_eco3,walk_cycles_per_distance,13.1382
 vse_tile_eco3,wire_length_um,560552
+vse_tile_fast,bench_lanes,32
+vse_tile_fast,bench_stream_cycles,2428
+vse_tile_fast,bench_stream_distances,605
+vse_tile_fast,bench_walk_cycles,4467
+vse_tile_fast,bench_walk_distances,340
+vse_tile_fast,cell_area_um2,6845.48
+vse_tile_fast,core_area_um2,54520.9
+vse_tile_fast,die_area_um2,56612.7
+vse_tile_fast,excepted_endpoints,716
+vse_tile_fast,exceptions,18
+vse_tile_fast,hold_slack_ns,0.005996
+vse_tile_fast,max_delays_ns,13.333
+vse_tile_fast,period_ns,0.833
+vse_tile_fast,power_mw,169.285
+vse_tile_fast,setup_slack_ns,0.028102
+vse_tile_fast,stream_distances_per_ns,0.299131
+vse_tile_fast,stream_efficiency,1.00331
+vse_tile_fast,synth_cells,39588
+vse_tile_fast,timed_endpoints,41557
+vse_tile_fast,walk_cycles_per_distance,13.1382
+vse_tile_fast,wire_length_um,558115
