@@ -321,11 +321,11 @@ ci-compact:
 
 # The speed grade through global placement, with the equivalence of its
 # placed netlist to its RTL and of its synthesized netlist to eco3's RTL, its
-# pins against the base's floorplan, its early sign-off checks, its floorplan
+# pins against the base's power grid stage, its early sign-off checks, its floorplan
 # targets and its testbench at its own period
 ci-fast:
 	$(MAKE) --no-print-directory REVISION=fast ci-flow rtl-equiv sources-check bump-sweep-selftest
-	python3 scripts/check_ports.py --reference-def build/$(TOP)/2_floorplan.def --def build/$(TOP)_fast/5_place.def \
+	python3 scripts/check_ports.py --reference-def build/$(TOP)/3_pdn.def --def build/$(TOP)_fast/5_place.def \
 	    --supply-mesh-differs
 	signoff run signoff/$(TOP)_fast.toml --early build/$(TOP)_fast/5_place.def --out $(CI_BUILD)/signoff_early_fast
 	python3 scripts/check_floorplan.py --targets fast
