@@ -14,7 +14,9 @@ vse_tile Integration Notes
 accelerator, and sixteen copies are placed on the chip. Each copy is a hard
 macro in ASAP7 with a core of 295.218 x 184.680 um, fixed at RTL freeze. From
 release 1.2 a compact layout of the same function, ``vse_tile_compact``, is
-shipped for denser tile arrays (section 9). Its AXI4
+shipped for denser tile arrays (section 9), and from release 1.4 a speed
+grade at 1.2 GHz, ``vse_tile_fast``, on the base's outline and pins
+(section 10). Its AXI4
 read master faces the network-on-chip router on the north edge, and its query
 link, result link and AHB-Lite slave face the west edge. The south and east
 edges abut other tiles. The ports are defined in *vse_tile Interface*, and the
@@ -54,7 +56,7 @@ The tile takes two clocks on the west edge, listed below.
 =========  ===========  =============================================
 Clock      Frequency    Use
 =========  ===========  =============================================
-``clk``    1.0 GHz      Core, macros, AXI port, query and result links
+``clk``    1.0 GHz      Core, macros, AXI port, query and result links (1.2 GHz in the speed grade)
 ``hclk``   400 MHz      AHB-Lite slave
 =========  ===========  =============================================
 
@@ -201,6 +203,7 @@ eco2        Eco1 and a sticky fallback flag per slot, in STATUS[4:3] and        
             result bit 53
 eco3        Eco2 with ID version 3, a metal-only change                         ``build/vse_tile_eco3/handoff``
 compact     Eco3's function on the compact outline of section 9                 ``build/vse_tile_compact/handoff``
+fast        Eco3's function at 1.2 GHz on the base's outline and pins           ``build/vse_tile_fast/handoff``
 ==========  ==================================================================  ==========================
 
 Eco1 and eco2 are ECOs on the routed database of the base. They keep the
@@ -210,8 +213,8 @@ every cell and the fill of eco2, and changes only wires and vias on M2 to M5
 and V1 to V4. The functional changes are given in *vse_tile Interface*,
 section 1, and *vse_tile Specification*, section 4.6.
 
-``make handoff`` builds the views of all four revisions and of the
-derivative, each in its own folder, and ``scripts/check_handoff.py`` checks in each that every view is
+``make handoff`` builds the views of all four revisions, of the derivative
+and of the speed grade, each in its own folder, and ``scripts/check_handoff.py`` checks in each that every view is
 there and that the abstract leaves every reserved M7 track free. Each folder
 holds the views below.
 
@@ -278,3 +281,56 @@ die, and its sign-off drop is 2.39% on VDD and 1.39% on VSS (R19). The
 grid centred on the die is its worst alignment for VDD, and at any offset
 the drop stays within 2.39% on VDD and 2.35% on VSS (R22). A bump grid
 coarser than assumed needs the drop computed again.
+
+10 Speed Grade
+==============
+
+``vse_tile_fast`` carries exactly eco3's function, ports, registers and ID at
+``clk`` 1.2 GHz (833 ps), with ``hclk`` at 400 MHz and both clocks at 10 ns in
+scan shift (*vse_tile Specification*, 11). It stands in for the base: the die,
+every signal pin with its layer, shape and place, the abutment, the M7
+reservation and the bump grid are the base's, so a tile of either grade fits
+any place of the array. Only the M8 and M9 straps differ. They are denser over
+the visited banks, in full-width M8 rows and full-height M9 columns, and the
+supply pins of its abstract follow them.
+
+.. image:: vse_tile_fast.png
+   :alt: Layout of vse_tile_fast
+
+The port budgets of section 3 keep their absolute delays at this grade, so the
+chip's paths to the router, to the dispatch links and to the fabric must meet
+the same outside delays (400, 550 and 1,250 ps) as for the base. The tile's
+inside time is 167 ps shorter on every ``clk`` port. The table below gives
+the figures that the chip takes for a tile of this grade, from its sign-off
+run and bump sweep (R25).
+
+=====================================  ==============  ==============
+Figure                                 Base            Speed grade
+=====================================  ==============  ==============
+``clk`` period                         1.000 ns        0.833 ns
+Insertion, ``clk``, latest leaf, SS    374.3 ps        352.5 ps
+Skew, ``clk``, SS (``check-final``)    26.8 ps         29.5 ps
+Macros, SRAM view tables               81.5 mW         97.5 mW
+Standard cells                         9.9 mW          11.8 mW
+Tile budget, macros once               91.4 mW         109.3 mW
+16 tiles                               1.46 W          1.75 W
+Drop, centred bumps, VDD               2.02%           1.68%
+=====================================  ==============  ==============
+
+The power is the sign-off command's at the typical corner on the sustained
+workload of the testbench at the grade's own period, counted as in section 5.
+The sign-off total is 169.3 mW, with the macros' assumed power of 60.0 mW at
+1.2 times the base's. The chip's power grid and its bumps must carry 1.2 times
+the base's current for each tile of this grade. The drop at every alignment of
+the bump grid is given in the table below, as in section 5.
+
+===========  ====  ==================  =========  =================
+Layout       Rail  Worst offset (um)   Drop       Centred grid
+===========  ====  ==================  =========  =================
+Speed grade  VDD   x 12.5, y 0         1.71%      1.68%
+Speed grade  VSS   x 37.5, y 0         2.22%      1.40%
+===========  ====  ==================  =========  =================
+
+The chip's clock tree must match the insertion delay above at each tile of
+this grade. The views are those of section 8, in ``build/vse_tile_fast/handoff``,
+and their timing models are written with ``clk`` at 833 ps.

@@ -999,6 +999,18 @@ logic of ``u_result.waiting``              the same rank-0 entry, so the frame s
                                            beat.
 =========================================  ==============================================
 
+The speed grade's draw from its own RTL (11) keeps a third and a fourth. The
+bridge's ``~acknowledge_seen`` held at 1 in the logic of ``bridge_idle`` is
+caught by the register run at a ``clk`` period of 1.0 ns in the base, eco3
+and the derivative, but survives at 0.833 ns, where the phases of ``clk``
+against ``hclk`` in that run no longer expose it. No project test covers it
+at that period. The speed patch's ``~(a[i] ^ b[i])`` held at 0 in
+``u_beam1``'s key compare reduces the compare to the top key bit, so slot 1's
+beam takes its entries in arrival order. The locked testbench does not catch
+it, which shows that it barely compares slot 1's beam order. The beam's unit
+testbench (``verif/beam``, ``make beam-test-selftest``) catches it and nine
+other mutants of the beam.
+
 10 Compact Derivative
 =====================
 

@@ -300,6 +300,17 @@ area without the macros, in um2.
      - 45,126, 44,998
      - 6,722, 6,721
      - `r24`_
+   * - R25
+     - e175786
+     - Speed grade at 833 ps: placed lists, two RTL changes, pins, band, mesh, tree, port nets; SIGNOFF PASS with ``--record``
+     - +28.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 46,259
+     - 6,845
+     - `r25`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -325,3 +336,4 @@ area without the macros, in um2.
 .. _r22: r22_bump_offsets.rst
 .. _r23: r23_compact_mesh.rst
 .. _r24: r24_release.rst
+.. _r25: r25_speed_grade.rst
