@@ -314,3 +314,133 @@ beam-test-four-state: $(BEAM_STAMP) $(BEAM_TB)
 	else \
 	    echo "beam-test-four-state: FAIL in $$milliseconds ms, log in $(BEAM_BUILD)/poppy/run.log"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Bridge unit testbench
+# ------------------------------------------------------------------------------
+
+# The bridge is the same in every revision, so the bench runs on rtl/. The
+# bench file comes first, so that its timescale covers the others. Each run
+# is judged by beam_passed.
+BRIDGE_TB          := verif/bridge/vse_ahb_bridge_tb.sv
+BRIDGE_RTL         := rtl/vse_ahb_bridge.sv
+BRIDGE_FILES       := tb/models/ICGx1_ASAP7_75t_R.sv rtl/vse_clock_gate.sv rtl/vse_sync.sv
+BRIDGE_BUILD       := build/bridge_test
+BRIDGE_PLUSARGS    ?=
+BRIDGE_HCLK_PS     := 2500
+BRIDGE_PERIODS_PS  := 833 1000
+
+# At 1000 ps a run depends only on whether the phase modulo 500 ps is above
+# 250 ps and on which of the two hclk positions comes first, so these four
+# phases give the four distinct runs there. At 833 ps every phase occurs.
+BRIDGE_PHASES_PS   := 123 371 620 777
+BRIDGE_RUNS        := $(foreach period,$(BRIDGE_PERIODS_PS),$(addprefix $(period)_,$(BRIDGE_PHASES_PS)))
+BRIDGE_ERROR_LIMIT := 100
+
+.PHONY: bridge-test bridge-test-selftest bridge-test-four-state
+
+# $(1) folder, $(2) vse_ahb_bridge source, $(3) more options
+bridge_build = mkdir -p $(1) && \
+               $(VERILATOR) --binary --timing -j $(TB_THREADS) -Wno-fatal --top-module vse_ahb_bridge_tb $(3) \
+               -Mdir $(1)/obj $(BRIDGE_TB) $(BRIDGE_FILES) $(2) > $(1)/build.log 2>&1
+
+# $(1) folder, $(2) clk period in ps, $(3) phase in ps, $(4) log
+bridge_run = $(1)/obj/Vvse_ahb_bridge_tb +verilator+error+limit+$(BRIDGE_ERROR_LIMIT) +clk_period_ps=$(2) \
+             +hclk_period_ps=$(BRIDGE_HCLK_PS) +phase_ps=$(3) $(BRIDGE_PLUSARGS) > $(4) 2>&1
+
+$(BRIDGE_BUILD)/good/obj/Vvse_ahb_bridge_tb: $(BRIDGE_TB) $(BRIDGE_FILES) $(BRIDGE_RTL)
+	@rm -rf $(BRIDGE_BUILD)/good
+	@start=$$(date +%s%N); \
+	$(call bridge_build,$(BRIDGE_BUILD)/good,$(BRIDGE_RTL)) || { tail -n 20 $(BRIDGE_BUILD)/good/build.log; exit 1; }; \
+	echo "bridge-test: built in $(call beam_milliseconds,$$start) ms"
+
+bridge-test: $(BRIDGE_BUILD)/good/obj/Vvse_ahb_bridge_tb
+	@failed=0; \
+	for run in $(BRIDGE_RUNS); do \
+	    period=$${run%_*}; phase=$${run#*_}; log=$(BRIDGE_BUILD)/good/run_$$run.log; \
+	    start=$$(date +%s%N); \
+	    $(call bridge_run,$(BRIDGE_BUILD)/good,$$period,$$phase,$$log); \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && $(call beam_passed,$$log); then result=pass; \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf 'clk %4s ps, hclk %s ps, phase %3s ps  %-4s %5d ms  %s\n' $$period $(BRIDGE_HCLK_PS) $$phase \
+	        $$result $(call beam_milliseconds,$$start) "$$(grep -m 1 '^starts in' $$log)"; \
+	done; \
+	echo "bridge-test: $$failed of $(words $(BRIDGE_RUNS)) runs failed, logs in $(BRIDGE_BUILD)/good"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Bridge testbench self-test
+# ------------------------------------------------------------------------------
+
+# Each mutant is one sed edit of a copy of vse_ahb_bridge.sv and must change
+# exactly one line. The self-test passes when bridge-test passes and every
+# mutant ends in BENCH FAIL at both clk periods, at the default phase. The
+# first is the survivor of the speed grade's mutation check.
+BRIDGE_MUTANTS := idle_ack_stuck valid_without_ack request_kept ack_kept error_lost hold_gate_stuck \
+                  access_repeats access_in_reset idle_without_request
+
+BRIDGE_MUTANT_idle_ack_stuck       := s/assign bridge_idle    = ~request & ~acknowledge_seen;/assign bridge_idle    = ~request \& 1'b1;/
+BRIDGE_MUTANT_valid_without_ack    := s/assign response_valid = request & acknowledge_seen;/assign response_valid = request;/
+BRIDGE_MUTANT_request_kept         := s/end else if (acknowledge_seen) begin/end else if (1'b0) begin/
+BRIDGE_MUTANT_ack_kept             := s/end else if (~request_seen) begin/end else if (1'b0) begin/
+BRIDGE_MUTANT_error_lost           := s/acknowledge_error <= core_rst;/acknowledge_error <= 1'b0;/
+BRIDGE_MUTANT_hold_gate_stuck      := s/.enable      (request_start | fabric_por),/.enable      (fabric_por),/
+BRIDGE_MUTANT_access_repeats       := s/assign access_event = request_seen & ~acknowledge;/assign access_event = request_seen;/
+BRIDGE_MUTANT_access_in_reset      := s/assign access       = access_event & ~core_rst;/assign access       = access_event;/
+BRIDGE_MUTANT_idle_without_request := s/assign bridge_idle    = ~request & ~acknowledge_seen;/assign bridge_idle    = ~acknowledge_seen;/
+
+BRIDGE_MUTANT_OPTIONS := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+BRIDGE_MUTANT_PHASE   := 371
+
+# $(1) mutant, a subshell that fails unless the mutant builds and the bench
+# ends in BENCH FAIL on it at each clk period
+bridge_mutant = ( folder=$(BRIDGE_BUILD)/mutants/$(1); start=$$(date +%s%N); \
+                  rm -rf $$folder && mkdir -p $$folder && cp $(BRIDGE_RTL) $$folder/ && \
+                  sed -i "$(BRIDGE_MUTANT_$(1))" $$folder/vse_ahb_bridge.sv && \
+                  diff $(BRIDGE_RTL) $$folder/vse_ahb_bridge.sv > $$folder/mutant.diff; \
+                  if [ "$$(grep -c '^>' $$folder/mutant.diff)" != 1 ]; then \
+                      echo "$(1): the edit does not change exactly one line"; exit 1; fi; \
+                  $(call bridge_build,$$folder,$$folder/vse_ahb_bridge.sv,$(BRIDGE_MUTANT_OPTIONS)) || { \
+                      echo "$(1): build failed, see $$folder/build.log"; exit 1; }; \
+                  verdict=""; missed=0; \
+                  for period in $(BRIDGE_PERIODS_PS); do \
+                      log=$$folder/run_$$period.log; \
+                      $(call bridge_run,$$folder,$$period,$(BRIDGE_MUTANT_PHASE),$$log); \
+                      if $(call beam_passed,$$log) || ! grep -q 'BENCH FAIL' $$log; then \
+                          verdict="$$verdict $$period:MISSED"; missed=1; \
+                      else verdict="$$verdict $$period:caught"; fi; \
+                  done; \
+                  printf '%-21s line %-4s%s %6d ms  %s\n' $(1) "$$(head -n 1 $$folder/mutant.diff | cut -dc -f1)" \
+                      "$$verdict" $(call beam_milliseconds,$$start) \
+                      "$$(grep -m 1 -o 'hclk cycle [0-9]*: .*' $$folder/run_$(firstword $(BRIDGE_PERIODS_PS)).log)"; \
+                  test $$missed -eq 0 )
+
+bridge-test-selftest: bridge-test
+	@failed=0; \
+	$(foreach mutant,$(BRIDGE_MUTANTS),$(call bridge_mutant,$(mutant)) || failed=$$((failed + 1));) \
+	echo "bridge-test-selftest: $$failed of $(words $(BRIDGE_MUTANTS)) mutants not caught, logs in $(BRIDGE_BUILD)/mutants"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Bridge testbench in Poppy, four-state
+# ------------------------------------------------------------------------------
+
+bridge-test-four-state: $(BRIDGE_TB) $(BRIDGE_FILES) $(BRIDGE_RTL)
+	@mkdir -p $(BRIDGE_BUILD)/poppy
+	@printf '%s\n' $(BRIDGE_TB) $(BRIDGE_FILES) $(BRIDGE_RTL) > $(BRIDGE_BUILD)/poppy/files.f
+	@failed=0; \
+	for period in $(BRIDGE_PERIODS_PS); do \
+	    log=$(BRIDGE_BUILD)/poppy/run_$$period.log; \
+	    start=$$(date +%s%N); \
+	    $(POPPY) sim -f $(BRIDGE_BUILD)/poppy/files.f --top vse_ahb_bridge_tb --threads $(TB_THREADS) \
+	        --cache $(BRIDGE_BUILD)/poppy/cache +clk_period_ps=$$period +hclk_period_ps=$(BRIDGE_HCLK_PS) \
+	        $(BRIDGE_PLUSARGS) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && $(call beam_passed,$$log); then result=pass; \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf 'clk %4s ps, hclk %s ps  %-4s %5d ms  %s\n' $$period $(BRIDGE_HCLK_PS) $$result \
+	        $(call beam_milliseconds,$$start) "$$(grep -m 1 '^starts in' $$log)"; \
+	done; \
+	echo "bridge-test-four-state: $$failed of $(words $(BRIDGE_PERIODS_PS)) runs failed, logs in $(BRIDGE_BUILD)/poppy"; \
+	test $$failed -eq 0
