@@ -333,7 +333,8 @@ ci-fast:
 	$(MAKE) --no-print-directory fast-bench
 
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
-    beam-test-selftest beam-test-four-state tb-speed-fast eco3-speed-fast tb-id-selftest \
+    beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
+    tb-speed-fast eco3-speed-fast tb-id-selftest \
     check-final-selftest check-handoff-selftest check-ports-selftest mask-diff-selftest bump-sweep-selftest \
     ci-eco ci-compact ci-fast
 

@@ -972,7 +972,7 @@ and the ID self-test of 9.4 runs.
 The derivative runs through global placement with its equivalence proof, the
 early sign-off checks on its placed design and its floorplan check
 (``make ci-compact``). The speed grade runs the same way with both of its
-equivalence proofs, its pins against the base's floorplan, its feed points and
+equivalence proofs, its placed pins against the base's power grid stage, its feed points and
 its testbench at 0.833 ns (``make ci-fast``).
 
 9.6 Mutants
@@ -1002,9 +1002,15 @@ logic of ``u_result.waiting``              the same rank-0 entry, so the frame s
 The speed grade's draw from its own RTL (11) keeps a third and a fourth. The
 bridge's ``~acknowledge_seen`` held at 1 in the logic of ``bridge_idle`` is
 caught by the register run at a ``clk`` period of 1.0 ns in the base, eco3
-and the derivative, but survives at 0.833 ns, where the phases of ``clk``
-against ``hclk`` in that run no longer expose it. No project test covers it
-at that period. The speed patch's ``~(a[i] ^ b[i])`` held at 0 in
+and the derivative, but survives at 0.833 ns. After a response the AHB slave
+starts its next request at least two ``hclk`` cycles after the old request
+falls, and at 0.833 ns the old acknowledge has left the synchronizer by then,
+so the mutant is hidden behind that turnaround. A user that waits in its start
+state while a request is still in flight, as the slave does after an
+``hresetn`` in mid-access, starts in the first cycle that ``bridge_idle``
+allows and takes the old response. The bridge's unit testbench
+(``verif/bridge``, ``make bridge-test-selftest``) starts requests in that
+cycle and catches the mutant at 0.833 and 1.0 ns, with eight others. The speed patch's ``~(a[i] ^ b[i])`` held at 0 in
 ``u_beam1``'s key compare reduces the compare to the top key bit, so slot 1's
 beam takes its entries in arrival order. The locked testbench does not catch
 it, which shows that it barely compares slot 1's beam order. The beam's unit
