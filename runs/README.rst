@@ -311,6 +311,17 @@ area without the macros, in um2.
      - 46,259
      - 6,845
      - `r25`_
+   * - R26
+     - 21f3422
+     - Release 1.4: one release run of all six configurations passes, five layouts equal R24's, the speed grade's figures equal R25's
+     - +92.3, +92.3, +84.8, +83.8, +52.9, +28.1
+     - 0
+     - +8.0, +8.7, +6.0
+     - 0
+     - 0
+     - 45,126, 44,998, 46,259
+     - 6,722, 6,721, 6,845
+     - `r26`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -337,3 +348,4 @@ area without the macros, in um2.
 .. _r23: r23_compact_mesh.rst
 .. _r24: r24_release.rst
 .. _r25: r25_speed_grade.rst
+.. _r26: r26_release.rst

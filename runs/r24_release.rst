@@ -51,7 +51,7 @@ Bench runs (items)             15          16          16          16          1
 Gate-level runs (items)        22          24          24          24          24
 Stream efficiency              1.003       1.003       1.003       1.003       1.003
 Walk cycles per distance       16.6        13.1        13.1        13.1        13.1
-Lines, branches covered (%)   99.0, 97.2  99.0, 97.2  99.0, 97.2  99.0, 97.2  99.0, 97.2
+Lines, branches covered (%)    99.0, 97.2  99.0, 97.2  99.0, 97.2  99.0, 97.2  99.0, 97.2
 Mutants caught (%)             96.7, 95.0  96.7, 95.0  96.7, 95.0  96.7, 95.0  96.7, 95.0
 ``clock_skew_ns`` (ps)         24.0        24.0        23.8        23.8        32.7
 =============================  ==========  ==========  ==========  ==========  ==========
