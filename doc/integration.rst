@@ -214,9 +214,10 @@ and V1 to V4. The functional changes are given in *vse_tile Interface*,
 section 1, and *vse_tile Specification*, section 4.6.
 
 ``make handoff`` builds the views of all four revisions, of the derivative
-and of the speed grade, each in its own folder, and ``scripts/check_handoff.py`` checks in each that every view is
-there and that the abstract leaves every reserved M7 track free. Each folder
-holds the views below.
+and of the speed grade, each in its own folder, and
+``scripts/check_handoff.py`` checks in each that every view is there and that
+the abstract leaves every reserved M7 track free. Each folder holds the views
+below.
 
 =========================  ====================================================================
 View                       Content
@@ -239,6 +240,12 @@ The macro timing inside these views rests on typical-only SRAM models, so the
 timing figures are estimates. The timing models are written one corner to a
 session, from the functional constraints without their port driving cell, so
 that the chip's own drivers are not counted twice.
+
+Hold inside the tile is met at the fast corner with +8.0 ps on the base and
+the late changes, +8.7 ps on the derivative and +6.0 ps on the speed grade
+(R26). The timing models carry the port arcs only, so a chip that times the
+tile flat from its netlist and parasitics must time hold inside it again with
+its own clock arrival at ``clk``, because that margin is small.
 
 9 Compact Derivative
 ====================
