@@ -89,7 +89,8 @@ R25 build recorded none.
 CI on a clean clone of 5b6559b, with an empty ``HOME``, passed in 1,121 s
 while the release run was loading the machine. That commit adds the bridge's
 unit testbench to CI and changes no design, constraint or flow file against
-21f3422.
+21f3422. CI on a clean clone of c18b9a7, the commit of this record, passed in
+899 s on an otherwise idle machine.
 
 Not judged by this run
 ======================
