@@ -21,7 +21,15 @@ set_dont_use $::env(DONT_USE)
 # Design
 # ------------------------------------------------------------------------------
 
-read_rtl -top $top -parameter LANES=$::env(LANES) $::env(RTL_FILES)
+# A proof outside the memory wrappers synthesizes with them as black boxes
+set read_options {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        lappend read_options -blackbox $module
+    }
+}
+
+read_rtl -top $top -parameter LANES=$::env(LANES) {*}$read_options $::env(RTL_FILES)
 
 # Registers keep their names and their polarity, so that the scan swap finds
 # every flop as a DFFHQN and sign-off pairs them with the RTL.

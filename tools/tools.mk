@@ -25,6 +25,16 @@ reference_command = $(GATESYN) ref --top $(TOP) -G LANES=$(LANES) --threads $(TH
                     $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
                     --remove-port scan_out --findings $(2) -o $(1) $(RTL_FILES)
 
+# The same with the modules of $(1) as black boxes, for a proof outside them.
+# $(2) reference, $(3) findings, $(4) sources.
+box_reference_command = $(GATESYN) ref --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) \
+                        $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --blackbox ,$(1)) \
+                        --remove-port scan_out --findings $(3) -o $(2) $(4)
+
+# Synthesis with the modules of $(1) as black boxes. $(2) netlist, $(3)
+# reports folder, $(4) stages folder.
+box_synth_command = SYNTH_BLACKBOXES="$(1)" $(call synth_command,$(2),$(3),$(4))
+
 # ------------------------------------------------------------------------------
 # Place and route
 # ------------------------------------------------------------------------------
@@ -67,6 +77,29 @@ equiv_command = (cd $(1) && $(EQCHECK) --config job.yaml)
 # settings. The references of two RTL copies cannot be compared with each
 # other, since only the golden may hold word-level cells.
 define rtl_equiv_job
+input_paths:
+  - ['in/eco3.v', 'in/eco3.v.boxes']
+  - ['in/netlist.v', 'in/eco3.v.boxes']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'hclk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: 600
+report_json: 'report.json'
+log_file: 'equiv.log'
+endef
+
+# The low-power revision's RTL against eco3's outside the memory wrappers:
+# eco3's reference and the revision's synthesized netlist, each with the
+# wrappers as black boxes of one list of ports, with the base's settings
+define box_equiv_job
 input_paths:
   - ['in/eco3.v', 'in/eco3.v.boxes']
   - ['in/netlist.v', 'in/eco3.v.boxes']
