@@ -293,7 +293,7 @@ ci-model:
 	python3 model/test_vse_model.py
 	@rm -rf $(CI_BUILD)/cases
 	python3 model/make_cases.py --out $(CI_BUILD)/cases > /dev/null
-	diff -r -x README.rst -x floorplan -x check_final -x check_handoff -x ports $(CI_BUILD)/cases tests/cases
+	diff -r -x README.rst -x floorplan -x check_final -x check_handoff -x ports -x power_breakdown $(CI_BUILD)/cases tests/cases
 
 ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py --selftest
@@ -334,7 +334,7 @@ ci-fast:
 
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
     beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
-    tb-speed-fast eco3-speed-fast tb-id-selftest \
+    tb-speed-fast eco3-speed-fast tb-id-selftest power-breakdown-selftest \
     check-final-selftest check-handoff-selftest check-ports-selftest mask-diff-selftest bump-sweep-selftest \
     ci-eco ci-compact ci-fast
 
@@ -423,6 +423,25 @@ signoff:
 	    || failed="$$failed check_size_fast"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every revision, the command and every project check passed"
+
+# ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+# The sign-off command's power check on the routed layout, broken down by
+# kind, by unit and by macro, with each macro's access duty at the workload
+POWER_OUT    := build/signoff_power/$(TOP)$(REVISION_TAG)
+LIMITS_TOML  := signoff/$(TOP)$(filter _compact _fast _low_power,$(REVISION_TAG)).limits.toml
+
+.PHONY: power-breakdown power-breakdown-selftest
+
+power-breakdown: $(BUILD)/final.def
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_OUT)
+	python3 scripts/power_breakdown.py --power $(POWER_OUT) --netlist $(BUILD)/final.v --limits $(LIMITS_TOML) \
+	    --out $(POWER_OUT)/breakdown.txt
+
+power-breakdown-selftest:
+	python3 scripts/power_breakdown.py --selftest
 
 # ------------------------------------------------------------------------------
 # Drop over the bump grid's alignments

@@ -322,6 +322,17 @@ area without the macros, in um2.
      - 45,126, 44,998, 46,259
      - 6,722, 6,721, 6,845
      - `r26`_
+   * - R27
+     - 373767d
+     - Base power breakdown at the workload: 141.37 mW, SRAM views 81.5 mW, access duties for the low-power plan
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 45,126
+     - --
+     - `r27`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -349,3 +360,4 @@ area without the macros, in um2.
 .. _r24: r24_release.rst
 .. _r25: r25_speed_grade.rst
 .. _r26: r26_release.rst
+.. _r27: r27_power_breakdown.rst
