@@ -1375,3 +1375,191 @@ Power at the workload              recorded        169.3 mW
 ``stream_distances_per_ns``        0.285           0.299
 Die area                           56,613 um2      56,613 um2
 =================================  ==============  ==============
+
+12 Low-Power Revision
+=====================
+
+12.1 Function
+-------------
+
+``vse_tile_low_power`` is the tile at 1.0 GHz with the power at the workload
+brought down to at most 100 mW at TT, both macro figures of the sign-off
+command included. It carries exactly the function of eco3, and its ID
+register reads eco3's value (4.6). The clocks, the modes, the port budgets,
+the outline, every signal pin with its layer and shape, the abutment, the M7
+reservation of 8.6, the power mesh and the bump grid of 7.2 are the base's,
+so that a low-power tile can stand in any place of the array.
+
+Its RTL is eco3's patched RTL with a power patch of its own, which make
+applies to a copy. The patch changes only the four memory wrappers and keeps
+every register. Eco3's RTL and the revision's are proved equal outside the
+wrappers, the wrappers are held to the ungated macro by their own testbench,
+and the revision's placed and final netlists are proved equal to its own RTL
+(12.9). The cycle figures of *vse_tile Interface* and of 2.2 to 2.5 are
+therefore unchanged, and eco3's testbench applies as it is.
+
+12.2 Power at the Workload
+--------------------------
+
+The power was broken down on the base's final layout, from the sign-off
+command's own power check at the workload (R27). The SRAM views draw 81.5 mW
+of the 91.4 mW that Liberty gives, and 78.0 mW of it is internal power on
+their clock pins. The kit's views charge about 1.35 pJ on each rising and
+each falling clock edge, enabled or not, so each clock pin costs 2.69 mW at
+1.0 GHz whatever the macro does. The register file has two clock pins. The
+table below gives the breakdown by kind. The 50.0 mW of the specification's
+macro power at full load (8.7) is added by the command to every macro and
+does not depend on the design.
+
+=========================================  ===========  ============
+Part                                       Count        Power (mW)
+=========================================  ===========  ============
+``fakeregfile_128x64`` views               8            44.07
+``fakeram_256x128`` views                  8            23.12
+``fakeram7_64x256`` views                  3            8.69
+``fakeram_256x64`` views                   2            5.64
+Registers                                  8,764        4.09
+Combinational logic                                     3.17
+Clock tree buffers                                      2.52
+Clock gates                                29           0.07
+Macro power at full load (8.7)             21           50.00
+Total                                                   141.37
+=========================================  ===========  ============
+
+Each macro acts only in cycles with its enable high. The table below gives
+the share of the workload's 8,224 ns with each enable high, from the same
+check's activity, and so the share of cycles in which the macro's clock edge
+does anything.
+
+==================================  ==============  ==============
+Macros                              Enable          Share high
+==================================  ==============  ==============
+Bitmaps, each of 8                  ``ce``          53.4%
+Query store                         ``ce``          38.4%
+List buffers 0, 1                   ``ce``          1.3%, 0.7%
+Candidate queues 0, 1               ``ce``          6.3%, 15.6%
+Visited banks, sum of 8             ``read_en``     13.0%
+Visited banks, sum of 8             ``write_en``    62.8%
+==================================  ==============  ==============
+
+The bitmaps are read together, one word each, on every cycle of a brute or
+filtered scan. The visited banks are written far more often than they are
+read because a slot's clear writes every word of its four banks (2.3).
+
+12.3 Macro Clock Gates
+----------------------
+
+Each memory wrapper gates its macro's clock with an ICG cell whose enable is
+the macro's own enable, ``ce`` for the single-port SRAMs. The register file
+has a gate on each port's clock, the read clock enabled by ``read_en`` and
+the write clock by ``write_en``, so a read and a write of one bank in one
+cycle each keep their edge. The kit's SRAM model does nothing and holds its
+read data while its enable is low, so an edge that the gate removes is one
+that did nothing, and no cycle of the function changes. There are 29 gates,
+one for each macro clock pin.
+
+A macro is no scan element, so each gate's test enable is tied low. In
+``shift`` a macro sees an edge exactly when its enable is high, which is the
+only kind of edge that acted in eco3. Through each reset the enables are
+those of eco3, decoded from registers that the reset clears (5.2), so a
+macro is clocked in reset only where eco3's macro would have acted.
+
+The view power of a gated macro is its leakage, its pin switching, and the
+clock pin's 2.69 mW times the share of 12.2. The table below gives the
+estimate for each kind of macro. The whole estimate for the revision is then
+about 79 mW, of which 50.0 mW is the fixed macro power.
+
+===========================  ===============  ===============
+Macros                       Base (mW)        Gated (mW)
+===========================  ===============  ===============
+Visited banks                44.07            3.1
+Bitmaps                      23.12            13.1
+64 x 256 SRAMs               8.69             1.7
+Candidate queues             5.64             0.9
+===========================  ===============  ===============
+
+Other recoveries were weighed against the breakdown. The standard cells draw
+9.8 mW in all, the 256-bit query read fanned out to the 32 lanes and the
+operand registers among them, so no change there can give more than a few
+mW. None is made, because the gates alone meet the goal by about 20 mW and
+every other change would add a proof and a risk to eco3's function.
+
+12.4 Gate Placement and Enable Timing
+-------------------------------------
+
+Each gate is placed beside its macro's clock pin, so the gated net is a few
+um long. The enable then reaches the gate's ``ENA`` pin over the same wire
+that reaches the macro's enable pin, and it must meet the gate's setup rather
+than the macro's. The gate's setup is 57 to 85 ps at SS against 50 ps at the
+macro pin. The gate's clock pin sits one gate delay, about 35 ps at SS, above
+the macro clock pin, which the tree balances to the register leaves (8.9).
+An enable path therefore loses about 70 ps against the base.
+
+In the base's final layout the macro enable pins have at least 276 ps of
+setup slack at SS. The visited banks' enables, which come out of the 5-cycle
+test-and-set loop of 2.2, have at least 435 ps. Their read enable is decoded
+from the lookup stage's ID and stall, and their write enable from stage 3
+and the slot's clear state. The loop keeps its 5 cycles and the next ID a
+cycle later, since no register is added. The enable paths are therefore
+expected to keep about 200 ps of slack.
+
+12.5 Clock Trees
+----------------
+
+The gates add one level to the tree above each macro clock pin. The tree
+builder takes each gate's output net as a clock net of its own and the
+macro pin as its one leaf, so the gate is the pin's last driver and the
+tree balances the gated pin to the register leaves as it balanced the
+ungated one. The targets of 8.9 apply: at most 30 ps of skew by the measure
+of ``make check-final``, which takes in the 29 macro clock pins, and at most
+400 ps of insertion at SS. The sign-off command's ``clock_skew_ns`` leaves
+the macro pins out (8.9) and is expected within 30 ps as in the base.
+
+12.6 Hold
+---------
+
+The macro inputs keep their hold need of 8.5, because the macro clock pins
+stay balanced to the leaves that launch into them. An enable reaches a gate
+whose clock arrives about 35 ps before the macro's and the launching
+register's, so hold at the gate's ``ENA`` pin gains that much against the
+macro's own enable pin. Hold is repaired with the margin of 8.5 and checked
+on the final layout at both corners in ``func`` and ``shift``.
+
+12.7 Power Grid and Drop
+------------------------
+
+The base's mesh and feed points serve, since the gated macros draw less at
+the workload and the drop is judged at the workload's power. The drop is
+judged at the sign-off command's feed points and at every alignment of the
+bump grid (9.4). The chip's grid must still take the full-load figure of
+*vse_tile Integration Notes*, because a query mix can keep every macro busy.
+
+12.8 Four-State Reset
+---------------------
+
+An ICG's latch holds an unknown enable until the clock's first low phase
+with a known one. The enables are decoded from registers that the resets
+clear, so each gate's latch is known from the first low phase after reset,
+and a macro's output is unknown only where eco3's was. The four-state reset
+check of 9.4 runs on the revision's RTL.
+
+12.9 Verification
+-----------------
+
+The checks below apply to the revision beside those of 9.4 and 9.5.
+
+==========================================  ==================================================
+Check                                       What it holds
+==========================================  ==================================================
+``make rtl-equiv``                          Eco3's RTL equals the revision's outside the four
+                                            wrappers, both with the wrappers as black boxes
+``make mem-gate-test-selftest``             Each kind of gated wrapper equals its ungated
+                                            macro over random accesses, read data and memory
+                                            compared every cycle, one macro clock edge per
+                                            access and none otherwise, and each mutant of a
+                                            gate enable fails
+``make low-power-bench``                    Eco3's testbench on the revision's RTL at 1.0 ns
+Sign-off ``equiv``, stage equivalence       The placed and final netlists equal the
+                                            revision's RTL
+``make xcheck``                             No control output unknown after reset
+==========================================  ==================================================
