@@ -1,0 +1,301 @@
+.. ============================================================================
+.. release_notes.rst
+.. Releases and known limits of vse_tile
+.. ============================================================================
+
+=========================
+vse_tile Release Notes
+=========================
+
+``vse_tile`` is the filtered vector search engine tile of a vector-database
+search accelerator, implemented flat in ASAP7 at 1.0 GHz. It is released as a
+set of configurations that are signed off together: the base, the late changes
+eco1 to eco3, the compact derivative ``vse_tile_compact`` and the speed grade
+``vse_tile_fast``. The run records named here are listed in *vse_tile Runs*.
+
+1 Releases
+==========
+
+The releases are listed below with the configurations that each ships. Eco1
+is shipped as a step in every release, and eco2 as a step from release 1.1.
+Every release ships the hand-off views of all its configurations.
+
+=======  =======  =============================================  ===========  ========
+Release  Commit   Configurations shipped                         Release run  Time
+=======  =======  =============================================  ===========  ========
+1.0      0ea6b31  Base, eco2                                     R15          --
+1.1      76e7c6a  Base, eco3                                     R17          5,957 s
+1.2      e8a3e8d  Base, eco3, compact derivative                 R20          3,008 s
+1.3      7d2d811  Base, eco3, compact derivative (as in 1.2)     R24          3,185 s
+1.4      21f3422  Base, eco3, compact derivative, speed grade    R26          5,626 s
+=======  =======  =============================================  ===========  ========
+
+From release 1.1 each release run was one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of the release commit. The release
+runs R20, R24 and R26 gave the same figures in every configuration as the
+sign-off runs of section 3. Their builds of the base, the late changes and the
+derivative equal byte for byte those of clean clones of 76e7c6a (base to eco3)
+and 4301fb4 (derivative).
+
+1.1 Release 1.0
+---------------
+
+Release 1.0 is commit 0ea6b31. It ships the base revision and eco2, with eco1
+as the step between them, and the hand-off views of all three.
+
+The release runs used ``signoff run --release`` on each configuration through
+``make signoff SIGNOFF_FLAGS=--release``, from clean clones (R15). The base
+passed on commit cc2002d, and its figures were compared with those recorded
+in R12. The same run stopped both late changes at their equivalence proofs,
+because the make calls of each revision had synthesized the base RTL. Commit
+0ea6b31 fixed the settings and leaves the build of the base unchanged, and
+its final DEF and GDS from a clean clone are byte-identical to those of
+cc2002d. On a clean clone of 0ea6b31, ``make signoff SIGNOFF_FLAGS=--release
+REVISIONS="eco1 eco2"`` then gave SIGNOFF PASS with the release bars for both.
+Their figures were compared with those recorded in R13 and R14, and every
+project check passed.
+
+1.2 Release 1.1
+---------------
+
+Release 1.1 is commit 76e7c6a. It ships the base revision and eco3, which
+takes the place of eco2, with eco1 and eco2 as the steps between them and the
+hand-off views of all four.
+
+Its release run was one ``make signoff SIGNOFF_FLAGS=--release`` of all four
+revisions on a clean clone of 76e7c6a (R17, 5,957 s). Every revision gave
+SIGNOFF PASS with the release bars, with its figures compared with those
+recorded (22, 23, 23 and 24 figures), and every project check passed. Its
+figures equal those of R12, R13, R14 and R16. Release 1.2 rebuilt all four
+revisions unchanged (R20).
+
+1.3 Release 1.2
+---------------
+
+Release 1.2 is commit e8a3e8d. It adds the compact derivative
+``vse_tile_compact`` (*vse_tile Specification*, section 10) and ships it with
+the base and eco3, with eco1 and eco2 as the steps between base and eco3 and
+the hand-off views of all five.
+
+Its release run was one ``make signoff SIGNOFF_FLAGS=--release`` of all five
+configurations on a clean clone of e8a3e8d with an empty ``HOME`` (R20,
+3,008 s). Every configuration gave SIGNOFF PASS with the release bars, with
+its figures compared with those recorded (22, 23, 23, 24 and 22 figures), and
+every project check passed. The final DEF and GDS of the base and the three
+late changes equal byte for byte those of a clean clone of 76e7c6a, release
+1.1, built on the same machine. The final DEF, GDS and netlist of the
+derivative equal those of 4301fb4, where R19 signed it off. CI passed on a
+clean clone of e8a3e8d in 531 s.
+
+1.4 Release 1.3
+---------------
+
+Release 1.3 is commit 7d2d811. It ships the layouts of release 1.2 unchanged
+(the base, eco3 and the compact derivative) with the testbench that the
+faster speed grade needs (R21). In this testbench ``hclk`` runs at its own
+2.5 ns under any core period. Resets cut traffic, with reads while they are
+held and an access on every port after the release. The ID is compared field
+by field with the lanes and revision of the build. The whole lists of the
+base and of eco3 pass at core periods of 0.833 and 1.0 ns. The drop at every
+alignment of the bump grid is given in *vse_tile Integration Notes*,
+section 5 (R22).
+
+Its release run was one ``make signoff SIGNOFF_FLAGS=--release`` of all five
+configurations on a clean clone of 7d2d811 with an empty ``HOME`` (R24,
+3,185 s). Every configuration gave SIGNOFF PASS with the release bars, with
+its figures compared with those recorded, and every project check passed.
+The final DEF and GDS of all five equal those of R20 byte for byte. CI passed
+on a clean clone of 7d2d811 in 545 s. The two commits that followed it,
+93c4327 and 2c01105, changed only the README and ``runs/``.
+
+1.5 Release 1.4
+---------------
+
+Release 1.4 is commit 21f3422. It adds the speed grade ``vse_tile_fast``
+(*vse_tile Specification*, section 11), eco3's function with ``clk`` at
+1.2 GHz on the outline and pins of the base. It ships the base, eco3, the
+compact derivative and the speed grade, with eco1 and eco2 as the steps
+between base and eco3 and the hand-off views of all six configurations.
+
+Its release run was one ``make signoff SIGNOFF_FLAGS=--release`` of all six
+configurations on a clean clone of 21f3422 with an empty ``HOME`` (R26,
+5,626 s). Every configuration gave SIGNOFF PASS with the release bars, with
+its figures compared with those recorded, and every project check passed,
+the bump sweep of the speed grade among them. The final DEF and GDS of the
+five configurations of release 1.3 equal those of R24 byte for byte, and the
+figures of the speed grade equal those of R25. CI passed beside the release
+run on a clean clone of 5b6559b in 1,121 s, and on a clean clone of c18b9a7
+in 899 s. The commits after 21f3422, up to 373767d, add the unit testbench of
+the bridge to CI and change the README, the documents and ``runs/``, but no
+design, constraint or flow file.
+
+2 Known Limits
+==============
+
+The limits below are weaknesses that no target of *vse_tile Specification*
+covers.
+
+2.1 All Configurations
+----------------------
+
+The limits below apply to every configuration.
+
+* The SRAM macros have typical-only timing views, so the figures on paths
+  into them and the power of the macros are estimates.
+* The edits of eco2 and eco3 find their synthesis nets by name, and they stop
+  with an error if the base is ever synthesized again.
+* The mask self-test runs in CI and not in ``make signoff``.
+* After a reset, the first-cycle checks of the testbench on the query link,
+  the result link and the read channel were not seen to fail on a faulty copy
+  of the RTL. The first reads after a core or power-on reset were always
+  answered, so the ERROR branch of that check was never taken (R21).
+* The 16-lane build and the four-state simulator run only the list of the
+  base.
+* The drop at shifted bump grids was computed at steps of 12.5 um and not
+  between them. A grid coarser than 50 um needs it computed again.
+* The sign-off DRC deck runs on a sample of windows, 105 of the derivative's
+  522.
+
+2.2 Clock Skew of the Sign-off Command
+--------------------------------------
+
+The sign-off command reports a clock skew figure of its own,
+``clock_skew_ns``, which no locked limit bounds. The table below gives it from
+R26 beside the measure of *vse_tile Specification*, section 8.9.
+
+=============================  ========  ===========  ==========
+Measure                        Base      Speed grade  Derivative
+=============================  ========  ===========  ==========
+``clock_skew_ns``              24.0 ps   25.8 ps      32.7 ps
+``check_final`` (Spec 8.9)     26.8 ps   29.5 ps      28.5 ps
+=============================  ========  ===========  ==========
+
+The command's figure is the spread of the arrival that its own timing gives
+the register clock pins of ``clk`` at the slow corner, on its own extraction
+and without the 29 macro clock pins. The measure of Spec 8.9 is read by
+``check_final`` from the extraction of the flow. It takes the late arrival,
+with the derates, at every register and macro clock pin. On the base and the
+derivative both measures start from the same earliest leaf. On the derivative
+the command places ``u_intake.write_address[1]`` 7.2 ps later than the mean
+of the early and late arrivals of the flow, so by the command's measure the
+tree of the derivative is 2.7 ps over the 30 ps target of Spec 8.9.
+
+2.3 Compact Derivative
+----------------------
+
+The M8 and M9 straps of the derivative cover two thirds of both layers.
+Straps dense over the slot 1 banks alone estimate 3.03% on VDD, just over the
+limit. The setup that the derivative lost against the mesh of the base came
+from a different placement and repair, and not from tracks that the mesh
+takes (R23).
+
+2.4 Speed Grade
+---------------
+
+The limits below apply to the speed grade alone.
+
+* The locked testbench barely compares the beam order of slot 1. The mutant
+  that reduces the new compare to its top key bit survives there, and only
+  the unit testbench of the beam catches it.
+* At 0.833 ns the register run no longer catches the bridge's
+  ``~acknowledge_seen`` held at 1, which it catches at 1.0 ns, because the
+  turnaround of the slave hides it. The unit testbench of the bridge
+  (``verif/bridge``), added after 21f3422, catches it at both periods
+  (*vse_tile Specification*, section 9.6).
+* The dense straps run across the whole core, M9 over a band 159 um wide and
+  M8 over a band 45 um high, because the grid builder draws each pattern
+  across the core (*vse_tile Specification*, section 11.6).
+* The balance stage aims 1 ps inside the skew target, against 3 ps on the
+  base (*vse_tile Specification*, section 11.5).
+* Hold at the fast corner (+6.0 ps in sign-off) stands below the 10 ps repair
+  margin of the flow.
+* The review of the plan (*vse_tile Design Review*, R4) was worked on the
+  trial layouts of the speed patch, which were built before the review ended.
+  The patch was committed after it.
+
+3 Sign-off of the Configurations
+================================
+
+3.1 Base and Late Changes
+-------------------------
+
+The base and the three late changes were each signed off on a clean clone, in
+both modes of the sign-off command, as listed below.
+
+=============  ===============================  =======  ====
+Configuration  Sign-off configuration           Commit   Run
+=============  ===============================  =======  ====
+Base           ``signoff/vse_tile.toml``        5c50dcf  R12
+Eco1           ``signoff/vse_tile_eco1.toml``   08e1852  R13
+Eco2           ``signoff/vse_tile_eco2.toml``   08e1852  R14
+Eco3           ``signoff/vse_tile_eco3.toml``   ee5d2c1  R16
+=============  ===============================  =======  ====
+
+Each gave SIGNOFF PASS, and every project check passed on each: the scan
+shift through all 16 chains, the four-state reset check, ``check_final`` and
+the hand-off check, and for each late change the equivalence proof against
+its patched RTL. Their figures are recorded in ``runs/signoff.csv``, and
+``signoff/pending`` lists nothing.
+
+Two clean rebuilds of the base gave the same DEF at every stage, and the same
+GDS once its time stamps were left out (R12). The clock skew of ``clk`` met
+the 30 ps of *vse_tile Specification*, section 8.9, at the fifth attempt, with
+a stage after routing that resizes the drivers of early leaf groups on the
+extracted tree (R11).
+
+The RTL is frozen from commit f7a036c, with a core of 295.218 x 184.680 um
+(54,521 um2) and a die of 299.538 x 189.000 um (56,613 um2). The netlist is
+frozen from commit a1cd9bd, whose ``make`` rebuilds the routed database of the
+base that the late changes start from. The RTL, model, tests and flow scripts
+of the base stay as they are. Every change to the base goes through an ECO
+stage or needs a reason from a report, a review or a failing test.
+
+3.2 Late Changes
+----------------
+
+The late changes are patches in ``eco/`` that make applies to copies of the
+sources, and scripted stages on the routed database (``flow/eco.tcl`` with
+``eco/eco1/edit.tcl`` to ``eco/eco3/edit.tcl``). Eco1 moves two gate inputs
+and needed two hold cells. Eco2 uses three spare scan flops and 20 spare gates
+beside the AHB and result logic, and adds a buffer and a hold cell. Eco3 is a
+metal-only change on eco2 that gives the ID register version 3 with one spare
+XOR, so that software can tell whether the fallback flags exist. It keeps
+every cell and the fill of eco2, reroutes four nets and changes the masks of
+M2 to M5 and V1 to V4. From release 1.1 the base and eco3 are shipped. The
+hand-off views of each revision are listed in *vse_tile Integration Notes*,
+section 8.
+
+3.3 Compact Derivative
+----------------------
+
+The compact derivative ``vse_tile_compact`` carries the function of eco3 on a
+die of 281.988 x 177.930 um (50,174 um2, 11.4% smaller) at 52% starting
+utilization. It gave SIGNOFF PASS for ``signoff/vse_tile_compact.toml`` with
+the locked limits, in both modes. Every project check passed on it: the scan
+shift through all 16 chains, the four-state reset check, ``check_final``, the
+hand-off check, the port list against that of eco3 and the floorplan check at
+its own targets. Its final netlist is proved equal to the patched RTL of eco3
+(R19).
+
+Its first sign-off missed the drop limit with 5.00% on VDD by the east edge,
+and a denser M8 and M9 mesh brought the drop to 2.39% (R18, R19). Its figures
+are recorded in ``runs/signoff.csv``.
+
+3.4 Speed Grade
+---------------
+
+The speed grade ``vse_tile_fast`` gave SIGNOFF PASS for
+``signoff/vse_tile_fast.toml`` with its locked limits, in both modes, with
+``--record`` (R25) and again with the release bars (R26). Every project check
+passed on it: the scan shift through all 16 chains, the four-state reset
+check, ``check_final`` (29.5 ps of skew, 352.5 ps of insertion, 4.8% SLVT),
+the hand-off check, its port list against that of eco3, its die and pins
+against those of the base, the floorplan check at the targets of the base,
+and the drop at all 16 alignments of the bump grid (worst 1.71% on VDD and
+2.22% on VSS). Its final netlist is proved equal to its own patched RTL, and
+its synthesized netlist to the RTL of eco3.
+
+Its speed patch writes the key compare of the beam as a tree and takes both
+subtractions of the magnitude of each lane side by side, with every register
+kept. Its denser M8 and M9 straps over the bank row hold the drop at 1.2 times
+the power (*vse_tile Specification*, section 11, and R25).
