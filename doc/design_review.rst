@@ -15,7 +15,10 @@ and the requirements alone. The first review raised DR-1 to DR-15, and the
 second R2-1 to R2-5. The third was of the compact derivative's plan (Spec 10)
 before its layout, and raised R3-1 to R3-14. The fourth was of the speed
 grade's plan (Spec 11) and its first trial layouts, with figures worked from
-their reports, and raised R4-1 to R4-11.
+their reports, and raised R4-1 to R4-11. The fifth was of the low-power
+revision's plan (Spec 12) before its RTL, with figures worked from the base's
+final layout, the kit's Liberty and small trial runs, and raised R5-1 to
+R5-3.
 Section numbers in the table refer to *vse_tile Specification* (Spec) and
 *vse_tile Interface* (Interface). Runs are the testbench runs of Spec 9.3, and
 checks are those of the sign-off command or of Spec 9.4.
@@ -430,3 +433,42 @@ The table below lists every finding with its resolution.
      - low
      - Spec 11.1 says that the grade needs 32 lanes.
      - Sign-off goal ``stream_distances_per_ns`` 0.299 (passes, R25)
+   * - R5-1
+     - The wrapper's ``ICGx1`` drives a macro clock pin of 25 fF. At SS that
+       gives 186 ps and a 357 ps slew, over the kit's 320 ps limit at all 29
+       gated nets. Spliced into the base's tree in the pins' place, hold
+       failed at 1,464 macro input pins at FF (worst -59.7 ps), a bitmap read
+       path went to -22.5 ps and insertion rose to about 570 ps.
+     - high
+     - Before the tree stage the 29 macro clock gates take ``ICGx8DC``, about
+       50 ps and a 53 ps slew into the pin at SS (Spec 12.4,
+       ``flow/macro_gates.tcl``). A trial tree with ``ICGx1`` had put the
+       gated pins 10 to 25 ps after their launching registers.
+     - Tree stage's macro clock check, ``make check-final`` at both corners,
+       sign-off ``electrical`` and ``slack`` (R28)
+   * - R5-2
+     - The tree builder does not leave the gate as the pin's last driver: in
+       a trial block it added a ``BUFx12`` below fixed gates, or moved and
+       resized movable ones, and the macro pins came 18 ps after the
+       registers. The plan's 70 ps loss on an enable path omits the gate's
+       setup above the macro's 50 ps, about 96 ps in all.
+     - medium
+     - Spec 12.4 and 12.5 take the gate cell, the gate's height above the
+       pin and the enable slack from the revision's own tree and final
+       layout (Spec 12.10).
+     - Tree stage's macro clock table, the final layout's gate arrivals and
+       enable slack at SS (R28)
+   * - R5-3
+     - Spec 5.2 says every gate's enable holds its domain's reset and 5.3 that
+       ``test_mode`` forces every gate's test enable, which the macro gates do
+       not. Spec 12.3 credits the kit with the SRAM models, which are the
+       project's (Spec 3).
+     - low
+     - Spec 5.2, 5.3 and 12.3 say so, with the reasons.
+     - None needed, a document change
+
+The fifth review also worked a visited bank's read and write in one cycle
+with forwarding, a reset in mid-query on ``rst_n`` and on ``por_n``, a gate
+latch with an unknown enable in four states, the scan shift with the test
+enables tied low, and the power estimate of Spec 12.3, which it recomputed
+at 78.6 mW. It found no fault in these.
