@@ -260,11 +260,12 @@ $(STAMPS)/image.sha: $(BUILD)/5_place.def FORCE
 $(BUILD)/5_place.png: $(STAMPS)/image.sha
 	$(call run,5_image,IMAGE_DEF=$(BUILD)/5_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 $(IMAGE_COMMAND))
 
-# The README's pictures of the base, the derivative and the speed grade,
+# The README's pictures of the base, the derivative, the speed grade and the
+# low-power revision,
 # drawn from the routed layout and committed
 .PHONY: layout-image
 layout-image: $(BUILD)/final.def
-	$(call run,final_image,IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/$(TOP)$(filter _compact _fast,$(REVISION_TAG)).png \
+	$(call run,final_image,IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/$(TOP)$(filter _compact _fast _low_power,$(REVISION_TAG)).png \
 	    IMAGE_WIDTH=800 $(IMAGE_COMMAND))
 
 # ------------------------------------------------------------------------------
@@ -332,11 +333,25 @@ ci-fast:
 	python3 scripts/check_size.py --results build/$(TOP)_fast/reports/1_synth_results.txt
 	$(MAKE) --no-print-directory fast-bench
 
+# The low-power revision through global placement, with the equivalence of
+# its placed netlist to its RTL and of its RTL to eco3's outside the memory
+# wrappers, its pins against the base's power grid stage, its early sign-off
+# checks, its floorplan targets and its testbench
+ci-low-power:
+	$(MAKE) --no-print-directory REVISION=low_power ci-flow rtl-equiv sources-check
+	python3 scripts/check_ports.py --reference-def build/$(TOP)/3_pdn.def --def build/$(TOP)_low_power/5_place.def
+	signoff run signoff/$(TOP)_low_power.toml --early build/$(TOP)_low_power/5_place.def \
+	    --out $(CI_BUILD)/signoff_early_low_power
+	python3 scripts/check_floorplan.py --targets low_power
+	python3 scripts/check_size.py --results build/$(TOP)_low_power/reports/1_synth_results.txt
+	$(MAKE) --no-print-directory low-power-bench
+
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
     beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
-    tb-speed-fast eco3-speed-fast tb-id-selftest power-breakdown-selftest \
+    tb-speed-fast eco3-speed-fast tb-id-selftest \
+    mem-gate-test-selftest mem-gate-test-four-state power-breakdown-selftest \
     check-final-selftest check-handoff-selftest check-ports-selftest mask-diff-selftest bump-sweep-selftest \
-    ci-eco ci-compact ci-fast
+    ci-eco ci-compact ci-fast ci-low-power
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -363,13 +378,16 @@ check-handoff: handoff-revision
 check-handoff-selftest:
 	python3 scripts/check_handoff.py --selftest
 
-# The derivative's and the speed grade's port lists against eco3's
+# The port lists of the derivative, the speed grade and the low-power
+# revision against eco3's
 check-ports: $(BUILD)/final.v
 	python3 scripts/check_ports.py --reference build/$(TOP)_eco3/final.v --netlist $(BUILD)/final.v
 
-# The speed grade's die and pins against the base's, its denser mesh aside
+# The die and pins of the speed grade and of the low-power revision against
+# the base's, the speed grade's denser mesh aside
 check-pins: $(BUILD)/final.def
-	python3 scripts/check_ports.py --reference-def build/$(TOP)/final.def --def $(BUILD)/final.def --supply-mesh-differs
+	python3 scripts/check_ports.py --reference-def build/$(TOP)/final.def --def $(BUILD)/final.def \
+	    $(if $(filter fast,$(REVISION)),--supply-mesh-differs)
 
 check-ports-selftest:
 	python3 scripts/check_ports.py --selftest
@@ -380,17 +398,23 @@ check-ports-selftest:
 # check on that RTL. The derivative's port list must equal eco3's, and its
 # floorplan is held to its own targets. The speed grade's pins must equal
 # the base's, its synthesized netlist must equal eco3's RTL, and the drop is
-# judged at every alignment of the bump grid.
+# judged at every alignment of the bump grid. So are the low-power
+# revision's, whose RTL must equal eco3's outside the memory wrappers.
 DERIVATIVE_CHECKS := $(if $(filter compact,$(REVISION)),check-ports check-floorplan-compact) \
-                     $(if $(filter fast,$(REVISION)),check-ports check-pins check-floorplan-fast rtl-equiv bump-sweep)
+                     $(if $(filter fast,$(REVISION)),check-ports check-pins check-floorplan-fast rtl-equiv bump-sweep) \
+                     $(if $(filter low_power,$(REVISION)),check-ports check-pins check-floorplan-low_power rtl-equiv \
+                                                          bump-sweep)
 
-.PHONY: check-floorplan-compact check-floorplan-fast check-pins
+.PHONY: check-floorplan-compact check-floorplan-fast check-floorplan-low_power check-pins
 
 check-floorplan-compact:
 	python3 scripts/check_floorplan.py --targets compact
 
 check-floorplan-fast:
 	python3 scripts/check_floorplan.py --targets fast
+
+check-floorplan-low_power:
+	python3 scripts/check_floorplan.py --targets low_power
 
 signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 	@failed=""; \
@@ -404,8 +428,8 @@ signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 
 # Every revision in order, since each late change starts from the routed
 # database of the one before, then the derivative and the speed grade, and
-# the self-tests and placement checks once
-REVISIONS := base eco1 eco2 eco3 compact fast
+# the low-power revision, and the self-tests and placement checks once
+REVISIONS := base eco1 eco2 eco3 compact fast low_power
 
 signoff:
 	@failed=""; \
@@ -421,6 +445,8 @@ signoff:
 	    || failed="$$failed check_size_compact"; \
 	python3 scripts/check_size.py --results build/$(TOP)_fast/reports/1_synth_results.txt \
 	    || failed="$$failed check_size_fast"; \
+	python3 scripts/check_size.py --results build/$(TOP)_low_power/reports/1_synth_results.txt \
+	    || failed="$$failed check_size_low_power"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every revision, the command and every project check passed"
 

@@ -327,7 +327,9 @@ clock edge. A reset therefore takes effect only while its clock runs.
 
 All flip-flops other than the synchronizer stages have a synchronous reset,
 because the kit's scan flip-flops have no asynchronous reset. Each clock gate's
-enable includes its domain's reset, so gated registers also see the reset.
+enable includes its domain's reset, so gated registers also see the reset. The
+macro clock gates of the low-power revision take the macro's enable alone,
+since a macro holds no state that a reset clears (12.3).
 
 The table below gives the state that each reset clears. The behavior seen at
 the ports during and after each reset, and the minimum widths, are given in
@@ -369,7 +371,9 @@ chains. Chains 0 to 14 are in the ``clk`` domain and chain 15 is in the
 ``hclk`` domain, so no chain crosses clocks, and no chain ends on the first
 stage of a synchronizer. ``test_mode`` holds the synchronized resets inactive
 and forces the test enable of the clock gates. Units with an idle state are
-clock gated through ICG cells with a test enable.
+clock gated through ICG cells with a test enable. The macro clock gates of
+the low-power revision have their test enable tied low, since no macro is on
+a chain (12.3).
 
 6 Ports
 =======
@@ -1453,8 +1457,8 @@ Each memory wrapper gates its macro's clock with an ICG cell whose enable is
 the macro's own enable, ``ce`` for the single-port SRAMs. The register file
 has a gate on each port's clock, the read clock enabled by ``read_en`` and
 the write clock by ``write_en``, so a read and a write of one bank in one
-cycle each keep their edge. The kit's SRAM model does nothing and holds its
-read data while its enable is low, so an edge that the gate removes is one
+cycle each keep their edge. The SRAM models of 3 do nothing and hold their
+read data while the enable is low, so an edge that the gate removes is one
 that did nothing, and no cycle of the function changes. There are 29 gates,
 one for each macro clock pin.
 
@@ -1488,32 +1492,39 @@ every other change would add a proof and a risk to eco3's function.
 -------------------------------------
 
 Each gate is placed beside its macro's clock pin, so the gated net is a few
-um long. The enable then reaches the gate's ``ENA`` pin over the same wire
-that reaches the macro's enable pin, and it must meet the gate's setup rather
-than the macro's. The gate's setup is 57 to 85 ps at SS against 50 ps at the
-macro pin. The gate's clock pin sits one gate delay, about 35 ps at SS, above
-the macro clock pin, which the tree balances to the register leaves (8.9).
-An enable path therefore loses about 70 ps against the base.
+um long. A macro clock pin loads its gate with 25 fF. Into that load the RTL's
+``ICGx1`` gives about 190 ps and a 360 ps slew at SS, over the kit's slew
+limit, and in a trial tree the gated pins came 10 to 25 ps after the
+registers that launch into them. Before the tree stage the 29 gates therefore
+take the widest gate cell, ``ICGx8DC``, which gives about 50 ps and a 53 ps
+slew at SS into the pin. The cell has the same function and pins, so the
+netlists stay equal to the RTL.
+
+The enable reaches the gate's ``ENA`` pin over the same wire that reaches the
+macro's enable pin, and it must meet the gate's setup rather than the
+macro's. The gate's setup is 57 to 85 ps at SS against 50 ps at the macro
+pin. The gate's clock pin sits one gate delay above the macro clock pin,
+which the tree balances to the register leaves (8.9). An enable path
+therefore loses about 65 ps against the base.
 
 In the base's final layout the macro enable pins have at least 276 ps of
 setup slack at SS. The visited banks' enables, which come out of the 5-cycle
 test-and-set loop of 2.2, have at least 435 ps. Their read enable is decoded
 from the lookup stage's ID and stall, and their write enable from stage 3
-and the slot's clear state. The loop keeps its 5 cycles and the next ID a
-cycle later, since no register is added. The enable paths are therefore
-expected to keep about 200 ps of slack.
+and the slot's clear state. No enable comes from a port. The loop keeps its
+5 cycles and the next ID a cycle later, since no register is added.
 
 12.5 Clock Trees
 ----------------
 
 The gates add one level to the tree above each macro clock pin. The tree
-builder takes each gate's output net as a clock net of its own and the
-macro pin as its one leaf, so the gate is the pin's last driver and the
-tree balances the gated pin to the register leaves as it balanced the
-ungated one. The targets of 8.9 apply: at most 30 ps of skew by the measure
-of ``make check-final``, which takes in the 29 macro clock pins, and at most
-400 ps of insertion at SS. The sign-off command's ``clock_skew_ns`` leaves
-the macro pins out (8.9) and is expected within 30 ps as in the base.
+builder takes each gate's output net as a clock net of its own and balances
+the gated pin, through the gate's delay, against the register leaves. The
+targets of 8.9 apply: at most 30 ps of skew by the measure of ``make
+check-final``, which takes in the 29 macro clock pins, and at most 400 ps of
+insertion at SS. The tree stage's check of the macro clock pins against their
+launching registers (8.9) applies as in the base. The sign-off command's
+``clock_skew_ns`` leaves the macro pins out (8.9).
 
 12.6 Hold
 ---------

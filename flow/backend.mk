@@ -127,7 +127,7 @@ CTS_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE ROUTE_LAYERS TA
 cts: $(BUILD)/7_cts.odb
 
 # A revision may hold the port nets that placement buffered before the tree
-# stage (flow/ports.tcl)
+# stage (flow/ports.tcl), or size its macro clock gates (flow/macro_gates.tcl)
 CTS_INPUT ?= $(BUILD)/6_stitch.odb
 
 $(STAMPS)/ports.sha: $(BUILD)/6_stitch.odb FORCE
@@ -137,6 +137,16 @@ $(STAMPS)/ports.sha: $(BUILD)/6_stitch.odb FORCE
 $(BUILD)/6_ports.odb $(BUILD)/6_ports.def &: $(STAMPS)/ports.sha
 	$(call run,6_ports,STITCH_ODB=$(BUILD)/6_stitch.odb STAGE_ODB=$(BUILD)/6_ports.odb STAGE_DEF=$(BUILD)/6_ports.def \
 	    $(call pnr_command,flow/ports.tcl))
+
+# The low-power revision sizes the clock gates of its macro clock pins
+# (flow/macro_gates.tcl)
+$(STAMPS)/macro_gates.sha: $(BUILD)/6_stitch.odb FORCE
+	$(call stamp,$(BUILD)/6_stitch.odb flow/macro_gates.tcl flow/libraries.tcl,\
+	    $(call pnr_command,flow/macro_gates.tcl) MACRO_GATE_CELL=$(MACRO_GATE_CELL) MACRO_GATE_COUNT=$(MACRO_GATE_COUNT))
+
+$(BUILD)/6_gates.odb $(BUILD)/6_gates.def &: $(STAMPS)/macro_gates.sha
+	$(call run,6_gates,STITCH_ODB=$(BUILD)/6_stitch.odb STAGE_ODB=$(BUILD)/6_gates.odb STAGE_DEF=$(BUILD)/6_gates.def \
+	    $(call pnr_command,flow/macro_gates.tcl))
 
 $(STAMPS)/cts.sha: $(CTS_INPUT) FORCE
 	$(call stamp,$(CTS_INPUT) $(SDC_FILES) flow/cts.tcl,\
@@ -316,8 +326,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef .sdc _slow.lib
 
 handoff-revision: $(HANDOFF_FILES)
 
-# From the base, the views of every revision, of the derivative and of the
-# speed grade, each in its own folder
+# From the base, the views of every revision, of the derivative, of the
+# speed grade and of the low-power revision, each in its own folder
 ifeq ($(REVISION),base)
 handoff: handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco1 handoff-revision
@@ -325,6 +335,7 @@ handoff: handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco3 handoff-revision
 	$(MAKE) --no-print-directory REVISION=compact handoff-revision
 	$(MAKE) --no-print-directory REVISION=fast handoff-revision
+	$(MAKE) --no-print-directory REVISION=low_power handoff-revision
 else
 handoff: handoff-revision
 endif

@@ -70,6 +70,53 @@ $(RTL_EQUIV)/report.json: $(STAMPS)/rtl_equiv.sha
 	$(file >$(RTL_EQUIV)/job.yaml,$(rtl_equiv_job))
 	$(call run,rtl_equiv,$(call equiv_command,$(realpath $(RTL_EQUIV))))
 
+else ifeq ($(REVISION),low_power)
+
+# The low-power revision is built afresh from its own patched copy of eco3's
+# RTL
+$(STAMPS)/synth.sha: $(call eco_stamp,low_power)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the low-power RTL and eco3's outside the memory wrappers
+# ------------------------------------------------------------------------------
+
+# The power patch gates each macro's clock inside its wrapper, so eco3's RTL
+# and the revision's are compared with the four wrappers as black boxes of
+# one list of ports: eco3's reference against a synthesis of the revision's
+# RTL. The wrappers themselves are held to the ungated macro by the memory
+# gate testbench (verif/mem_gate), and the final netlist to the revision's
+# whole RTL by the equivalence of each stage and by sign-off.
+MEMORY_WRAPPERS := vse_sram_256x128 vse_sram_64x256 vse_sram_256x64 vse_regfile_128x64
+ECO3_RTL_FILES   = $(sort $(wildcard build/$(TOP)_eco3/src/rtl/*.sv))
+RTL_EQUIV       := $(BUILD)/equiv_eco3
+BOX_BUILD       := $(BUILD)/boxes
+BOX_NETLIST     := $(BOX_BUILD)/1_synth.v
+BOX_STAGES      := $(BOX_BUILD)/1_synth.stages
+BOX_FINDINGS    := $(BOX_BUILD)/reports/eco3_findings.txt
+
+.PHONY: rtl-equiv
+
+rtl-equiv: $(RTL_EQUIV)/report.json
+
+$(STAMPS)/rtl_equiv.sha: $(call eco_stamp,eco3) $(call eco_stamp,low_power) FORCE
+	$(call stamp,$(ECO3_RTL_FILES) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/strip_ports.py,\
+	    $(call box_reference_command,$(MEMORY_WRAPPERS),R,F,E) \
+	    $(call box_synth_command,$(MEMORY_WRAPPERS),N,R,S) $(box_equiv_job))
+
+$(RTL_EQUIV)/report.json: $(STAMPS)/rtl_equiv.sha
+	@rm -rf $(RTL_EQUIV)/in $@ $(BOX_BUILD)
+	@mkdir -p $(RTL_EQUIV)/in $(BOX_BUILD)/reports
+	$(call run,rtl_equiv_reference,$(call box_reference_command,$(MEMORY_WRAPPERS),$(RTL_EQUIV)/in/eco3.v,$(BOX_FINDINGS),$(ECO3_RTL_FILES)))
+	$(call run,rtl_equiv_synth,$(call box_synth_command,$(MEMORY_WRAPPERS),$(BOX_NETLIST),$(BOX_BUILD)/reports,$(BOX_STAGES)))
+	@for module in $(MEMORY_WRAPPERS); do \
+	    grep -q "^ *$$module " $(BOX_NETLIST) || { echo "rtl-equiv: no black box $$module"; exit 1; }; \
+	done
+	@cp -r $(BOX_STAGES) $(RTL_EQUIV)/in/stages
+	@python3 flow/strip_ports.py --top $(TOP) --port scan_out $(BOX_NETLIST) $(RTL_EQUIV)/in/netlist.v
+	$(shell mkdir -p $(RTL_EQUIV))
+	$(file >$(RTL_EQUIV)/job.yaml,$(box_equiv_job))
+	$(call run,rtl_equiv,$(call equiv_command,$(realpath $(RTL_EQUIV))))
+
 else
 
 ECO_START_eco1 := build/$(TOP)
@@ -77,7 +124,7 @@ ECO_START_eco2 := build/$(TOP)_eco1
 ECO_START_eco3 := build/$(TOP)_eco2
 ECO_START      := $(ECO_START_$(REVISION))
 ifeq ($(ECO_START),)
-$(error REVISION is base, eco1, eco2, eco3, compact or fast, not $(REVISION))
+$(error REVISION is base, eco1, eco2, eco3, compact, fast or low_power, not $(REVISION))
 endif
 
 ECO_EDIT     := eco/$(REVISION)/edit.tcl

@@ -12,9 +12,10 @@ export LANES            := 32
 export THREADS          := 8
 
 # The base, a late change (eco1, eco2, eco3) on the routed base, the
-# compact derivative (compact) or the speed grade (fast), each built in a
-# folder of its own. A late change reads the patched copy of the sources,
-# the derivative that of eco3 and the speed grade its own patched copy of
+# compact derivative (compact), the speed grade (fast) or the low-power
+# revision (low_power), each built in a folder of its own. A late change
+# reads the patched copy of the sources, the derivative that of eco3, and
+# the speed grade and the low-power revision each their own patched copy of
 # eco3's.
 REVISION                ?= base
 REVISION_TAG            := $(if $(filter-out base,$(REVISION)),_$(REVISION))
@@ -131,4 +132,13 @@ endif
 # Its settings replace those above, and only for REVISION=fast
 ifeq ($(REVISION),fast)
 include flow/fast.mk
+endif
+
+# ------------------------------------------------------------------------------
+# Low-power revision
+# ------------------------------------------------------------------------------
+
+# Its settings replace those above, and only for REVISION=low_power
+ifeq ($(REVISION),low_power)
+include flow/low_power.mk
 endif

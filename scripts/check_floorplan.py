@@ -15,11 +15,11 @@ from collections import defaultdict
 # Targets
 # ------------------------------------------------------------------------------
 
-# Starting utilization of the base tile, of its compact derivative and of
-# its speed grade, which keeps the base's outline. The
+# Starting utilization of the base tile, of its compact derivative, of its
+# speed grade and of its low-power revision, which keep the base's outline. The
 # outline is rounded to whole sites and rows, which moves it by a few tenths
 # of a point.
-UTILIZATION        = {"tile": 0.46, "compact": 0.52, "fast": 0.46}
+UTILIZATION        = {"tile": 0.46, "compact": 0.52, "fast": 0.46, "low_power": 0.46}
 UTILIZATION_SLACK  = 0.01
 ORIENTATIONS       = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 ROTATIONS          = {"W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -47,9 +47,11 @@ PLATFORM_LEFS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "pla
 CASES         = os.path.join(ROOT, "tests", "cases", "floorplan")
 
 # Build folder and settings overlay of each set of targets
-BUILDS        = {"tile": "vse_tile", "compact": "vse_tile_compact", "fast": "vse_tile_fast"}
+BUILDS        = {"tile": "vse_tile", "compact": "vse_tile_compact", "fast": "vse_tile_fast",
+                 "low_power": "vse_tile_low_power"}
 OVERLAYS      = {"tile": None, "compact": os.path.join(ROOT, "flow", "compact.mk"),
-                 "fast": os.path.join(ROOT, "flow", "fast.mk")}
+                 "fast": os.path.join(ROOT, "flow", "fast.mk"),
+                 "low_power": os.path.join(ROOT, "flow", "low_power.mk")}
 
 # Checks whose targets differ between the two sets
 COMPACT_CHECKS = ("settings", "utilization")
@@ -789,15 +791,17 @@ def selftest():
 def main():
     parser = argparse.ArgumentParser(description="Check the vse_tile layout against its floorplan and scan targets.")
     parser.add_argument("--targets", choices=sorted(BUILDS), default="tile",
-                        help="targets of the base tile, its compact derivative or its speed grade (default tile)")
+                        help="targets of the base tile, its compact derivative, its speed grade or its low-power "
+                             "revision (default tile)")
     parser.add_argument("--def", dest="def_path",
                         help="placed DEF (default 5_place.def in the build folder of the targets, build/vse_tile for "
                              "the base)")
     parser.add_argument("--floorplan", help="DEF whose cells give the starting utilization (default 2_floorplan.def "
                                             "in the same build folder)")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.mk"))
-    parser.add_argument("--overlay", help="settings that replace those of --settings (default flow/compact.mk or flow/fast.mk "
-                                          "for the derivative or the speed grade)")
+    parser.add_argument("--overlay", help="settings that replace those of --settings (default flow/compact.mk, "
+                                          "flow/fast.mk or flow/low_power.mk for the derivative, the speed grade or "
+                                          "the low-power revision)")
     parser.add_argument("--check", action="append", choices=sorted(CHECKS), help="run only these checks")
     parser.add_argument("--selftest", action="store_true", help="run every check on the cases in tests/cases/floorplan")
     args = parser.parse_args()
