@@ -444,3 +444,145 @@ bridge-test-four-state: $(BRIDGE_TB) $(BRIDGE_FILES) $(BRIDGE_RTL)
 	done; \
 	echo "bridge-test-four-state: $$failed of $(words $(BRIDGE_PERIODS_PS)) runs failed, logs in $(BRIDGE_BUILD)/poppy"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Memory gate unit testbench
+# ------------------------------------------------------------------------------
+
+# The bench runs on the low-power revision's copy of the four memory wrappers,
+# with the clock gate and the kit models of the same copy. The stamp is named
+# by its path, because eco/sources.mk, which defines eco_stamp, is read after
+# this file. The bench file comes first, so that its timescale covers the
+# others. Each run is judged by beam_passed.
+MEM_GATE_TB          := verif/mem_gate/vse_mem_gate_tb.sv
+MEM_GATE_SRC         := build/vse_tile_low_power/src
+MEM_GATE_STAMP       := $(MEM_GATE_SRC)/.applied
+MEM_GATE_WRAPPERS    := sram_256x128 sram_64x256 sram_256x64 regfile_128x64
+MEM_GATE_MODELS      := ICGx1_ASAP7_75t_R fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
+MEM_GATE_FILES       := $(foreach model,$(MEM_GATE_MODELS),$(MEM_GATE_SRC)/tb/models/$(model).sv) \
+                        $(MEM_GATE_SRC)/rtl/vse_clock_gate.sv
+MEM_GATE_RTL         := $(foreach wrapper,$(MEM_GATE_WRAPPERS),$(MEM_GATE_SRC)/rtl/vse_$(wrapper).sv)
+MEM_GATE_BUILD       := build/mem_gate_test
+MEM_GATE_SEEDS       := 1 2 3
+MEM_GATE_RUNS        := $(foreach wrapper,$(MEM_GATE_WRAPPERS),$(addprefix $(wrapper)_,$(MEM_GATE_SEEDS)))
+MEM_GATE_PLUSARGS    ?=
+MEM_GATE_ERROR_LIMIT := 100
+
+.PHONY: mem-gate-test mem-gate-test-selftest mem-gate-test-four-state
+
+# $(1) folder, $(2) wrapper sources, $(3) more options
+mem_gate_build = mkdir -p $(1) && \
+                 $(VERILATOR) --binary --timing -j $(TB_THREADS) -Wno-fatal --top-module vse_mem_gate_tb $(3) \
+                 -Mdir $(1)/obj $(MEM_GATE_TB) $(MEM_GATE_FILES) $(2) > $(1)/build.log 2>&1
+
+# $(1) folder, $(2) wrapper, $(3) seed, $(4) log
+mem_gate_run = $(1)/obj/Vvse_mem_gate_tb +verilator+error+limit+$(MEM_GATE_ERROR_LIMIT) +wrapper=$(2) \
+               +seed=$(3) $(MEM_GATE_PLUSARGS) > $(4) 2>&1
+
+$(MEM_GATE_BUILD)/good/obj/Vvse_mem_gate_tb: $(MEM_GATE_STAMP) $(MEM_GATE_TB)
+	@rm -rf $(MEM_GATE_BUILD)/good
+	@start=$$(date +%s%N); \
+	$(call mem_gate_build,$(MEM_GATE_BUILD)/good,$(MEM_GATE_RTL)) || { tail -n 20 $(MEM_GATE_BUILD)/good/build.log; exit 1; }; \
+	echo "mem-gate-test: built in $(call beam_milliseconds,$$start) ms"
+
+mem-gate-test: $(MEM_GATE_BUILD)/good/obj/Vvse_mem_gate_tb
+	@failed=0; \
+	for run in $(MEM_GATE_RUNS); do \
+	    wrapper=$${run%_*}; seed=$${run##*_}; log=$(MEM_GATE_BUILD)/good/run_$$run.log; \
+	    start=$$(date +%s%N); \
+	    $(call mem_gate_run,$(MEM_GATE_BUILD)/good,$$wrapper,$$seed,$$log); \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && $(call beam_passed,$$log); then result=pass; \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-14s seed %s  %-4s %5d ms %s\n' $$wrapper $$seed $$result \
+	        $(call beam_milliseconds,$$start) "$$(grep -m 1 '^checked' $$log | cut -d: -f2-)"; \
+	done; \
+	echo "mem-gate-test: $$failed of $(words $(MEM_GATE_RUNS)) runs failed, logs in $(MEM_GATE_BUILD)/good"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Memory gate testbench self-test
+# ------------------------------------------------------------------------------
+
+# Each mutant is one sed edit of a copy of one wrapper and must change exactly
+# one line. The self-test passes when mem-gate-test passes and the bench ends
+# in BENCH FAIL on every mutant, run on the mutated wrapper at seed 1. The
+# register file has two gates with the same test enable line, so its mutants
+# of that line are bounded to the read gate's instance.
+MEM_GATE_MUTANTS := gate_on_write gate_clock_inverted gate_open test_enable_high clock_ungated \
+                    read_gate_on_write write_gate_open read_test_enable_high read_clock_from_write \
+                    write_gate_on_read
+
+MEM_GATE_MUTANT_gate_on_write         := s/\.enable      (ce),/.enable      (we),/
+MEM_GATE_MUTANT_gate_clock_inverted   := s/\.clk         (clk),/.clk         (~clk),/
+MEM_GATE_MUTANT_gate_open             := s/\.enable      (ce),/.enable      (1'b1),/
+MEM_GATE_MUTANT_test_enable_high      := s/\.test_enable (1'b0),/.test_enable (1'b1),/
+MEM_GATE_MUTANT_clock_ungated         := s/\.clk     (mem_clk),/.clk     (clk),/
+MEM_GATE_MUTANT_read_gate_on_write    := s/\.enable      (read_en),/.enable      (write_en),/
+MEM_GATE_MUTANT_write_gate_open       := s/\.enable      (write_en),/.enable      (1'b1),/
+MEM_GATE_MUTANT_read_test_enable_high := /u_gate_read/,/);/s/\.test_enable (1'b0),/.test_enable (1'b1),/
+MEM_GATE_MUTANT_read_clock_from_write := s/\.rclk      (read_clk),/.rclk      (write_clk),/
+MEM_GATE_MUTANT_write_gate_on_read    := s/\.enable      (write_en),/.enable      (read_en),/
+
+MEM_GATE_WRAPPER_gate_on_write         := sram_256x128
+MEM_GATE_WRAPPER_gate_clock_inverted   := sram_256x128
+MEM_GATE_WRAPPER_gate_open             := sram_64x256
+MEM_GATE_WRAPPER_test_enable_high      := sram_256x64
+MEM_GATE_WRAPPER_clock_ungated         := sram_256x64
+MEM_GATE_WRAPPER_read_gate_on_write    := regfile_128x64
+MEM_GATE_WRAPPER_write_gate_open       := regfile_128x64
+MEM_GATE_WRAPPER_read_test_enable_high := regfile_128x64
+MEM_GATE_WRAPPER_read_clock_from_write := regfile_128x64
+MEM_GATE_WRAPPER_write_gate_on_read    := regfile_128x64
+
+MEM_GATE_MUTANT_OPTIONS := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# $(1) mutant, a subshell that fails unless the mutant builds and the bench
+# ends in BENCH FAIL on it
+mem_gate_mutant = ( folder=$(MEM_GATE_BUILD)/mutants/$(1); start=$$(date +%s%N); \
+                    original=$(MEM_GATE_SRC)/rtl/vse_$(MEM_GATE_WRAPPER_$(1)).sv; \
+                    mutated=$$folder/vse_$(MEM_GATE_WRAPPER_$(1)).sv; \
+                    rm -rf $$folder && mkdir -p $$folder && cp $$original $$mutated && \
+                    sed -i "$(MEM_GATE_MUTANT_$(1))" $$mutated && \
+                    diff $$original $$mutated > $$folder/mutant.diff; \
+                    if [ "$$(grep -c '^>' $$folder/mutant.diff)" != 1 ]; then \
+                        echo "$(1): the edit does not change exactly one line"; exit 1; fi; \
+                    $(call mem_gate_build,$$folder,$(filter-out %/vse_$(MEM_GATE_WRAPPER_$(1)).sv,$(MEM_GATE_RTL)) \
+                        $$mutated,$(MEM_GATE_MUTANT_OPTIONS)) || { \
+                        echo "$(1): build failed, see $$folder/build.log"; exit 1; }; \
+                    $(call mem_gate_run,$$folder,$(MEM_GATE_WRAPPER_$(1)),1,$$folder/run.log); \
+                    if $(call beam_passed,$$folder/run.log) || ! grep -q 'BENCH FAIL' $$folder/run.log; then \
+                        printf '%-22s %-14s line %-3s NOT CAUGHT %6d ms\n' $(1) $(MEM_GATE_WRAPPER_$(1)) \
+                            "$$(head -n 1 $$folder/mutant.diff | cut -dc -f1)" $(call beam_milliseconds,$$start); \
+                        exit 1; fi; \
+                    printf '%-22s %-14s line %-3s caught %6d ms  %s\n' $(1) $(MEM_GATE_WRAPPER_$(1)) \
+                        "$$(head -n 1 $$folder/mutant.diff | cut -dc -f1)" $(call beam_milliseconds,$$start) \
+                        "$$(grep -m 1 -o 'cycle [0-9]*, .*' $$folder/run.log)" )
+
+mem-gate-test-selftest: mem-gate-test
+	@failed=0; \
+	$(foreach mutant,$(MEM_GATE_MUTANTS),$(call mem_gate_mutant,$(mutant)) || failed=$$((failed + 1));) \
+	echo "mem-gate-test-selftest: $$failed of $(words $(MEM_GATE_MUTANTS)) mutants not caught, logs in $(MEM_GATE_BUILD)/mutants"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Memory gate testbench in Poppy, four-state
+# ------------------------------------------------------------------------------
+
+mem-gate-test-four-state: $(MEM_GATE_STAMP) $(MEM_GATE_TB)
+	@mkdir -p $(MEM_GATE_BUILD)/poppy
+	@printf '%s\n' $(MEM_GATE_TB) $(MEM_GATE_FILES) $(MEM_GATE_RTL) > $(MEM_GATE_BUILD)/poppy/files.f
+	@failed=0; \
+	for wrapper in $(MEM_GATE_WRAPPERS); do \
+	    log=$(MEM_GATE_BUILD)/poppy/run_$$wrapper.log; \
+	    start=$$(date +%s%N); \
+	    $(POPPY) sim -f $(MEM_GATE_BUILD)/poppy/files.f --top vse_mem_gate_tb --threads $(TB_THREADS) \
+	        --cache $(MEM_GATE_BUILD)/poppy/cache +wrapper=$$wrapper $(MEM_GATE_PLUSARGS) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && $(call beam_passed,$$log); then result=pass; \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-14s  %-4s %5d ms  %s\n' $$wrapper $$result $(call beam_milliseconds,$$start) \
+	        "$$(grep -m 1 '^checked' $$log | cut -d: -f2-)"; \
+	done; \
+	echo "mem-gate-test-four-state: $$failed of $(words $(MEM_GATE_WRAPPERS)) runs failed, logs in $(MEM_GATE_BUILD)/poppy"; \
+	test $$failed -eq 0
