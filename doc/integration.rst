@@ -204,6 +204,8 @@ eco2        Eco1 and a sticky fallback flag per slot, in STATUS[4:3] and        
 eco3        Eco2 with ID version 3, a metal-only change                         ``build/vse_tile_eco3/handoff``
 compact     Eco3's function on the compact outline of section 9                 ``build/vse_tile_compact/handoff``
 fast        Eco3's function at 1.2 GHz on the base's outline and pins           ``build/vse_tile_fast/handoff``
+low_power   Eco3's function with the macro clocks gated, on the base's outline  ``build/vse_tile_low_power/handoff``
+            and pins
 ==========  ==================================================================  ==========================
 
 Eco1 and eco2 are ECOs on the routed database of the base. They keep the
@@ -213,8 +215,8 @@ every cell and the fill of eco2, and changes only wires and vias on M2 to M5
 and V1 to V4. The functional changes are given in *vse_tile Interface*,
 section 1, and *vse_tile Specification*, section 4.6.
 
-``make handoff`` builds the views of all four revisions, of the derivative
-and of the speed grade, each in its own folder, and
+``make handoff`` builds the views of all four revisions, of the derivative,
+of the speed grade and of the low-power revision, each in its own folder, and
 ``scripts/check_handoff.py`` checks in each that every view is there and that
 the abstract leaves every reserved M7 track free. Each folder holds the views
 below.
@@ -243,7 +245,7 @@ that the chip's own drivers are not counted twice.
 
 Hold inside the tile is met at the fast corner with +8.0 ps on the base and
 the late changes, +8.7 ps on the derivative and +6.0 ps on the speed grade
-(R26). The timing models carry the port arcs only, so a chip that times the
+(R26), and +7.5 ps on the low-power revision (R28). The timing models carry the port arcs only, so a chip that times the
 tile flat from its netlist and parasitics must time hold inside it again with
 its own clock arrival at ``clk``, because that margin is small.
 
@@ -341,3 +343,59 @@ Speed grade  VSS   x 37.5, y 0         2.22%      1.40%
 The chip's clock tree must match the insertion delay above at each tile of
 this grade. The views are those of section 8, in ``build/vse_tile_fast/handoff``,
 and their timing models are written with ``clk`` at 833 ps.
+
+11 Low-Power Revision
+=====================
+
+``vse_tile_low_power`` carries exactly eco3's function, ports, registers and
+ID at ``clk`` 1.0 GHz (*vse_tile Specification*, 12). The clock of each SRAM
+macro is gated inside its wrapper by the macro's own access enables, so a
+macro draws its clock power only in the cycles that it reads or writes. The
+die, every pin with its layer, shape and place, the abutment, the M7
+reservation, the M8 and M9 mesh and the bump grid are the base's, so a tile
+of this revision fits any place of the array and its abstract equals the
+base's outside the cells. The port budgets and the clocks of section 3 are
+unchanged.
+
+.. image:: vse_tile_low_power.png
+   :alt: Layout of vse_tile_low_power
+
+The table below gives the figures that the chip takes for a tile of this
+revision beside the base's of section 10, from the sign-off run R28. The power is
+counted as in section 5, with the macros taken once at their views' tables.
+
+=====================================  ==============  ==============
+Figure                                 Base            Low power
+=====================================  ==============  ==============
+Insertion, ``clk``, latest leaf, SS    374.3 ps        391.4 ps
+Skew, ``clk``, SS (``check-final``)    26.8 ps         24.6 ps
+Macros, SRAM view tables, workload     81.5 mW         22.1 mW
+Standard cells, workload               9.9 mW          9.6 mW
+Tile budget at the workload            91.4 mW         31.8 mW
+16 tiles at the workload               1.46 W          0.51 W
+Macros, SRAM view tables, full load    81.5 mW         81.5 mW
+Tile budget at full load               91.4 mW         91.2 mW
+16 tiles at full load                  1.46 W          1.46 W
+Drop, centred bumps, VDD               2.02%           0.84%
+Drop, worst bump offset, VDD and VSS   2.30%, 2.56%    1.23%, 1.27%
+=====================================  ==============  ==============
+
+At full load every macro is read or written on every cycle, so each of the
+29 macro clock pins sees every edge, as every pin did before the gating. Its
+views' figure is then the 29 clock pins at 2.69 mW each with the leakage and
+the pin switching of the workload. The standard cells are taken at their
+workload figure in both rows. The sign-off total at the workload is 81.8 mW,
+with the specification's assumed macro power of 50.0 mW unchanged.
+
+The gating saves power only while the macros are idle, and a query mix of
+back-to-back scans keeps the bitmaps busy on every cycle. The chip's power
+grid, its bumps and its supply budget must therefore take the full-load
+figure, 91.2 mW a tile and 1.46 W for 16, the same as for the base. The
+workload figure, 31.8 mW a tile, serves for the chip's energy per query and
+its average power. The tile's drop was judged at the workload's power, and
+the base's drop analysis at 141.4 mW, with both macro figures added, bounds
+this revision at full load on the same mesh.
+
+The chip's clock tree must match the insertion delay above at each tile of
+this revision, 17.1 ps later than the base's. The views are those of section 8,
+in ``build/vse_tile_low_power/handoff``.

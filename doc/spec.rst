@@ -1574,3 +1574,35 @@ Sign-off ``equiv``, stage equivalence       The placed and final netlists equal 
                                             revision's RTL
 ``make xcheck``                             No control output unknown after reset
 ==========================================  ==================================================
+
+12.10 Results
+-------------
+
+The table below gives the revision's sign-off figures of R28 beside eco3's,
+whose function it carries, and the targets. Eco3's figures are those of R26.
+
+=================================  ==============  ==============  ==================
+Figure                             Target          eco3            vse_tile_low_power
+=================================  ==============  ==============  ==================
+Power at the workload, TT          100 mW          141.57 mW       81.77 mW
+Setup slack, SS                    0               +83.8 ps        +61.6 ps
+Hold slack, FF                     0               +8.0 ps         +7.5 ps
+Skew, ``make check-final``, SS     30 ps           26.6 ps         24.6 ps
+Insertion, latest leaf, SS         400 ps          374.3 ps        391.4 ps
+``clock_skew_ns``                  recorded        23.8 ps         23.1 ps
+SLVT share                         35%             4.2%            4.9%
+Drop, centred bumps, VDD           3%              2.02%           0.84%
+Drop, centred bumps, VSS           3%              1.58%           1.07%
+Drop, worst bump offset            3%              2.56% (base)    1.27%
+``stream_efficiency``              1.05            1.003           1.003
+Die area                           56,613 um2      56,613 um2      56,613 um2
+=================================  ==============  ==============  ==================
+
+The SRAM views draw 22.1 mW at the workload against 81.5 mW for eco3, and the
+standard cells 9.6 mW. The 29 gates have ``ENA`` setup slack of at least
+191.5 ps at SS, the least at the second list buffer, and at least 343.4 ps at
+the visited banks. Their hold slack at FF is at least 79.2 ps. Each gate's
+clock pin arrives 29 to 38 ps before its macro pin at SS, and the tree
+stage put every macro pin within -4.2 to +10.8 ps of its launching registers.
+The workload of eco3's testbench runs 9,784 ns, against 8,224 ns for the
+base's.

@@ -333,6 +333,17 @@ area without the macros, in um2.
      - 45,126
      - --
      - `r27`_
+   * - R28
+     - 55154b0
+     - Low-power revision: macro clocks gated, ICGx8DC on the 29 macro gates after a first tree stopped on them, SIGNOFF PASS with --record at 81.77 mW
+     - +61.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 44,840
+     - 6,733
+     - `r28`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -361,3 +372,4 @@ area without the macros, in um2.
 .. _r25: r25_speed_grade.rst
 .. _r26: r26_release.rst
 .. _r27: r27_power_breakdown.rst
+.. _r28: r28_low_power.rst

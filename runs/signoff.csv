@@ -124,3 +124,23 @@ vse_tile_fast,synth_cells,39588
 vse_tile_fast,timed_endpoints,41557
 vse_tile_fast,walk_cycles_per_distance,13.1382
 vse_tile_fast,wire_length_um,558115
+vse_tile_low_power,bench_lanes,32
+vse_tile_low_power,bench_stream_cycles,2428
+vse_tile_low_power,bench_stream_distances,605
+vse_tile_low_power,bench_walk_cycles,4467
+vse_tile_low_power,bench_walk_distances,340
+vse_tile_low_power,cell_area_um2,6732.85
+vse_tile_low_power,core_area_um2,54520.9
+vse_tile_low_power,die_area_um2,56612.7
+vse_tile_low_power,excepted_endpoints,716
+vse_tile_low_power,exceptions,18
+vse_tile_low_power,hold_slack_ns,0.007535
+vse_tile_low_power,max_delays_ns,13.5
+vse_tile_low_power,period_ns,1
+vse_tile_low_power,power_mw,81.7745
+vse_tile_low_power,setup_slack_ns,0.061631
+vse_tile_low_power,stream_efficiency,1.00331
+vse_tile_low_power,synth_cells,38296
+vse_tile_low_power,timed_endpoints,41615
+vse_tile_low_power,walk_cycles_per_distance,13.1382
+vse_tile_low_power,wire_length_um,552548
