@@ -288,7 +288,7 @@ SIGNOFF_CONFIG := signoff/$(TOP)$(REVISION_TAG).toml
 CI_BUILD       := build/ci
 CI_SIGNOFF     := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-floorplan ci-early ci-signoff mask-diff-selftest
+.PHONY: ci ci-model ci-floorplan ci-early ci-signoff ci-derived mask-diff-selftest
 
 ci-model:
 	python3 model/test_vse_model.py
@@ -346,12 +346,18 @@ ci-low-power:
 	python3 scripts/check_size.py --results build/$(TOP)_low_power/reports/1_synth_results.txt
 	$(MAKE) --no-print-directory low-power-bench
 
+# The derivative, the speed grade and the low-power revision are built side
+# by side, each in its own folder, once their source copies are made, to keep
+# CI within 20 minutes
+ci-derived: eco-sources
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-compact ci-fast ci-low-power
+
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
     beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
     tb-speed-fast eco3-speed-fast tb-id-selftest \
     mem-gate-test-selftest mem-gate-test-four-state power-breakdown-selftest \
     check-final-selftest check-handoff-selftest check-ports-selftest mask-diff-selftest bump-sweep-selftest \
-    ci-eco ci-compact ci-fast ci-low-power
+    ci-eco ci-derived
 
 # ------------------------------------------------------------------------------
 # Sign-off
