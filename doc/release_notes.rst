@@ -10,8 +10,9 @@ vse_tile Release Notes
 ``vse_tile`` is the filtered vector search engine tile of a vector-database
 search accelerator, implemented flat in ASAP7 at 1.0 GHz. It is released as a
 set of configurations that are signed off together: the base, the late changes
-eco1 to eco3, the compact derivative ``vse_tile_compact`` and the speed grade
-``vse_tile_fast``. The run records named here are listed in *vse_tile Runs*.
+eco1 to eco3, the compact derivative ``vse_tile_compact``, the speed grade
+``vse_tile_fast`` and the low-power revision ``vse_tile_low_power``. The run
+records named here are listed in *vse_tile Runs*.
 
 1 Releases
 ==========
@@ -213,6 +214,31 @@ The limits below apply to the speed grade alone.
   trial layouts of the speed patch, which were built before the review ended.
   The patch was committed after it.
 
+2.5 Low-Power Revision
+----------------------
+
+The limits below apply to the low-power revision alone.
+
+* Hold at the fast corner (+7.5 ps in sign-off) stands below the 10 ps repair
+  margin of the flow.
+* The insertion delay, 391.4 ps at SS, is 8.6 ps inside the 400 ps target and
+  17.1 ps later than the base's, so the chip's tree must balance tiles of this
+  revision on their own figure.
+* The RTL names ``ICGx1`` for the 29 macro clock gates, and a layout stage
+  gives them ``ICGx8DC`` before the tree. A synthesized netlist alone
+  therefore has the weaker gate, which cannot drive a macro clock pin within
+  the kit's slew limit (*vse_tile Design Review*, R5-1).
+* The memory wrappers are held to the ungated macros by a zero-delay unit
+  testbench with known enables and no shift mode, not by a proof, because the
+  macros' clock pins differ. The proof against eco3's RTL covers everything
+  outside them.
+* In scan shift a macro is clocked whenever its enable is high, as in eco3,
+  so the shifting chains can read and write the macros. Holding them off in
+  shift would change eco3's behavior, and no check asks for it.
+* The power saving rests on the SRAM views' clock-pin energy, from typical
+  Liberty only, and on the duties of eco3's workload. The chip's budget at
+  full load takes the standard cells at their workload figure.
+
 3 Sign-off of the Configurations
 ================================
 
@@ -299,3 +325,23 @@ Its speed patch writes the key compare of the beam as a tree and takes both
 subtractions of the magnitude of each lane side by side, with every register
 kept. Its denser M8 and M9 straps over the bank row hold the drop at 1.2 times
 the power (*vse_tile Specification*, section 11, and R25).
+
+3.5 Low-Power Revision
+----------------------
+
+The low-power revision ``vse_tile_low_power`` gave SIGNOFF PASS for
+``signoff/vse_tile_low_power.toml`` with its locked limits, in both modes,
+with ``--record`` (R28), at 81.77 mW at the workload against the goal of at
+most 100 mW. Every project check passed on it: the scan shift through all 16
+chains, the four-state reset check, ``check_final`` (24.6 ps of skew,
+391.4 ps of insertion, 4.9% SLVT), the hand-off check, its port list against
+that of eco3, its die and pins against those of the base, the floorplan
+check at the targets of the base, and the drop at all 16 alignments of the
+bump grid (worst 1.23% on VDD and 1.27% on VSS). Its final netlist is proved
+equal to its own patched RTL, and its RTL to eco3's outside the four memory
+wrappers.
+
+Its power patch gates each macro's clock inside its wrapper by the macro's
+own enables, one gate on each port of the register file, and keeps every
+register. The SRAM views then draw 22.1 mW at the workload against eco3's
+81.6 mW (*vse_tile Specification*, section 12, and R27, R28).

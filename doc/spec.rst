@@ -932,6 +932,16 @@ The checks below cover what the sign-off command does not measure.
   fail on a moved, missing or extra pin and on a changed layer, shape, status,
   orientation or die in ``tests/cases/ports``. The drop is run at every
   alignment of the bump grid (``make REVISION=fast bump-sweep``).
+* The low-power revision of 12 runs the speed grade's checks at the base's
+  targets (``check_floorplan.py --targets low_power``), with its die, pins and
+  supply pins compared with the base's final layout. Its RTL is proved equal
+  to eco3's outside the memory wrappers (``make REVISION=low_power
+  rtl-equiv``), and the proof must fail on a changed enable outside them. The
+  memory gate testbench holds each kind of gated wrapper to its ungated macro
+  (``make mem-gate-test-selftest``, ten mutants, and
+  ``mem-gate-test-four-state``). ``make power-breakdown`` gives the power by
+  kind, unit and macro with the access duties, and its self-test must fail on
+  seven bad inputs in ``tests/cases/power_breakdown``.
 
 9.5 Sign-off
 ------------
@@ -965,6 +975,12 @@ tile with ``clk`` at 0.833 ns, the macros' power at 1.2 times, the goal of
 release 1.4 it is shipped beside the base, eco3 and the derivative, and
 ``make signoff`` runs six configurations.
 
+The low-power revision of 12 is signed off by
+``signoff/vse_tile_low_power.toml``, which includes the locked
+``signoff/vse_tile_low_power.limits.toml`` (the limits of the tile with the
+goal of at most 100 mW at the workload and the base's die) and the base's
+feed points. ``make signoff`` runs it as the seventh configuration.
+
 CI runs on each landing and aims at 20 minutes. It runs the lock, design,
 bench, mutant and coverage checks of the sign-off command. It then runs the
 flow through global placement, proves that netlist equal to the RTL, runs the
@@ -977,7 +993,11 @@ The derivative runs through global placement with its equivalence proof, the
 early sign-off checks on its placed design and its floorplan check
 (``make ci-compact``). The speed grade runs the same way with both of its
 equivalence proofs, its placed pins against the base's power grid stage, its feed points and
-its testbench at 0.833 ns (``make ci-fast``).
+its testbench at 0.833 ns (``make ci-fast``). The low-power revision runs the
+same way with its proof against eco3's RTL and eco3's testbench at 1.0 ns
+(``make ci-low-power``), and the memory gate testbench and the breakdown's
+self-test run with the other unit testbenches. The three run side by side
+(``make ci-derived``).
 
 9.6 Mutants
 -----------
