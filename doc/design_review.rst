@@ -444,8 +444,9 @@ The table below lists every finding with its resolution.
        50 ps and a 53 ps slew into the pin at SS (Spec 12.4,
        ``flow/macro_gates.tcl``). A trial tree with ``ICGx1`` had put the
        gated pins 10 to 25 ps after their launching registers.
-     - Tree stage's macro clock check, ``make check-final`` at both corners,
-       sign-off ``electrical`` and ``slack`` (R28)
+     - Tree stage's macro clock check, -4.2 to +10.8 ps (passes), ``make
+       check-final`` at both corners (passes), sign-off ``electrical`` and
+       ``slack`` (pass, R28)
    * - R5-2
      - The tree builder does not leave the gate as the pin's last driver: in
        a trial block it added a ``BUFx12`` below fixed gates, or moved and
@@ -456,8 +457,9 @@ The table below lists every finding with its resolution.
      - Spec 12.4 and 12.5 take the gate cell, the gate's height above the
        pin and the enable slack from the revision's own tree and final
        layout (Spec 12.10).
-     - Tree stage's macro clock table, the final layout's gate arrivals and
-       enable slack at SS (R28)
+     - Tree stage's macro clock table and the final layout's gate arrivals,
+       29 to 38 ps above the macro pins, and ``ENA`` slack at SS, at least
+       191.5 ps (R28)
    * - R5-3
      - Spec 5.2 says every gate's enable holds its domain's reset and 5.3 that
        ``test_mode`` forces every gate's test enable, which the macro gates do
