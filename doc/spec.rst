@@ -1041,6 +1041,13 @@ it, which shows that it barely compares slot 1's beam order. The beam's unit
 testbench (``verif/beam``, ``make beam-test-selftest``) catches it and nine
 other mutants of the beam.
 
+The low-power revision's draw (12) keeps only the second, ``u_result.start``
+stuck at 0. Its 30 mutants over all modules are caught, with one more proved
+equivalent (R28). Three of its mutants hold a macro gate's enable at 0, and
+the locked testbench catches each, since the macro then loses its accesses.
+A gate enable held at 1 changes no function, and only the memory gate
+testbench catches it, with its other mutants of the gates (9.4).
+
 10 Compact Derivative
 =====================
 
