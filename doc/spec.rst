@@ -1632,4 +1632,7 @@ the visited banks. Their hold slack at FF is at least 79.2 ps. Each gate's
 clock pin arrives 29 to 38 ps before its macro pin at SS, and the tree
 stage put every macro pin within -4.2 to +10.8 ps of its launching registers.
 The workload of eco3's testbench runs 9,784 ns, against 8,224 ns for the
-base's.
+base's, and enables the bitmaps in 65.0% of its cycles against 53.4%. That
+accounts for most of the 2.8 mW between the estimate of 12.3, made from the
+base's duties, and the result. The estimate from eco3's own duties was
+22.2 mW for the views (R28).
