@@ -29,6 +29,7 @@ Release  Commit   Configurations shipped                         Release run  Ti
 1.2      e8a3e8d  Base, eco3, compact derivative                 R20          3,008 s
 1.3      7d2d811  Base, eco3, compact derivative (as in 1.2)     R24          3,185 s
 1.4      21f3422  Base, eco3, compact derivative, speed grade    R26          5,626 s
+1.5      965b1bd  Base, eco3, compact, speed grade, low power    R29          6,616 s
 =======  =======  =============================================  ===========  ========
 
 From release 1.1 each release run was one ``make signoff
@@ -129,6 +130,27 @@ run on a clean clone of 5b6559b in 1,121 s, and on a clean clone of c18b9a7
 in 899 s. The commits after 21f3422, up to 373767d, add the unit testbench of
 the bridge to CI and change the README, the documents and ``runs/``, but no
 design, constraint or flow file.
+
+1.6 Release 1.5
+---------------
+
+Release 1.5 is commit 965b1bd. It adds the low-power revision
+``vse_tile_low_power`` (*vse_tile Specification*, section 12), eco3's
+function at 1.0 GHz with the clock of each SRAM macro gated by its access
+enables, on the outline, pins and mesh of the base. It ships the base, eco3,
+the compact derivative, the speed grade and the low-power revision, with
+eco1 and eco2 as the steps between base and eco3 and the hand-off views of
+all seven configurations.
+
+Its release run was one ``make signoff SIGNOFF_FLAGS=--release`` of all seven
+configurations on a clean clone of 965b1bd with an empty ``HOME`` (R29,
+6,616 s). Every configuration gave SIGNOFF PASS with the release bars, with
+its figures compared with those recorded, and every project check passed,
+the bump sweeps of the speed grade and the low-power revision among them.
+The final DEF and GDS of the six configurations of release 1.4 equal those
+of R26 byte for byte, and those of the low-power revision equal R28's. CI
+passed on a clean clone of 505f630 in 878 s, and the commits from 505f630 to
+965b1bd change documents only.
 
 2 Known Limits
 ==============

@@ -344,6 +344,17 @@ area without the macros, in um2.
      - 44,840
      - 6,733
      - `r28`_
+   * - R29
+     - 965b1bd
+     - Release 1.5: one release run of all seven configurations passes, six layouts equal R26's, the low-power revision's equals R28's
+     - +92.3, +92.3, +84.8, +83.8, +52.9, +28.1, +61.6
+     - 0
+     - +8.0, +8.7, +6.0, +7.5
+     - 0
+     - 0
+     - 45,126, 44,998, 46,259, 44,840
+     - 6,722, 6,721, 6,845, 6,733
+     - `r29`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -373,3 +384,4 @@ area without the macros, in um2.
 .. _r26: r26_release.rst
 .. _r27: r27_power_breakdown.rst
 .. _r28: r28_low_power.rst
+.. _r29: r29_release.rst
