@@ -190,7 +190,9 @@ outside the tile. The pin shapes and positions are given in the abstract view.
 ================
 
 Four revisions are built from one netlist freeze, and the derivative from
-eco3's RTL. From release 1.2 the base, eco3 and the derivative are shipped.
+eco3's RTL. From release 1.2 the base, eco3 and the derivative are shipped,
+from release 1.4 the speed grade too, and from release 1.5 the low-power
+revision.
 Eco1 and eco2 are the steps between the base and eco3 and stay buildable with
 their views. The table below gives what each carries.
 
