@@ -149,8 +149,8 @@ its figures compared with those recorded, and every project check passed,
 the bump sweeps of the speed grade and the low-power revision among them.
 The final DEF and GDS of the six configurations of release 1.4 equal those
 of R26 byte for byte, and those of the low-power revision equal R28's. CI
-passed on a clean clone of 505f630 in 878 s, and the commits from 505f630 to
-965b1bd change documents only.
+passed on clean clones of 505f630 in 878 s and of 6f73d31 in 772 s, and the
+commits from 505f630 on change documents only.
 
 2 Known Limits
 ==============
