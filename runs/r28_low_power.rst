@@ -11,7 +11,11 @@ The low-power revision ``vse_tile_low_power`` was built with ``make
 REVISION=low_power`` from a patched copy of eco3's sources (Spec 12), on the
 base's floorplan with every pin copied from it, at 8 threads. The trial
 layouts below were built from the working copy of commit 55154b0 before it
-was committed, and the signed-off layout from the commit itself. Power
+was committed, and the signed-off layout from the commit itself. The
+synthesis and placement of the drafted patch ran while the review of the plan
+(*vse_tile Design Review*, R5) was under way, to try the flow's new stages.
+The tree stages ran after its findings, and the patch was committed after
+the review's rows. Power
 figures are the sign-off command's power check at the workload, broken down
 by ``make power-breakdown``.
 
