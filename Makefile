@@ -12,6 +12,7 @@ include flow/settings.mk
 include tools/tools.mk
 -include tools/sim.mk
 -include eco/sources.mk
+-include verif/faults/faults.mk
 
 BUILD   := build/$(TOP)$(REVISION_TAG)
 LOGS    := $(BUILD)/logs
@@ -294,7 +295,7 @@ ci-model:
 	python3 model/test_vse_model.py
 	@rm -rf $(CI_BUILD)/cases
 	python3 model/make_cases.py --out $(CI_BUILD)/cases > /dev/null
-	diff -r -x README.rst -x floorplan -x check_final -x check_handoff -x ports -x power_breakdown $(CI_BUILD)/cases tests/cases
+	diff -r -x README.rst -x floorplan -x check_final -x check_handoff -x ports -x power_breakdown -x faults $(CI_BUILD)/cases tests/cases
 
 ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py --selftest
