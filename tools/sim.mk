@@ -124,6 +124,109 @@ tb-poppy: $(TB_BUILD)/poppy/files.f $(TB_CASES)
 	$(call tb_run_all,$(POPPY) sim $(POPPY_FLAGS) --cache $(TB_BUILD)/poppy/cache -f $<,$(TB_BUILD)/poppy/logs)
 
 # ------------------------------------------------------------------------------
+# Revisions, 16 lanes and four-state
+# ------------------------------------------------------------------------------
+
+# Each revision runs its own bench on its own list, the plusargs of its
+# design.json, at its own core period with hclk at 2.5 ns. The file lists
+# come from the same design.json through design_list of eco/sources.mk,
+# which recipes may use, since they are expanded after every file is read.
+# Each target has its own folder, so that all six can run under make -j.
+TB_REVISION_BUILD   := $(TB_BUILD)/revisions
+TB_PERIOD_eco3      := 1
+TB_PERIOD_fast      := $(TB_FAST_NS)
+TB_PERIOD_low_power := 1
+
+.PHONY: tb-lanes16-eco3 tb-lanes16-fast tb-lanes16-low-power tb-lanes16-revisions \
+        tb-four-state-eco3 tb-four-state-fast tb-four-state-low-power tb-four-state-revisions
+
+# $(1) revision, $(2) Python list of design.json
+tb_revision_files = $(call design_list,build/vse_tile_$(1)/src/design.json,$(2))
+
+# Every run of the list, judged as tb_run_all judges it. The simulator reads
+# no input, so that it cannot take the list from the loop.
+# $(1) command without plusargs, $(2) revision, $(3) log folder, $(4) more
+# plusargs
+define tb_revision_run_all
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@failed=0; count=0; SECONDS=0; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed -E 's/ *\+cases=[^ ]*//; s/^\+//; s/ \+/,/g; s/[^A-Za-z0-9_,=.-]/_/g'); \
+	    log=$(3)/$$name.log; \
+	    start=$$(date +%s%N); \
+	    $(1) $$plusargs $(4) +hclk_period_ns=$(TB_HCLK_NS) +period_ns=$(TB_PERIOD_$(2)) < /dev/null > $$log 2>&1; \
+	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    count=$$((count + 1)); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	        printf '%-9s %-32s pass %6d ms\n' $(2) $$name $$milliseconds; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        printf '%-9s %-32s FAIL %6d ms\n' $(2) $$name $$milliseconds; \
+	        grep -m 1 'ERROR\|BENCH FAIL\|%Error' $$log | sed 's/^/      /'; \
+	    fi; \
+	done < <($(call tb_revision_files,$(2),d["bench"]["plusargs"])); \
+	echo "$@: $$failed of $$count runs failed in $$SECONDS s, logs in $(3)"; \
+	test $$count -gt 0 && test $$failed -eq 0
+endef
+
+# 16-lane copy of a revision's RTL, made as tb-lanes16 makes the base's. The
+# stamp is kept, though only a pattern rule names it.
+.PRECIOUS: $(TB_REVISION_BUILD)/%/lanes16/rtl/.copied
+
+$(TB_REVISION_BUILD)/%/lanes16/rtl/.copied: build/vse_tile_%/src/.applied
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $$($(call tb_revision_files,$*,d["files"])) $(@D)/
+	sed -i 's/^\(\s*parameter\s\+int\s\+LANES\s*=\s*\)32\b/\116/' $(@D)/vse_tile.sv
+	grep -q 'parameter\s\+int\s\+LANES\s*=\s*16\b' $(@D)/vse_tile.sv
+	@touch $@
+
+$(TB_REVISION_BUILD)/%/lanes16/obj/V$(TB_TOP): $(TB_REVISION_BUILD)/%/lanes16/rtl/.copied
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@bench=$$($(call tb_revision_files,$*,d["bench"]["files"])) || exit 1; \
+	rtl=$$($(call tb_revision_files,$*,[f.split("/")[-1] for f in d["files"]])) || exit 1; \
+	start=$$(date +%s%N); \
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(@D) build/vse_tile_$*/src/tb/models/*.sv $$bench \
+	    $$(printf '$(TB_REVISION_BUILD)/$*/lanes16/rtl/%s ' $$rtl) > $(TB_REVISION_BUILD)/$*/lanes16/build.log 2>&1 \
+	    || { tail -n 20 $(TB_REVISION_BUILD)/$*/lanes16/build.log; exit 1; }; \
+	echo "$*: 16-lane bench built in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
+
+tb-lanes16-eco3: $(TB_REVISION_BUILD)/eco3/lanes16/obj/V$(TB_TOP)
+	$(call tb_revision_run_all,$<,eco3,$(TB_REVISION_BUILD)/eco3/lanes16/logs,+lanes=16)
+
+tb-lanes16-fast: $(TB_REVISION_BUILD)/fast/lanes16/obj/V$(TB_TOP)
+	$(call tb_revision_run_all,$<,fast,$(TB_REVISION_BUILD)/fast/lanes16/logs,+lanes=16)
+
+tb-lanes16-low-power: $(TB_REVISION_BUILD)/low_power/lanes16/obj/V$(TB_TOP)
+	$(call tb_revision_run_all,$<,low_power,$(TB_REVISION_BUILD)/low_power/lanes16/logs,+lanes=16)
+
+tb-lanes16-revisions: tb-lanes16-eco3 tb-lanes16-fast tb-lanes16-low-power
+
+# The revision's kit models, bench and RTL, in the order of the Verilator build
+$(TB_REVISION_BUILD)/%/poppy/files.f: build/vse_tile_%/src/.applied
+	@mkdir -p $(@D)
+	{ ls build/vse_tile_$*/src/tb/models/*.sv; \
+	  $(call tb_revision_files,$*,d["bench"]["files"] + d["files"]); } > $@
+
+# $(1) revision
+tb_four_state = $(POPPY) sim $(POPPY_FLAGS) --cache $(TB_REVISION_BUILD)/$(1)/poppy/cache \
+                -f $(TB_REVISION_BUILD)/$(1)/poppy/files.f
+
+tb-four-state-eco3: $(TB_REVISION_BUILD)/eco3/poppy/files.f
+	$(call tb_revision_run_all,$(call tb_four_state,eco3),eco3,$(TB_REVISION_BUILD)/eco3/poppy/logs)
+
+tb-four-state-fast: $(TB_REVISION_BUILD)/fast/poppy/files.f
+	$(call tb_revision_run_all,$(call tb_four_state,fast),fast,$(TB_REVISION_BUILD)/fast/poppy/logs)
+
+tb-four-state-low-power: $(TB_REVISION_BUILD)/low_power/poppy/files.f
+	$(call tb_revision_run_all,$(call tb_four_state,low_power),low_power,$(TB_REVISION_BUILD)/low_power/poppy/logs)
+
+tb-four-state-revisions: tb-four-state-eco3 tb-four-state-fast tb-four-state-low-power
+
+# ------------------------------------------------------------------------------
 # Reference model and cases
 # ------------------------------------------------------------------------------
 
@@ -163,6 +266,76 @@ xcheck-selftest: $(TB_MODELS) $(TB_RTL) $(XCHECK_TB)
 	! ( $(call xcheck_command,$(XCHECK_BUILD)/bad,$(addprefix $(XCHECK_BUILD)/bad/rtl/,$(notdir $(TB_RTL)))) )
 	grep -q 'BENCH FAIL' $(XCHECK_BUILD)/bad/run.log
 	@echo "xcheck-selftest: the check fails on RTL without the query_ready reset"
+
+# ------------------------------------------------------------------------------
+# Four-state reset check of the low-power revision
+# ------------------------------------------------------------------------------
+
+# The low-power variant holds the enable of every macro clock gate unknown
+# until the core reset acts, and also checks each gated macro clock from the
+# cycle after. It runs on the revision's copy, with that copy's kit models,
+# and lists the RTL in the order of its design.json. The self-test runs two
+# faulty copies once the check passes on the revision, and each must fail
+# on its own check first. Without the reset of the visited clear state the
+# write enables of the eight visited banks stay unknown, which only the gate
+# latches show, since the kit models ignore an unknown enable. Without the
+# reset of query_ready a control output stays unknown.
+XCHECK_LOW_POWER_TB     := tb/vse_reset_xcheck_low_power_tb.sv
+XCHECK_LOW_POWER_SRC    := build/vse_tile_low_power/src
+XCHECK_LOW_POWER_BUILD  := $(TB_BUILD)/xcheck_low_power
+XCHECK_LOW_POWER_FAULTS := clearing query_ready
+
+XCHECK_LOW_POWER_FILE_clearing     := vse_filter.sv
+XCHECK_LOW_POWER_EDIT_clearing     := /clearing   <= '0;/d
+XCHECK_LOW_POWER_FIRST_clearing    := ERROR: macro clock unknown after the core reset acted
+XCHECK_LOW_POWER_FILE_query_ready  := vse_intake.sv
+XCHECK_LOW_POWER_EDIT_query_ready  := /query_ready <= 1'b0;/d
+XCHECK_LOW_POWER_FIRST_query_ready := ERROR: core control output unknown
+
+.PHONY: xcheck-low-power xcheck-low-power-selftest
+
+# $(1) folder, $(2) RTL folder
+xcheck_low_power_command = mkdir -p $(1) && \
+    { ls $(XCHECK_LOW_POWER_SRC)/tb/models/*.sv; \
+      for file in $$($(call design_list,$(XCHECK_LOW_POWER_SRC)/design.json,d["files"])); do \
+          echo $(2)/$$(basename $$file); done; \
+      echo $(XCHECK_LOW_POWER_TB); } > $(1)/files.f && \
+    $(POPPY) sim -f $(1)/files.f --top vse_reset_xcheck_low_power_tb --threads $(TB_THREADS) \
+    --cache $(1)/cache > $(1)/run.log 2>&1 && grep -q '^BENCH PASS$$' $(1)/run.log
+
+xcheck-low-power: $(XCHECK_LOW_POWER_SRC)/.applied $(XCHECK_LOW_POWER_TB)
+	@start=$$(date +%s%N); \
+	if $(call xcheck_low_power_command,$(XCHECK_LOW_POWER_BUILD)/good,$(XCHECK_LOW_POWER_SRC)/rtl); then \
+	    echo "xcheck-low-power: every control output and macro clock known after each reset," \
+	         "$$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	else \
+	    grep -m 5 'ERROR\|BENCH FAIL\|error' $(XCHECK_LOW_POWER_BUILD)/good/run.log; \
+	    echo "xcheck-low-power: FAIL, log in $(XCHECK_LOW_POWER_BUILD)/good/run.log"; exit 1; \
+	fi
+
+# $(1) fault, a subshell that fails unless the check fails on the faulty copy
+# and its first failing line is the expected one
+xcheck_low_power_fault = ( folder=$(XCHECK_LOW_POWER_BUILD)/$(1); \
+    rm -rf $$folder && mkdir -p $$folder/rtl && cp $(XCHECK_LOW_POWER_SRC)/rtl/*.sv $$folder/rtl/ && \
+    sed -i "$(XCHECK_LOW_POWER_EDIT_$(1))" $$folder/rtl/$(XCHECK_LOW_POWER_FILE_$(1)) && \
+    diff $(XCHECK_LOW_POWER_SRC)/rtl/$(XCHECK_LOW_POWER_FILE_$(1)) $$folder/rtl/$(XCHECK_LOW_POWER_FILE_$(1)) \
+        > $$folder/fault.diff; \
+    if [ "$$(grep -c '^[<>]' $$folder/fault.diff)" != 1 ]; then \
+        echo "$(1): the edit does not change exactly one line"; exit 1; fi; \
+    if $(call xcheck_low_power_command,$$folder,$$folder/rtl); then \
+        echo "$(1): NOT CAUGHT, log in $$folder/run.log"; exit 1; fi; \
+    first=$$(grep -m 1 'ERROR' $$folder/run.log); \
+    echo "$(1): $$first"; \
+    if ! grep -q 'BENCH FAIL' $$folder/run.log; then \
+        echo "$(1): the run ends without BENCH FAIL, log in $$folder/run.log"; exit 1; fi; \
+    case "$$first" in *"$(XCHECK_LOW_POWER_FIRST_$(1))"*) ;; \
+        *) echo "$(1): the first failing line is not the expected check"; exit 1;; esac )
+
+xcheck-low-power-selftest: xcheck-low-power
+	@failed=0; \
+	$(foreach fault,$(XCHECK_LOW_POWER_FAULTS),$(call xcheck_low_power_fault,$(fault)) || failed=$$((failed + 1));) \
+	echo "xcheck-low-power-selftest: $$failed of $(words $(XCHECK_LOW_POWER_FAULTS)) faulty copies not caught first by their check"; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Macro models
@@ -475,9 +648,9 @@ mem_gate_build = mkdir -p $(1) && \
                  $(VERILATOR) --binary --timing -j $(TB_THREADS) -Wno-fatal --top-module vse_mem_gate_tb $(3) \
                  -Mdir $(1)/obj $(MEM_GATE_TB) $(MEM_GATE_FILES) $(2) > $(1)/build.log 2>&1
 
-# $(1) folder, $(2) wrapper, $(3) seed, $(4) log
+# $(1) folder, $(2) wrapper, $(3) seed, $(4) log, $(5) more plusargs
 mem_gate_run = $(1)/obj/Vvse_mem_gate_tb +verilator+error+limit+$(MEM_GATE_ERROR_LIMIT) +wrapper=$(2) \
-               +seed=$(3) $(MEM_GATE_PLUSARGS) > $(4) 2>&1
+               +seed=$(3) $(MEM_GATE_PLUSARGS) $(5) > $(4) 2>&1
 
 $(MEM_GATE_BUILD)/good/obj/Vvse_mem_gate_tb: $(MEM_GATE_STAMP) $(MEM_GATE_TB)
 	@rm -rf $(MEM_GATE_BUILD)/good
@@ -508,10 +681,14 @@ mem-gate-test: $(MEM_GATE_BUILD)/good/obj/Vvse_mem_gate_tb
 # one line. The self-test passes when mem-gate-test passes and the bench ends
 # in BENCH FAIL on every mutant, run on the mutated wrapper at seed 1. The
 # register file has two gates with the same test enable line, so its mutants
-# of that line are bounded to the read gate's instance.
+# of that line are bounded to one gate's instance. The last two wire a test
+# enable to a mode of the bench by hierarchical name, as the unit gates of
+# the tile take test_mode. Only the shift phase can catch them, so each must
+# also pass with the shift phase left out.
 MEM_GATE_MUTANTS := gate_on_write gate_clock_inverted gate_open test_enable_high clock_ungated \
                     read_gate_on_write write_gate_open read_test_enable_high read_clock_from_write \
-                    write_gate_on_read
+                    write_gate_on_read test_enable_on_test_mode write_test_enable_on_scan_en
+MEM_GATE_SHIFT_ONLY := test_enable_on_test_mode write_test_enable_on_scan_en
 
 MEM_GATE_MUTANT_gate_on_write         := s/\.enable      (ce),/.enable      (we),/
 MEM_GATE_MUTANT_gate_clock_inverted   := s/\.clk         (clk),/.clk         (~clk),/
@@ -523,6 +700,8 @@ MEM_GATE_MUTANT_write_gate_open       := s/\.enable      (write_en),/.enable    
 MEM_GATE_MUTANT_read_test_enable_high := /u_gate_read/,/);/s/\.test_enable (1'b0),/.test_enable (1'b1),/
 MEM_GATE_MUTANT_read_clock_from_write := s/\.rclk      (read_clk),/.rclk      (write_clk),/
 MEM_GATE_MUTANT_write_gate_on_read    := s/\.enable      (write_en),/.enable      (read_en),/
+MEM_GATE_MUTANT_test_enable_on_test_mode     := s/\.test_enable (1'b0),/.test_enable (vse_mem_gate_tb.test_mode),/
+MEM_GATE_MUTANT_write_test_enable_on_scan_en := /u_gate_write/,/);/s/\.test_enable (1'b0),/.test_enable (vse_mem_gate_tb.scan_en),/
 
 MEM_GATE_WRAPPER_gate_on_write         := sram_256x128
 MEM_GATE_WRAPPER_gate_clock_inverted   := sram_256x128
@@ -534,11 +713,14 @@ MEM_GATE_WRAPPER_write_gate_open       := regfile_128x64
 MEM_GATE_WRAPPER_read_test_enable_high := regfile_128x64
 MEM_GATE_WRAPPER_read_clock_from_write := regfile_128x64
 MEM_GATE_WRAPPER_write_gate_on_read    := regfile_128x64
+MEM_GATE_WRAPPER_test_enable_on_test_mode     := sram_64x256
+MEM_GATE_WRAPPER_write_test_enable_on_scan_en := regfile_128x64
 
 MEM_GATE_MUTANT_OPTIONS := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 # $(1) mutant, a subshell that fails unless the mutant builds and the bench
-# ends in BENCH FAIL on it
+# ends in BENCH FAIL on it, and in BENCH PASS without the shift phase if only
+# that phase can catch it
 mem_gate_mutant = ( folder=$(MEM_GATE_BUILD)/mutants/$(1); start=$$(date +%s%N); \
                     original=$(MEM_GATE_SRC)/rtl/vse_$(MEM_GATE_WRAPPER_$(1)).sv; \
                     mutated=$$folder/vse_$(MEM_GATE_WRAPPER_$(1)).sv; \
@@ -552,12 +734,17 @@ mem_gate_mutant = ( folder=$(MEM_GATE_BUILD)/mutants/$(1); start=$$(date +%s%N);
                         echo "$(1): build failed, see $$folder/build.log"; exit 1; }; \
                     $(call mem_gate_run,$$folder,$(MEM_GATE_WRAPPER_$(1)),1,$$folder/run.log); \
                     if $(call beam_passed,$$folder/run.log) || ! grep -q 'BENCH FAIL' $$folder/run.log; then \
-                        printf '%-22s %-14s line %-3s NOT CAUGHT %6d ms\n' $(1) $(MEM_GATE_WRAPPER_$(1)) \
+                        printf '%-28s %-14s line %-3s NOT CAUGHT %6d ms\n' $(1) $(MEM_GATE_WRAPPER_$(1)) \
                             "$$(head -n 1 $$folder/mutant.diff | cut -dc -f1)" $(call beam_milliseconds,$$start); \
                         exit 1; fi; \
-                    printf '%-22s %-14s line %-3s caught %6d ms  %s\n' $(1) $(MEM_GATE_WRAPPER_$(1)) \
+                    printf '%-28s %-14s line %-3s caught %6d ms  %s\n' $(1) $(MEM_GATE_WRAPPER_$(1)) \
                         "$$(head -n 1 $$folder/mutant.diff | cut -dc -f1)" $(call beam_milliseconds,$$start) \
-                        "$$(grep -m 1 -o 'cycle [0-9]*, .*' $$folder/run.log)" )
+                        "$$(grep -m 1 -o 'cycle [0-9]*, .*' $$folder/run.log)"; \
+                    $(if $(filter $(1),$(MEM_GATE_SHIFT_ONLY)), \
+                        $(call mem_gate_run,$$folder,$(MEM_GATE_WRAPPER_$(1)),1,$$folder/run_no_shift.log,+shift_cycles=0); \
+                        if ! $(call beam_passed,$$folder/run_no_shift.log); then \
+                            echo "$(1): fails without the shift phase too (log $$folder/run_no_shift.log)"; exit 1; fi; \
+                        echo "$(1): passes without the shift phase";) )
 
 mem-gate-test-selftest: mem-gate-test
 	@failed=0; \
