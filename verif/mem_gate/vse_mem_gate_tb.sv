@@ -8,7 +8,7 @@
 module vse_mem_gate_tb;
 
   localparam int PERIOD            = 1000;
-  localparam int RISE              = PERIOD / 2;
+  localparam int SHIFT_PERIOD      = 10000;
   localparam int ERROR_STOP        = 20;
   localparam int WRAPPERS          = 4;
   localparam int SINGLE            = 3;
@@ -38,16 +38,29 @@ module vse_mem_gate_tb;
   // Clock and memories
   // --------------------------------------------------------------------------
 
-  // clk rises at 500 ps modulo the period
-  logic clk;
+  // The period is set at time 0 and changes from 10 ns to 1 ns after the
+  // shift phase, taking effect with the next low phase. The time of each rise
+  // is kept before clk rises, so that a gated edge in the same step sees it.
+  logic   clk;
+  int     period;
+  longint clock_rise;
 
   initial begin
     clk = 1'b0;
+    wait (period != 0);
     forever begin
-      #(PERIOD / 2) clk = 1'b1;
-      #(PERIOD / 2) clk = 1'b0;
+      #(period / 2);
+      clock_rise = $time;
+      clk        = 1'b1;
+      #(period / 2);
+      clk = 1'b0;
     end
   end
+
+  // Modes of the tile. No wrapper has a port for either, because each gate's
+  // test enable is tied low. A mutant can reach them by hierarchical name.
+  logic scan_en;
+  logic test_mode;
 
   // Single-port inputs, indexed by wrapper_t and cut to each width
   logic         ce    [SINGLE];
@@ -156,8 +169,11 @@ module vse_mem_gate_tb;
   // Random numbers
   // --------------------------------------------------------------------------
 
-  // A generator of the bench's own gives the same stimulus in every simulator
+  // A generator of the bench's own gives the same stimulus in every simulator.
+  // The shift phase keeps a state of its own, so that the later phases get
+  // the same stimulus for a seed whether it runs or not.
   longint unsigned random_state;
+  longint unsigned shift_state;
 
   function automatic longint unsigned next_random();
     random_state ^= random_state << 13;
@@ -216,7 +232,7 @@ module vse_mem_gate_tb;
   // shifted edge is reported even where the count of its cycle is right.
   task automatic count_edge(input int pin);
     edges[pin]++;
-    if ($time % 64'(PERIOD) != 64'(RISE)) begin
+    if ($time != clock_rise) begin
       mismatch($sformatf("%s rises away from the clk edge", PIN_NAME[pin]));
     end
   endtask
@@ -636,6 +652,194 @@ module vse_mem_gate_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Scan shift stimulus
+  // --------------------------------------------------------------------------
+
+  // In shift every register that decodes an enable is a scan flop, so each
+  // wrapper input takes the bits that its chain moves past it. The bench
+  // keeps one chain with a tap for each enable and write enable, fed with
+  // the fills that test patterns use. Addresses, data and masks are random
+  // in every cycle, as the other flops of the chains are.
+  localparam int CHAIN     = 64;
+  localparam int TAPS      = 8;
+  localparam int SETTLE    = 1000;
+  localparam int TAP_READ  = 6;
+  localparam int TAP_WRITE = 7;
+
+  // ce of the three SRAMs, their we, then read_en and write_en
+  localparam int TAP [TAPS] = '{5, 13, 22, 29, 38, 46, 53, 61};
+
+  typedef enum int {
+    FILL_RANDOM,
+    FILL_REPEAT,
+    FILL_TOGGLE,
+    FILL_ONES,
+    FILL_ZEROS
+  } fill_t;
+
+  bit    chain [CHAIN];
+  fill_t fill;
+  int    fill_left;
+  int    run_left;
+  bit    run_bit;
+  int    toggle_step;
+  int    toggle_half;
+
+  // Shift coverage, by clock pin and by wrapper
+  int shift_high         [PINS];
+  int shift_low          [PINS];
+  int shift_glitches     [PINS];
+  int shift_reads_of_new [WRAPPERS];
+  bit shift_new_word     [WRAPPERS][256];
+
+  function automatic bit scan_in_bit();
+    if (fill_left == 0) begin
+      int choice;
+      choice = below(100);
+      if (choice < 40) fill = FILL_RANDOM;
+      else if (choice < 70) fill = FILL_REPEAT;
+      else if (choice < 85) fill = FILL_TOGGLE;
+      else if (choice < 95) fill = FILL_ONES;
+      else fill = FILL_ZEROS;
+      fill_left   = 8 + below(57);
+      run_left    = 0;
+      toggle_step = 0;
+      toggle_half = 1 + below(2);
+    end
+    fill_left--;
+
+    case (fill)
+      FILL_RANDOM: return coin();
+      FILL_REPEAT: begin
+        if (run_left == 0) begin
+          run_bit  = coin();
+          run_left = 1 + below(16);
+        end
+        run_left--;
+        return run_bit;
+      end
+      FILL_TOGGLE: begin
+        toggle_step++;
+        return bit'((toggle_step / toggle_half) % 2);
+      end
+      FILL_ONES: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void cover_shift(input single_t single_access [SINGLE], input regfile_t regfile_access,
+                                      input bit glitch [PINS]);
+    bit enable [PINS];
+    for (int wrapper = 0; wrapper < SINGLE; wrapper++) begin
+      enable[wrapper] = single_access[wrapper].ce;
+    end
+    enable[REGFILE_PIN_READ]  = regfile_access.read;
+    enable[REGFILE_PIN_WRITE] = regfile_access.write;
+    for (int pin = 0; pin < PINS; pin++) begin
+      shift_high[pin]     += int'(enable[pin]);
+      shift_low[pin]      += int'(!enable[pin]);
+      shift_glitches[pin] += int'(glitch[pin] && !enable[pin]);
+    end
+
+    for (int wrapper = 0; wrapper < SINGLE; wrapper++) begin
+      if (single_access[wrapper].ce && single_access[wrapper].we) begin
+        shift_new_word[wrapper][single_access[wrapper].addr] = 1'b1;
+      end else if (single_access[wrapper].ce) begin
+        shift_reads_of_new[wrapper] += int'(shift_new_word[wrapper][single_access[wrapper].addr]);
+      end
+    end
+    if (regfile_access.read) begin
+      shift_reads_of_new[REGFILE_128X64] += int'(shift_new_word[REGFILE_128X64][8'(regfile_access.read_address)]);
+    end
+    if (regfile_access.write) begin
+      shift_new_word[REGFILE_128X64][8'(regfile_access.write_address)] = 1'b1;
+    end
+  endfunction
+
+  // As next_cycle, for one cycle of shift. The chain moves 250 ps after the
+  // edge, as the scan flops do, and an enable can take the other value there
+  // before it settles 1 ns later, clk still high, as a decode of shifting
+  // flops does. A latch that opened with clk high would pass that pulse. The
+  // last cycle drives every enable low, drops scan_en and test_mode and
+  // switches clk to 1 ns.
+  task automatic next_shift_cycle(input bit last);
+    single_t         single_access [SINGLE];
+    regfile_t        regfile_access;
+    bit              glitch [PINS];
+    bit              any_glitch;
+    longint unsigned later_state;
+
+    @(posedge clk);
+    #SAMPLE;
+    cycle_number++;
+    check_cycle();
+    #(DRIVE_HIGH - SAMPLE);
+
+    later_state  = random_state;
+    random_state = shift_state;
+
+    if (last) begin
+      scan_en   = 1'b0;
+      test_mode = 1'b0;
+      period    = PERIOD;
+      for (int wrapper = 0; wrapper < SINGLE; wrapper++) begin
+        apply_single(wrapper, single_idle(wrapper));
+      end
+      apply_regfile(regfile_idle());
+      shift_state  = random_state;
+      random_state = later_state;
+      return;
+    end
+
+    for (int i = CHAIN - 1; i > 0; i--) begin
+      chain[i] = chain[i - 1];
+    end
+    chain[0] = scan_in_bit();
+
+    for (int wrapper = 0; wrapper < SINGLE; wrapper++) begin
+      single_access[wrapper]    = single_idle(wrapper);
+      single_access[wrapper].ce = chain[TAP[wrapper]];
+      single_access[wrapper].we = chain[TAP[SINGLE + wrapper]];
+    end
+    regfile_access       = regfile_idle();
+    regfile_access.read  = chain[TAP[TAP_READ]];
+    regfile_access.write = chain[TAP[TAP_WRITE]];
+
+    any_glitch = 1'b0;
+    for (int pin = 0; pin < PINS; pin++) begin
+      glitch[pin] = below(8) == 0;
+      any_glitch |= glitch[pin];
+    end
+    cover_shift(single_access, regfile_access, glitch);
+
+    // Enables with a pulse take the other value first
+    if (any_glitch) begin
+      for (int wrapper = 0; wrapper < SINGLE; wrapper++) begin
+        single_t pulse;
+        pulse    = single_access[wrapper];
+        pulse.ce = pulse.ce ^ glitch[wrapper];
+        apply_single(wrapper, pulse);
+      end
+      begin
+        regfile_t pulse;
+        pulse       = regfile_access;
+        pulse.read  = pulse.read ^ glitch[REGFILE_PIN_READ];
+        pulse.write = pulse.write ^ glitch[REGFILE_PIN_WRITE];
+        apply_regfile(pulse);
+      end
+      #SETTLE;
+    end
+
+    for (int wrapper = 0; wrapper < SINGLE; wrapper++) begin
+      apply_single(wrapper, single_access[wrapper]);
+    end
+    apply_regfile(regfile_access);
+
+    shift_state  = random_state;
+    random_state = later_state;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Cycles
   // --------------------------------------------------------------------------
 
@@ -725,8 +929,23 @@ module vse_mem_gate_tb;
       $display("ERROR: no read and write of one word or of two in a cycle, a mask kind missing, or no back-to-back reads or writes");
       met = 1'b0;
     end
+    for (int pin = 0; pin < PINS && shift_cycles > 0; pin++) begin
+      if (shift_high[pin] == 0 || shift_low[pin] == 0 || shift_glitches[pin] == 0) begin
+        $display("ERROR: in shift %s never had its enable high, low, or pulsed high in a cycle without an edge",
+                 PIN_NAME[pin]);
+        met = 1'b0;
+      end
+    end
+    for (int wrapper = 0; wrapper < WRAPPERS && shift_cycles > 0; wrapper++) begin
+      if (shift_reads_of_new[wrapper] == 0) begin
+        $display("ERROR: in shift %s never read a word written in shift", WRAPPER_NAME[wrapper]);
+        met = 1'b0;
+      end
+    end
     return met;
   endfunction
+
+  int shift_cycles;
 
   initial begin
     int    seed;
@@ -738,6 +957,7 @@ module vse_mem_gate_tb;
     if (!$value$plusargs("wrapper=%s", name)) name = "sram_256x128";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 6000;
+    if (!$value$plusargs("shift_cycles=%d", shift_cycles)) shift_cycles = 500;
     found = 1'b0;
     for (int wrapper = 0; wrapper < WRAPPERS; wrapper++) begin
       if (name == WRAPPER_NAME[wrapper]) begin
@@ -749,11 +969,20 @@ module vse_mem_gate_tb;
       $display("BENCH FAIL: no wrapper named %s", name);
       $fatal(1, "memory gate testbench failed");
     end
+    random_state = 64'h6A09_E667_F3BC_C908 ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    for (int i = 0; i < 4; i++) begin
+      void'(next_random());
+    end
+    foreach (chain[i]) begin
+      chain[i] = coin();
+    end
+    shift_state  = random_state;
     random_state = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     for (int i = 0; i < 4; i++) begin
       void'(next_random());
     end
-    $display("memory gate testbench: wrapper %s, seed %0d, %0d random cycles", name, seed, cycles);
+    $display("memory gate testbench: wrapper %s, seed %0d, %0d shift cycles, %0d random cycles", name, seed,
+             shift_cycles, cycles);
 
     // Bench state
     errors         = 0;
@@ -768,16 +997,34 @@ module vse_mem_gate_tb;
       new_word[i] = 1'b0;
     end
     for (int pin = 0; pin < PINS; pin++) begin
-      edges[pin]         = 0;
-      edges_checked[pin] = 0;
-      accesses[pin]      = 0;
+      edges[pin]          = 0;
+      edges_checked[pin]  = 0;
+      accesses[pin]       = 0;
+      shift_high[pin]     = 0;
+      shift_low[pin]      = 0;
+      shift_glitches[pin] = 0;
     end
+    for (int wrapper = 0; wrapper < WRAPPERS; wrapper++) begin
+      shift_reads_of_new[wrapper] = 0;
+      foreach (shift_new_word[wrapper][i]) begin
+        shift_new_word[wrapper][i] = 1'b0;
+      end
+    end
+    fill_left = 0;
 
-    // Idle inputs from time 0
+    // Idle inputs from time 0, in shift unless it is left out
+    scan_en   = shift_cycles > 0;
+    test_mode = shift_cycles > 0;
+    period    = shift_cycles > 0 ? SHIFT_PERIOD : PERIOD;
     for (int wrapper = 0; wrapper < SINGLE; wrapper++) begin
       apply_single(wrapper, single_idle(wrapper));
     end
     apply_regfile(regfile_idle());
+
+    // Scan shift at 10 ns, all four wrappers at once
+    for (int i = 0; i < shift_cycles; i++) begin
+      next_shift_cycle(i == shift_cycles - 1);
+    end
 
     // Every word of every macro written, then read, back to back
     for (int step = 0; step < 512; step++) begin
@@ -829,6 +1076,10 @@ module vse_mem_gate_tb;
     for (int pin = 0; pin < PINS; pin++) begin
       $display("%s: %0d edges in %0d access cycles", PIN_NAME[pin], edges[pin], accesses[pin]);
     end
+    for (int pin = 0; pin < PINS && shift_cycles > 0; pin++) begin
+      $display("shift, %s: enable high %0d, low %0d, pulsed high in a cycle without an edge %0d", PIN_NAME[pin],
+               shift_high[pin], shift_low[pin], shift_glitches[pin]);
+    end
     if (!coverage_met()) begin
       errors++;
     end
@@ -842,8 +1093,10 @@ module vse_mem_gate_tb;
   // Watchdog
   initial begin
     int cycles;
+    int shift;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 6000;
-    #(64'(cycles + 1000) * 2 * PERIOD);
+    if (!$value$plusargs("shift_cycles=%d", shift)) shift = 500;
+    #(64'(cycles + 1000) * 2 * PERIOD + 64'(shift) * 2 * SHIFT_PERIOD);
     $display("BENCH FAIL: watchdog at cycle %0d", cycle_number);
     $fatal(1, "memory gate testbench timed out");
   end
