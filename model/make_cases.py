@@ -236,6 +236,71 @@ def differs(case, query, bits):
 
 
 # ----------------------------------------------------------------------------
+# Faulty beam orders
+# ----------------------------------------------------------------------------
+
+TOP_KEY_BIT = 1 << 22
+LEAST_DISTINCT = 12
+
+
+class ArrivalBeam(vm.Beam):
+    """Keeps the first 16 inserts in arrival order."""
+
+    def insert(self, dist, node, expanded=False):
+        if len(self.keys) < vm.BEAM_SIZE:
+            self.keys.append((dist, node))
+            self.expanded[node] = expanded
+
+
+class TopBitBeam(vm.Beam):
+    """Orders by distance bit 22 alone, in arrival order within each half."""
+
+    def insert(self, dist, node, expanded=False):
+        below = [rank for rank, (old, _) in enumerate(self.keys)
+                 if not dist & TOP_KEY_BIT and old & TOP_KEY_BIT]
+        if below:
+            position = below[0]
+        elif len(self.keys) < vm.BEAM_SIZE:
+            position = len(self.keys)
+        else:
+            return
+        if len(self.keys) == vm.BEAM_SIZE:
+            dropped = self.keys.pop()
+            del self.expanded[dropped[1]]
+        self.keys.insert(position, (dist, node))
+        self.expanded[node] = expanded
+
+
+def faulty_frame(case, context, query, beam_class):
+    # The searches of the model build their beam by the name vm.Beam, so the
+    # faulty beam stands in for it during this one run.
+    settings = (case.tile.brute_threshold, case.tile.min_pass, case.tile.bitmap_set)
+    model_beam = vm.Beam
+    vm.Beam = beam_class
+    case.context(*context)
+    try:
+        return case.tile.run(query).frame()
+    finally:
+        vm.Beam = model_beam
+        case.context(*settings)
+
+
+def check_order(case):
+    """Every full frame must change under both faulty beam orders."""
+    for index, (context, query, result) in enumerate(case.records):
+        entries = result.beam.entries()
+        if len(entries) < vm.BEAM_SIZE:
+            continue
+        distinct = len({dist for dist, _ in entries})
+        if distinct < LEAST_DISTINCT:
+            raise RuntimeError(f"{case.name} record {index}: {distinct} distinct distances")
+        for beam_class in (ArrivalBeam, TopBitBeam):
+            if faulty_frame(case, context, query, beam_class) == result.frame():
+                raise RuntimeError(f"{case.name} record {index}: frame unchanged "
+                                   f"under {beam_class.__name__}")
+
+
+# ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
@@ -257,6 +322,7 @@ def workload():
         target = case.node()
         case.add(case.query(predicate, entry, expand, case.vector(target)),
                  expect_brute=False, note="walk phase")
+    check_order(case)
     return case
 
 
@@ -314,6 +380,7 @@ def walk_entry():
     else:
         raise RuntimeError("walk_entry: no short exhaustive walk")
     case.add(query, note="exhaustive walk, any terms")
+    check_order(case)
     return case
 
 
@@ -392,6 +459,7 @@ def walk_expand():
     result = case.add(case.query(predicate, entry, 3),
                       note="failing entry, no list")
     assert not result.ids()
+    check_order(case)
     return case
 
 
