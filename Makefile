@@ -347,11 +347,19 @@ ci-low-power:
 	python3 scripts/check_size.py --results build/$(TOP)_low_power/reports/1_synth_results.txt
 	$(MAKE) --no-print-directory low-power-bench
 
-# The derivative, the speed grade and the low-power revision are built side
-# by side, each in its own folder, once their source copies are made, to keep
-# CI within 20 minutes
+# The derivative, the speed grade, the low-power revision and the bench
+# closure run side by side, each in its own folder, once the source copies
+# are made, to keep CI within 20 minutes
 ci-derived: eco-sources
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-compact ci-fast ci-low-power
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-compact ci-fast ci-low-power ci-bench
+
+# The faulty copies and the lists of the revisions beyond the base, side by
+# side, each build on two threads
+.PHONY: ci-bench
+
+ci-bench: eco-sources
+	$(MAKE) --no-print-directory -j 4 --output-sync=target TB_THREADS=2 FAULT_THREADS=2 \
+	    faults tb-lanes16 tb-poppy tb-lanes16-revisions tb-four-state-revisions xcheck-low-power-selftest
 
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
     beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
