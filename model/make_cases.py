@@ -271,6 +271,47 @@ class TopBitBeam(vm.Beam):
         self.expanded[node] = expanded
 
 
+class TieBeam(vm.Beam):
+    """Compare COMPARE of the insert ignores ID bit 0 on equal distances."""
+
+    COMPARE = 0
+
+    def insert(self, dist, node, expanded=False):
+        key = (dist, node)
+        position = None
+        for rank in range(vm.BEAM_SIZE):
+            if rank >= len(self.keys):
+                position = rank
+                break
+            old = self.keys[rank]
+            if rank == self.COMPARE:
+                less = (dist, node >> 1) < (old[0], old[1] >> 1)
+            else:
+                less = key < old
+            if less:
+                position = rank
+                break
+        if position is None:
+            return
+        if len(self.keys) == vm.BEAM_SIZE:
+            dropped = self.keys.pop()
+            del self.expanded[dropped[1]]
+        self.keys.insert(position, key)
+        self.expanded[node] = expanded
+
+
+def tie_compares(case, query):
+    """Compares of the beam whose fault of TieBeam changes the frame."""
+    context = (case.tile.brute_threshold, case.tile.min_pass, case.tile.bitmap_set)
+    frame = case.tile.run(query).frame()
+    caught = set()
+    for compare in range(vm.BEAM_SIZE):
+        beam_class = type("TieBeam", (TieBeam,), {"COMPARE": compare})
+        if faulty_frame(case, context, query, beam_class) != frame:
+            caught.add(compare)
+    return caught
+
+
 def faulty_frame(case, context, query, beam_class):
     # The searches of the model build their beam by the name vm.Beam, so the
     # faulty beam stands in for it during this one run.
@@ -460,6 +501,24 @@ def walk_expand():
                       note="failing entry, no list")
     assert not result.ids()
     check_order(case)
+
+    # Twin walks whose ties meet every compare of the beam. Each is posted
+    # twice, so that both slots run it whichever frees first.
+    caught = set()
+    for _ in range(2000):
+        entry = case.node(predicate, passing=True, low=vm.TWIN_FIRST, high=vm.TWIN_LAST)
+        query = case.query(predicate, entry, case.rng.randint(8, 40),
+                           case.vector(entry, case.rng.choice((1, 2, 4))))
+        compares = tie_compares(case, query)
+        if len(compares - caught) >= (2 if len(caught) < 12 else 1):
+            case.add(query, note="twin ties at compares " + " ".join(map(str, sorted(compares))))
+            case.add(case.query(predicate, entry, query.max_expand, query.vector),
+                     note="the same in the other slot")
+            caught |= compares
+        if len(caught) == vm.BEAM_SIZE:
+            break
+    else:
+        raise RuntimeError(f"walk_expand: twin ties miss compares {set(range(vm.BEAM_SIZE)) - caught}")
     return case
 
 
