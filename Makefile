@@ -443,7 +443,8 @@ signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 
 # Every revision in order, since each late change starts from the routed
 # database of the one before, then the derivative and the speed grade, and
-# the low-power revision, and the self-tests and placement checks once
+# the low-power revision, and the self-tests, the faulty copies and the
+# placement checks once
 REVISIONS := base eco1 eco2 eco3 compact fast low_power
 
 signoff:
@@ -451,7 +452,8 @@ signoff:
 	for revision in $(REVISIONS); do \
 	    $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || failed="$$failed $$revision"; \
 	done; \
-	for check in check-final-selftest check-handoff-selftest check-ports-selftest xcheck-selftest; do \
+	for check in check-final-selftest check-handoff-selftest check-ports-selftest xcheck-selftest \
+	             xcheck-low-power-selftest faults; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	python3 scripts/check_floorplan.py || failed="$$failed check_floorplan"; \

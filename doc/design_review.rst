@@ -18,7 +18,10 @@ grade's plan (Spec 11) and its first trial layouts, with figures worked from
 their reports, and raised R4-1 to R4-11. The fifth was of the low-power
 revision's plan (Spec 12) before its RTL, with figures worked from the base's
 final layout, the kit's Liberty and small trial runs, and raised R5-1 to
-R5-3.
+R5-3. The sixth was of the top-level testbench, from this specification, the
+Interface and the bench, before the cases of release 1.6 were written. It
+showed each finding with a faulty copy of the RTL that passed all eleven runs
+of the base, and raised R6-1 to R6-3.
 Section numbers in the table refer to *vse_tile Specification* (Spec) and
 *vse_tile Interface* (Interface). Runs are the testbench runs of Spec 9.3, and
 checks are those of the sign-off command or of Spec 9.4.
@@ -468,9 +471,44 @@ The table below lists every finding with its resolution.
      - low
      - Spec 5.2, 5.3 and 12.3 say so, with the reasons.
      - None needed, a document change
+   * - R6-1
+     - The frame order when both slots finish in the same cycle was never
+       checked. The result monitor took a frame of any running tag, and the
+       link run held ``result_ready`` low while both frames waited, which is
+       no order case. A copy that sends slot 1's frame first passed.
+     - high
+     - The link run makes both slots finish in one cycle and requires slot
+       0's frame first (Interface 7, Spec 9.3).
+     - ``+test=link``, fails first on ``order_slot1_first`` at 0.833 and
+       1.0 ns and on eco3 (passes, R30)
+   * - R6-2
+     - An ERROR.axi set in the cycle of its write-1-to-clear was never
+       reached, since the registers run cleared with the memory idle. A copy
+       in which the clear wins passed.
+     - medium
+     - The registers run steps an error beat across the clear's ``clk``
+       cycle at each phase of 9.1, and fails if no clear met an error
+       (Spec 9.3).
+     - ``+test=registers``, fails first on ``error_axi_clear_wins`` at 0.833
+       and 1.0 ns and on eco3 (passes, R30)
+   * - R6-3
+     - QUERY_COUNT never passed its low four bits, since no run sent more
+       than 12 frames without a reset. A copy with a 4-bit counter passed.
+     - medium
+     - The link run sends 40 frames before QUERY_COUNT is read. Its bits 15
+       to 6 are still compared only at 0, and the wrap is not reached.
+     - ``+test=link``, fails first on ``count_four_bits`` at 0.833 and
+       1.0 ns and on eco3 (passes, R30)
 
 The fifth review also worked a visited bank's read and write in one cycle
 with forwarding, a reset in mid-query on ``rst_n`` and on ``por_n``, a gate
 latch with an unknown enable in four states, the scan shift with the test
 enables tied low, and the power estimate of Spec 12.3, which it recomputed
 at 78.6 mW. It found no fault in these.
+
+The sixth review also looked for checks that cannot fail and found none
+beyond R6-1 to R6-3. Bit 53 of eco2 and eco3 is taken from the tile's beat
+only where the specification leaves the outcome open, and is otherwise
+compared with the flags that the testbench derives. It did not reach the no
+wait state response of FABRIC_STATUS, nor STATUS and QUERY_COUNT writes that
+race an update.

@@ -168,12 +168,22 @@ The limits below apply to every configuration.
 * The edits of eco2 and eco3 find their synthesis nets by name, and they stop
   with an error if the base is ever synthesized again.
 * The mask self-test runs in CI and not in ``make signoff``.
-* After a reset, the first-cycle checks of the testbench on the query link,
-  the result link and the read channel were not seen to fail on a faulty copy
-  of the RTL. The first reads after a core or power-on reset were always
-  answered, so the ERROR branch of that check was never taken (R21).
-* The 16-lane build and the four-state simulator run only the list of the
-  base.
+* The first-cycle checks after each reset were seen failing on faulty copies
+  that act only in the final step of each reset run, with all traffic cut.
+* After ``por_n`` alone the first ID and STATUS reads can only be answered,
+  since they cannot start before the core has left its reset, so the ERROR
+  outcome is reached after ``rst_n`` only.
+* The frame order of the link run infers the cycle in which both slots finish
+  from two reference runs. Slot 1's frame there is built by the testbench from
+  *vse_tile Interface*, 3 and 4, and not read from a model record.
+* QUERY_COUNT is compared after at most 40 frames, so its bits 15 to 6 are
+  compared only at 0 and its wrap is never reached.
+* The ERROR.axi race of the registers run and the stepped reads of the
+  core_reset run rest on accesses at one phase of ``hclk`` being performed the
+  same number of ``clk`` cycles after their start (*vse_tile Interface*, 6.3).
+* The faulty copies (``make faults``) are the project's own check, run in CI
+  and by ``make signoff``, and are not entries of the sign-off command's own
+  fault check.
 * The drop at shifted bump grids was computed at steps of 12.5 um and not
   between them. A grid coarser than 50 um needs it computed again.
 * The sign-off DRC deck runs on a sample of windows, 105 of the derivative's
@@ -217,13 +227,10 @@ takes (R23).
 
 The limits below apply to the speed grade alone.
 
-* The locked testbench barely compares the beam order of slot 1. The mutant
-  that reduces the new compare to its top key bit survives there, and only
-  the unit testbench of the beam catches it.
-* At 0.833 ns the register run no longer catches the bridge's
-  ``~acknowledge_seen`` held at 1, which it catches at 1.0 ns, because the
-  turnaround of the slave hides it. The unit testbench of the bridge
-  (``verif/bridge``), added after 21f3422, catches it at both periods
+* At 0.833 ns no top-level run catches the bridge's ``~acknowledge_seen``
+  held at 1, which the register run catches at 1.0 ns, because no request of
+  the AHB slave within *vse_tile Interface* starts early enough. The unit
+  testbench of the bridge (``verif/bridge``) catches it at both periods
   (*vse_tile Specification*, section 9.6).
 * The dense straps run across the whole core, M9 over a band 159 um wide and
   M8 over a band 45 um high, because the grid builder draws each pattern
@@ -251,9 +258,13 @@ The limits below apply to the low-power revision alone.
   therefore has the weaker gate, which cannot drive a macro clock pin within
   the kit's slew limit (*vse_tile Design Review*, R5-1).
 * The memory wrappers are held to the ungated macros by a zero-delay unit
-  testbench with known enables and no shift mode, not by a proof, because the
-  macros' clock pins differ. The proof against eco3's RTL covers everything
-  outside them.
+  testbench, not by a proof, because the macros' clock pins differ. Its shift
+  phase drives the five enables from one model chain, so they are one bit
+  stream a few places apart. The proof against eco3's RTL covers everything
+  outside the wrappers.
+* In the four-state reset check the unknown gate enables reach the gate
+  latches and the macros' enable pins, and the macro models ignore an unknown
+  enable, so the check rests on the gated clocks being known.
 * In scan shift a macro is clocked whenever its enable is high, as in eco3,
   so the shifting chains can read and write the macros. Holding them off in
   shift would change eco3's behavior, and no check asks for it.

@@ -779,21 +779,24 @@ Run                     Content                                                 
 ``+test=walk_entry``    Entry node failing and passing in a symmetric graph, empty list   DR-1
                         entries
 ``+test=walk_expand``   Two-hop expansion, MIN_PASS and ``max_expand`` limits, repeated   R2-5
-                        entries
+                        entries, twin walks in both slots whose ties meet every compare
+                        of the beam
 ``+test=queue_full``    Two-hop floods that fill the rings, repeated IDs one and two      DR-7, R2-5
                         apart, slow memory
 ``+test=brute``         Brute scans around BRUTE_THRESHOLD, no passing node, partial
                         frames, extreme distances
-``+test=link``          Query link misuse, result link held, both slots finishing
-                        together
-``+test=registers``     Register map, ERROR responses, write-1-to-clear race
+``+test=link``          Query link misuse, result link held, both slots finishing         R6-1, R6-3
+                        together in one cycle, 40 frames before QUERY_COUNT is read
+``+test=registers``     Register map, ERROR responses, write-1-to-clear race, a clear     R6-2
+                        in the cycle of a new ERROR.axi at each phase of ``hclk``
 ``+test=races``         Bitmap load while a slot is busy, reload with fewer ones,         DR-2
                         ``axi_rresp`` errors, load request meeting a frame's end at
                         each phase of ``hclk``
 ``+test=core_reset``    ``rst_n`` at each phase of traffic, address held off and          DR-3, DR-4,
                         accepted on the edge, beats in flight, cut frame, AHB access,     DR-5, DR-6,
                         query before CTRL.enable, CTRL write answered ERROR while         R2-1, R2-2
-                        ``rst_n`` falls, all traffic cut
+                        ``rst_n`` falls, first ID and STATUS reads stepped across the
+                        release, all traffic cut
 ``+test=fabric_reset``  ``hresetn`` during AHB writes and reads, access in the first      DR-3, R2-4
                         cycle after release, all traffic held
 ``+test=por``           ``rst_n`` and ``hresetn`` overlapping with bursts outstanding,    R2-3
@@ -810,11 +813,15 @@ Run                     Content                                                 
 ======================  ================================================================  ================
 
 The whole list is also run on a second build with ``LANES`` = 16 (DR-8), by
-``make tb-lanes16`` outside sign-off, which adds ``+lanes=16``. ``make
-tb-speed`` runs the whole list of the base at a ``clk`` period of 0.833 ns and
-of 1.0 ns, both with ``hclk`` at 2.5 ns, and ``make eco3-speed`` runs eco3's
-list in the same way. CI runs the 0.833 ns half of each (``make tb-speed-fast``
-and ``make eco3-speed-fast``).
+``make tb-lanes16`` outside sign-off, which adds ``+lanes=16``, and in the
+four-state simulator (``make tb-poppy``). ``make tb-lanes16-revisions`` and
+``make tb-four-state-revisions`` do the same with the lists of eco3, the speed
+grade at 0.833 ns and the low-power revision, each on its own RTL and bench.
+``make tb-speed`` runs the whole list of the base at a ``clk`` period of
+0.833 ns and of 1.0 ns, both with ``hclk`` at 2.5 ns, and ``make eco3-speed``
+runs eco3's list in the same way. CI runs the 0.833 ns half of each (``make
+tb-speed-fast`` and ``make eco3-speed-fast``) and all of the 16-lane and
+four-state lists.
 
 The base runs the first eleven. Eco1 adds ``walk_visited``, whose case is
 chosen so that the base and the new pass count give different frames. Eco2
@@ -853,6 +860,72 @@ release                                              monitor shows them during
                                                      the read
 =======================  ==========================  ============================  ==========================
 
+The first-cycle outcomes are sampled a quarter of a ``clk`` period into the
+first cycle after the release, ahead of the monitors, so that a fault in that
+cycle is reported by its own check. Before its final step the core_reset run
+steps the first ID and STATUS reads across the release of ``rst_n``, 12 reads
+alternating ID and STATUS, each started three quarters of a ``clk`` period
+later than the one before and on alternating phases of ``hclk``. Each read has
+a twin started the same time from the assertion, a whole number of phase
+periods earlier, which is performed the same number of cycles after its edge,
+since both edges pass the same synchronizer. ERROR is due after the release
+exactly when the twin was answered. The run prints the count of each outcome
+and fails unless both ERROR and the value occur. After ``por_n`` alone the
+reads cannot start before the core has left its reset, so only the value
+occurs there.
+
+The link run makes both slots finish in the same cycle. Slot 0 runs a walk
+whose last vectors the memory model holds for a stepped number of cycles after
+slot 1's header, and slot 1 runs a query whose predicate no node passes, so
+that its frame of 16 empty beats needs no read. Two reference runs give each
+frame's latency, five releases step around the predicted tie, and the run
+fails unless one of them ties. Slot 0's frame must then be sent first
+(*vse_tile Interface*, 7). The run sends 40 frames before QUERY_COUNT is read,
+so its bits 5 to 0 are compared. The registers run repeats a write-1-to-clear
+of ERROR.axi at each phase of 9.1, stepping an error beat across the write's
+``clk`` cycle, and a new error in that cycle must leave the bit set. It prints
+how many clears met a new error and fails if none did.
+
+The walk_expand case ends with eight twin walks, each posted twice so that
+both slots run it. Twins share a vector, so their distances tie and the beam
+orders them by ID. The generator chooses the walks so that a beam whose
+compare at any one of its 16 places ignores ID bit 0 on equal distances gives
+another frame, and stops if a place is missed. The workload, walk_entry and
+walk_expand cases also hold every frame of 16 results to at least 12 distinct
+distances and to a frame that changes when a beam keeps arrival order or
+compares only distance bit 22.
+
+Each check added or changed for release 1.6 was seen failing first on a
+faulty copy of the RTL, at both ``clk`` periods where it applies. The copies
+are in ``tests/cases/faults``, and ``make faults`` applies each to a copy of
+its revision's RTL in its own build folder, runs the run on the revision's
+own bench, where it must pass, and on the copy, where its first failing line
+must be the expected check (R30). The table below lists them.
+
+========================  ===========  =====================  =============================================
+Faulty copy               Revision     Run                    First failing check
+========================  ===========  =====================  =============================================
+``beam_arrival_order``    Base         workload, walks        Frame compare, slot 1 in arrival order
+``beam_key_top_bit``      Speed grade  workload, walks        Frame compare, key compare on its top bit
+``beam_tie_compare``      Speed grade  walk_expand            Frame compare, at each of the 16 compares
+``reset_core_query``      Base         core_reset             Header taken in the first cycle
+``reset_core_result``     Base         core_reset             ``result_valid`` 1 in the first cycle
+``reset_core_beat``       Base         core_reset             Read beat refused in the first cycle
+``reset_core_request``    Base         core_reset             Read request in the first cycle
+``reset_fabric_query``    Base         fabric_reset           Header taken in the first cycle
+``reset_fabric_result``   Base         fabric_reset           ``result_valid`` 0 in the first cycle
+``reset_fabric_beat``     Base         fabric_reset           Read beat refused in the first cycle
+``reset_por_query``       Base         por                    Header taken in the first cycle
+``reset_por_result``      Base         por                    ``result_valid`` 1 in the first cycle
+``reset_por_request``     Base         por                    Read request in the first cycle
+``error_core_stale``      Base         core_reset             OKAY where ERROR is due
+``order_slot1_first``     Base, eco3   link                   Slot 1's frame sent first
+``error_axi_clear_wins``  Base, eco3   registers              ERROR.axi cleared in the cycle of a new error
+``count_four_bits``       Base, eco3   link                   QUERY_COUNT after 40 frames
+``bridge_idle_base``      Base         registers              Back-to-back read, at 1.0 ns only
+``bridge_idle_fast``      Speed grade  id_version, registers  Back-to-back read, at 1.0 ns only
+========================  ===========  =====================  =============================================
+
 The races run ends with a bitmap load request that meets the end of a frame.
 Slot 0's frame is held on the result link until the request enters the bridge,
 so the request reaches the core while the last beats drain. The request is
@@ -887,6 +960,8 @@ The checks below cover what the sign-off command does not measure.
   (``scripts/check_size.py``).
 * The cases in ``tests/cases`` are written again from the model in CI and must
   equal the committed ones.
+* Each faulty copy of 9.3 must fail first on its own check, and the same run
+  must pass on its revision's RTL (``make faults``).
 * The ID check of 9.1 runs on the 32-lane build with ``+lanes=16`` and must end
   in BENCH FAIL on the lanes field (``make tb-id-selftest``).
 * A test of the four SRAM models overwrites a word with fewer ones, and checks
@@ -937,9 +1012,14 @@ The checks below cover what the sign-off command does not measure.
   supply pins compared with the base's final layout. Its RTL is proved equal
   to eco3's outside the memory wrappers (``make REVISION=low_power
   rtl-equiv``), and the proof must fail on a changed enable outside them. The
-  memory gate testbench holds each kind of gated wrapper to its ungated macro
-  (``make mem-gate-test-selftest``, ten mutants, and
-  ``mem-gate-test-four-state``). ``make power-breakdown`` gives the power by
+  memory gate testbench holds each kind of gated wrapper to its ungated macro,
+  from 500 cycles of scan shift with the enables driven by a model chain
+  onwards (``make mem-gate-test-selftest``, twelve mutants, two of which only
+  the shift phase catches, and ``mem-gate-test-four-state``). A four-state
+  reset check of the revision's RTL holds the 29 macro gate enables unknown
+  until the core reset acts, and then no control output and no gated macro
+  clock may be unknown (``make xcheck-low-power``). Its self-test must see it
+  fail first on its own check on two faulty copies. ``make power-breakdown`` gives the power by
   kind, unit and macro with the access duties, and its self-test must fail on
   seven bad inputs in ``tests/cases/power_breakdown``.
 
@@ -1003,8 +1083,9 @@ self-test run with the other unit testbenches. The three run side by side
 -----------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-Two survive, and neither can be caught by a test written from this
-specification. The table below gives them.
+On the testbench of release 1.6 the base and eco3 keep two survivors, and
+neither can be caught by a test written from this specification (R30). The
+table below gives them.
 
 =========================================  ==============================================
 Mutant                                     Reason it survives
@@ -1020,33 +1101,46 @@ stuck at 1                                 free entry at the write pointer is re
 logic of ``u_result.waiting``              the same rank-0 entry, so the frame starts one
                                            cycle earlier with the same beats. This
                                            specification sets no latency for the first
-                                           beat.
+                                           beat. The frame order of the link run compares
+                                           which slot's frame comes first and not when,
+                                           and the first-cycle checks after a reset look
+                                           at ready and valid of the links, so neither
+                                           sees the earlier start.
 =========================================  ==============================================
 
-The speed grade's draw from its own RTL (11) keeps a third and a fourth. The
-bridge's ``~acknowledge_seen`` held at 1 in the logic of ``bridge_idle`` is
-caught by the register run at a ``clk`` period of 1.0 ns in the base, eco3
-and the derivative, but survives at 0.833 ns. After a response the AHB slave
-starts its next request at least two ``hclk`` cycles after the old request
-falls, and at 0.833 ns the old acknowledge has left the synchronizer by then,
-so the mutant is hidden behind that turnaround. A user that waits in its start
-state while a request is still in flight, as the slave does after an
-``hresetn`` in mid-access, starts in the first cycle that ``bridge_idle``
-allows and takes the old response. The bridge's unit testbench
-(``verif/bridge``, ``make bridge-test-selftest``) starts requests in that
-cycle and catches the mutant at 0.833 and 1.0 ns, with eight others. The speed patch's ``~(a[i] ^ b[i])`` held at 0 in
-``u_beam1``'s key compare reduces the compare to the top key bit, so slot 1's
-beam takes its entries in arrival order. The locked testbench does not catch
-it, which shows that it barely compares slot 1's beam order. The beam's unit
-testbench (``verif/beam``, ``make beam-test-selftest``) catches it and nine
-other mutants of the beam.
+The speed grade's draw from its own RTL (11) kept two more on the testbench
+of release 1.5. The first held the equal term of key bit 1 at 0 in one of the
+16 insert compares of ``u_beam1``, so that compare ignores ID bit 0 when the
+distances tie and the ID bits above agree. Only twins, whose distances tie
+and whose IDs differ in bit 0 alone, show it, and only when the higher ID is
+in the beam first. The twin walks of walk_expand (9.3) catch it at every one
+of the 16 compares at 0.833 and 1.0 ns (``beam_tie_compare``), and the draw
+on the new bench catches it. Release 1.5 described this mutant as the whole
+compare reduced to its top bit. That fault changes the frames of the old
+cases too, and ``beam_key_top_bit`` shows the frame compare catching it.
 
-The low-power revision's draw (12) keeps only the second, ``u_result.start``
-stuck at 0. Its 30 mutants over all modules are caught, with one more proved
-equivalent (R28). Three of its mutants hold a macro gate's enable at 0, and
-the locked testbench catches each, since the macro then loses its accesses.
-A gate enable held at 1 changes no function, and only the memory gate
-testbench catches it, with its other mutants of the gates (9.4).
+The second, the bridge's ``~acknowledge_seen`` held at 1 in the logic of
+``bridge_idle``, still survives the speed grade's draw. The register run
+catches it at a ``clk`` period of 1.0 ns in the base, eco3 and the
+derivative. At 0.833 ns the old acknowledge has left the synchronizer before
+any request of the AHB slave can start. After a response the slave starts
+its next request at least two ``hclk`` cycles after the old request falls.
+After an ``hresetn`` of the minimum four cycles (*vse_tile Interface*, 8.4)
+it starts at least six cycles after the reset, and the old request must fall
+within four cycles for the mutant to act. A sweep of ``hresetn`` widths from
+one to six ``hclk`` cycles, ten offsets and three phases caught the mutant
+only with widths of two and three cycles at 1.0 ns, below the minimum, and
+never at 0.833 ns. No top-level stimulus within the Interface reaches it at
+0.833 ns. The bridge's unit testbench (``verif/bridge``, ``make
+bridge-test-selftest``) starts requests in the first cycle that
+``bridge_idle`` allows and catches it at both periods, with eight others.
+
+The low-power revision's draw (12) keeps only ``u_result.start`` stuck at 0.
+Its 30 mutants over all modules are caught, with one more proved equivalent.
+Three of its mutants hold a macro gate's enable at 0, and the top-level
+testbench catches each, since the macro then loses its accesses. A gate
+enable held at 1 changes no function, and only the memory gate testbench
+catches it, with its other mutants of the gates (9.4).
 
 10 Compact Derivative
 =====================
