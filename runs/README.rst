@@ -355,6 +355,17 @@ area without the macros, in um2.
      - 45,126, 44,998, 46,259, 44,840
      - 6,722, 6,721, 6,845, 6,733
      - `r29`_
+   * - R30
+     - c16b4f8
+     - Testbench of release 1.6: 22 faulty copies each caught first by their own check, mutant draws of four RTLs, the speed grade's beam survivor caught
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `r30`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -385,3 +396,4 @@ area without the macros, in um2.
 .. _r27: r27_power_breakdown.rst
 .. _r28: r28_low_power.rst
 .. _r29: r29_release.rst
+.. _r30: r30_bench_closure.rst
