@@ -30,6 +30,7 @@ Release  Commit   Configurations shipped                         Release run  Ti
 1.3      7d2d811  Base, eco3, compact derivative (as in 1.2)     R24          3,185 s
 1.4      21f3422  Base, eco3, compact derivative, speed grade    R26          5,626 s
 1.5      965b1bd  Base, eco3, compact, speed grade, low power    R29          6,616 s
+1.6      167084c  Base, eco3, compact, speed grade, low power    R31          10,063 s
 =======  =======  =============================================  ===========  ========
 
 From release 1.1 each release run was one ``make signoff
@@ -151,6 +152,26 @@ The final DEF and GDS of the six configurations of release 1.4 equal those
 of R26 byte for byte, and those of the low-power revision equal R28's. CI
 passed on clean clones of 505f630 in 878 s and of 6f73d31 in 772 s, and the
 commits from 505f630 on change documents only.
+
+1.7 Release 1.6
+---------------
+
+Release 1.6 is commit 167084c. It ships the seven configurations of release
+1.5 with the same layouts and closes known gaps of the testbench (*vse_tile
+Specification*, sections 9.3 and 9.6, and R30). Every check added or changed
+is seen failing first on a faulty copy of the RTL, the beam order of both
+slots is held by cases that a wrong order changes, the speed grade's
+surviving beam mutant is caught by twin walks, and the 16-lane and four-state
+lists run on every configuration's RTL.
+
+Its release run was one ``make signoff SIGNOFF_FLAGS=--release`` of all seven
+configurations on a clean clone of 167084c with an empty ``HOME`` (R31,
+10,063 s). Every configuration gave SIGNOFF PASS with the release bars,
+with its figures compared with those recorded, and every project check
+passed, the faulty copies among them. The final DEF, GDS and netlist of every
+configuration equal R29's byte for byte. CI passed on a clean clone of
+c16b4f8 in 1,450 s with the release run beside it, and the commits after
+c16b4f8 change documents, records and the ``signoff`` target only.
 
 2 Known Limits
 ==============

@@ -366,6 +366,17 @@ area without the macros, in um2.
      - --
      - --
      - `r30`_
+   * - R31
+     - 167084c
+     - Release 1.6: one release run of all seven configurations passes with the new bench, every layout equal to R29's
+     - +92.3, +92.3, +84.8, +83.8, +52.9, +28.1, +61.6
+     - 0
+     - +8.0, +8.7, +6.0, +7.5
+     - 0
+     - 0
+     - 45,126, 44,998, 46,259, 44,840
+     - 6,722, 6,721, 6,845, 6,733
+     - `r31`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -397,3 +408,4 @@ area without the macros, in um2.
 .. _r28: r28_low_power.rst
 .. _r29: r29_release.rst
 .. _r30: r30_bench_closure.rst
+.. _r31: r31_release.rst
