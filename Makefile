@@ -445,7 +445,7 @@ signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 # database of the one before, then the derivative and the speed grade, and
 # the low-power revision, and the self-tests, the faulty copies and the
 # placement checks once
-REVISIONS := base eco1 eco2 eco3 compact fast low_power
+REVISIONS := base eco1 eco2 eco3 eco4 compact fast low_power
 
 signoff:
 	@failed=""; \

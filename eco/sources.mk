@@ -3,9 +3,10 @@
 # Patched sources, cases and benches of the late changes
 # ==============================================================================
 
-ECO_REVISIONS  := eco1 eco2 eco3
+ECO_REVISIONS  := eco1 eco2 eco3 eco4
 ECO_AREAS      := rtl model cases bench
 ECO_AREAS_eco3 := rtl bench
+ECO_AREAS_eco4 := rtl bench
 ECO_FROZEN     := $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*')) design.json
 ECO_SCRATCH    := build/eco_bench
 ECO_CASE_SKIP  := -x README.rst -x floorplan -x check_final -x check_handoff -x ports -x power_breakdown -x faults
@@ -55,6 +56,14 @@ $(call eco_stamp,eco3): $(call eco_stamp,eco2) $(call eco_patches,eco3)
 	$(call eco_apply,$(call eco_src,eco3),$(call eco_patches,eco3))
 	@touch $@
 
+$(call eco_stamp,eco4): $(call eco_stamp,eco3) $(call eco_patches,eco4)
+	rm -rf $(call eco_src,eco4)
+	mkdir -p $(call eco_src,eco4)
+	cp -r $(call eco_src,eco3)/. $(call eco_src,eco4)/
+	rm -rf $(call eco_src,eco4)/.applied $(call eco_src,eco4)/model/__pycache__
+	$(call eco_apply,$(call eco_src,eco4),$(call eco_patches,eco4))
+	@touch $@
+
 # The speed grade: a copy of eco3's sources and of the constraints, with its
 # own patches for the RTL, design.json and the functional constraints
 FAST_PATCHES := $(addprefix fast/,$(addsuffix .patch,rtl design constraints))
@@ -92,8 +101,9 @@ eco-sources: $(foreach revision,$(ECO_REVISIONS) fast low_power,$(call eco_stamp
 
 # Writes cases.patch of each revision from its model. Each revision's cases
 # are diffed against those of the revision below it, eco1 against the frozen
-# cases and eco2 against eco1's. Eco3 changes only the ID register, which
-# the model does not hold, so it takes eco2's model and cases as they are.
+# cases and eco2 against eco1's. Eco3 changes only the ID register and eco4
+# the ID and ERROR registers, which the model does not hold, so both take
+# eco2's model and cases as they are.
 ECO_CASES_WORK := $(ECO_SCRATCH)/cases_patch
 
 # $(1) revision, $(2) patches that give the old tree, $(3) model patch
@@ -178,6 +188,7 @@ eco-bench: $(foreach revision,$(ECO_REVISIONS),$(ECO_BENCH_BUILD)/$(revision)/ob
 	$(call eco_bench_run,eco1,$(ECO_BENCH_BUILD)/eco1/logs)
 	$(call eco_bench_run,eco2,$(ECO_BENCH_BUILD)/eco2/logs)
 	$(call eco_bench_run,eco3,$(ECO_BENCH_BUILD)/eco3/logs)
+	$(call eco_bench_run,eco4,$(ECO_BENCH_BUILD)/eco4/logs)
 
 # Eco3, the RTL of the shipped revision and of the derivative, at the core
 # period of the faster grade and at 1.0 ns, hclk at its own period
@@ -211,6 +222,8 @@ ci-eco: eco-cases-check
 	python3 $(call eco_src,eco1)/model/test_vse_model.py
 	python3 $(call eco_src,eco2)/model/test_vse_model.py
 	python3 $(call eco_src,eco3)/model/test_vse_model.py
+	python3 $(call eco_src,eco4)/model/test_vse_model.py
 	signoff run $(ECO_SIGNOFF_DIR)/vse_tile_eco1.toml --only design,bench --out $(ECO_CI_OUT)/signoff_eco1
 	signoff run $(ECO_SIGNOFF_DIR)/vse_tile_eco2.toml --only design,bench --out $(ECO_CI_OUT)/signoff_eco2
 	signoff run $(ECO_SIGNOFF_DIR)/vse_tile_eco3.toml --only design,bench --out $(ECO_CI_OUT)/signoff_eco3
+	signoff run $(ECO_SIGNOFF_DIR)/vse_tile_eco4.toml --only design,bench --out $(ECO_CI_OUT)/signoff_eco4

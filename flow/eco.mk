@@ -12,8 +12,9 @@
 # Every change
 # ------------------------------------------------------------------------------
 
-# eco1 starts from the base's final database, eco2 from eco1's and eco3 from
-# eco2's, each in a make call of its own. The base must be built first.
+# eco1 starts from the base's final database, eco2 from eco1's, eco3 from
+# eco2's and eco4 from eco3's, each in a make call of its own. The base must
+# be built first.
 ECO_TARGETS := backend eco-equiv handoff
 
 ifeq ($(REVISION),base)
@@ -22,11 +23,13 @@ eco:
 	$(MAKE) --no-print-directory REVISION=eco1 $(ECO_TARGETS)
 	$(MAKE) --no-print-directory REVISION=eco2 $(ECO_TARGETS)
 	$(MAKE) --no-print-directory REVISION=eco3 $(ECO_TARGETS)
+	$(MAKE) --no-print-directory REVISION=eco4 $(ECO_TARGETS)
 
 eco-equiv:
 	$(MAKE) --no-print-directory REVISION=eco1 eco-equiv
 	$(MAKE) --no-print-directory REVISION=eco2 eco-equiv
 	$(MAKE) --no-print-directory REVISION=eco3 eco-equiv
+	$(MAKE) --no-print-directory REVISION=eco4 eco-equiv
 
 else ifeq ($(REVISION),compact)
 
@@ -122,9 +125,10 @@ else
 ECO_START_eco1 := build/$(TOP)
 ECO_START_eco2 := build/$(TOP)_eco1
 ECO_START_eco3 := build/$(TOP)_eco2
+ECO_START_eco4 := build/$(TOP)_eco3
 ECO_START      := $(ECO_START_$(REVISION))
 ifeq ($(ECO_START),)
-$(error REVISION is base, eco1, eco2, eco3, compact, fast or low_power, not $(REVISION))
+$(error REVISION is base, eco1, eco2, eco3, eco4, compact, fast or low_power, not $(REVISION))
 endif
 
 ECO_EDIT     := eco/$(REVISION)/edit.tcl
