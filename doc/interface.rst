@@ -19,27 +19,32 @@ status register, which lives in the ``hclk`` domain.
 
 All buses are little-endian. Bit 0 of a field is its least significant bit.
 
-The tile is built in four revisions: the base revision and revisions eco1,
-eco2 and eco3. Eco1 changes only how the graph walk counts passing entries
+The tile is built in five revisions: the base revision and revisions eco1 to
+eco4. Eco1 changes only how the graph walk counts passing entries
 (*vse_tile Specification*, 4.4), and its ports, registers and formats are
 those of the base. Eco2 contains eco1 and adds a sticky fallback flag for each
 slot, which is read in STATUS and carried in every result beat. Eco3 is eco2
 with a version of its own in the ID register, so that software can tell
-whether the fallback flags exist. From release 1.1 the base and eco3 are
-shipped, and eco3 takes the place of eco2. The table below lists what differs
-among them.
+whether the fallback flags exist. Eco4 is eco3 with three flags in ERROR that
+tell which stream a read error hit, and ID version 4. From release 1.1 the
+base and eco3 are shipped, and eco3 takes the place of eco2. From release 1.7
+eco4 is shipped beside them. The table below lists what differs among them.
 
-=========  ==============================  ===================================  ==============
-Revision   Walk pass count                 Fallback flags                       ID, 32 lanes
-=========  ==============================  ===================================  ==============
-base       Every tested entry that passes  None, STATUS[4:3] and bit 53 read 0  0x0565_2001
-eco1       New entries only                None, STATUS[4:3] and bit 53 read 0  0x0565_2001
-eco2       New entries only                STATUS[4:3], result bit 53           0x0565_2001
-eco3       New entries only                STATUS[4:3], result bit 53           0x0565_2003
-compact    New entries only                STATUS[4:3], result bit 53           0x0565_2003
-=========  ==============================  ===================================  ==============
+=========  ==============================  ===================================  ==============  ==============
+Revision   Walk pass count                 Fallback flags                       Stream flags    ID, 32 lanes
+=========  ==============================  ===================================  ==============  ==============
+base       Every tested entry that passes  None, STATUS[4:3] and bit 53 read 0  None            0x0565_2001
+eco1       New entries only                None, STATUS[4:3] and bit 53 read 0  None            0x0565_2001
+eco2       New entries only                STATUS[4:3], result bit 53           None            0x0565_2001
+eco3       New entries only                STATUS[4:3], result bit 53           None            0x0565_2003
+eco4       New entries only                STATUS[4:3], result bit 53           ERROR[3:1]      0x0565_2004
+compact    New entries only                STATUS[4:3], result bit 53           None            0x0565_2003
+=========  ==============================  ===================================  ==============  ==============
 
-A driver reads the fallback flags only where ID.version is 3 or more.
+A driver reads the fallback flags only where ID.version is 3 or more, and
+ERROR bits 1 to 3 only where it is 4 or more. The compact derivative, the
+speed grade and the low-power revision keep eco3's function and read eco3's
+ID.
 
 From release 1.2 the compact derivative ``vse_tile_compact`` is shipped
 beside the base and eco3 (*vse_tile Specification*, 10). It is a smaller
@@ -281,8 +286,9 @@ Offset   Name                  Access  Reset       Domain
 0x28     FABRIC_STATUS         W1C     0           ``hclk``
 =======  ====================  ======  ==========  ======================================
 
-In eco2 and eco3 the fallback field of STATUS is write-1-to-clear, and the
-other STATUS bits stay read-only.
+In eco2 to eco4 the fallback field of STATUS is write-1-to-clear, and the
+other STATUS bits stay read-only. In eco4 ERROR bits 1 to 3 are
+write-1-to-clear as bit 0 is.
 
 6.2 Fields
 ----------
@@ -292,7 +298,7 @@ The fields are listed below.
 ====================  =======  ==============  ===============================================
 Register              Bits     Field           Meaning
 ====================  =======  ==============  ===============================================
-ID                    [7:0]    version         3 in eco3, 1 in base, eco1 and eco2
+ID                    [7:0]    version         4 in eco4, 3 in eco3, 1 in base, eco1 and eco2
 ID                    [15:8]   lanes           Distance lanes, 32 or 16
 ID                    [31:16]  device          0x0565
 CTRL                  [0]      enable          The intake accepts headers only while set
@@ -304,6 +310,12 @@ STATUS                [4:3]    fallback        Flags of slot 0 (bit 3) and slot 
                                                eco2 and eco3, write 1 to clear (6.4), 0 in base
                                                and eco1
 ERROR                 [0]      axi             A read beat returned an error response
+ERROR                 [1]      load            Eco4: an error response on a bitmap load beat (ARID 0),
+                                               write 1 to clear (6.5), 0 in the other revisions
+ERROR                 [2]      slot0           Eco4: the same on a list or vector beat of slot 0
+                                               (ARID 2 or 4)
+ERROR                 [3]      slot1           Eco4: the same on a list or vector beat of slot 1
+                                               (ARID 3 or 5)
 BRUTE_THRESHOLD       [15:0]   threshold       A query whose count is below this runs as a brute scan
 MIN_PASS              [5:0]    min_pass        A list with fewer passing entries is expanded two hops
 ADJ_BASE              [31:6]   base            Byte address of node 0's list
@@ -313,8 +325,9 @@ QUERY_COUNT           [15:0]   count           Frames sent since reset, wraps
 FABRIC_STATUS         [0]      core_reset      The core was in reset since this bit was cleared
 ====================  =======  ==============  ===============================================
 
-The ID reads 0x0565_2003 in eco3 with 32 lanes and 0x0565_1003 with 16. The
-other revisions read 0x0565_2001 and 0x0565_1001.
+The ID reads 0x0565_2004 in eco4 with 32 lanes and 0x0565_1004 with 16,
+0x0565_2003 and 0x0565_1003 in eco3. The other revisions read 0x0565_2001
+and 0x0565_1001.
 
 6.3 Access Timing
 -----------------
@@ -345,6 +358,23 @@ the flag of the frame's slot (4). The core and power-on resets clear both
 flags, and the fabric reset leaves them as they are (8). When a clear and a
 set of the same flag fall in one ``clk`` cycle, the set wins.
 
+6.5 Stream Flags
+----------------
+
+Eco4 has one sticky flag in the ``clk`` domain for each kind of read stream:
+the bitmap load (ERROR bit 1, ARID 0), slot 0 (bit 2, ARID 2 and 4) and
+slot 1 (bit 3, ARID 3 and 5). A read beat whose ``axi_rresp`` is not OKAY
+sets the flag of its ARID in the same ``clk`` cycle in which it sets
+ERROR.axi, so a read of ERROR never shows a flag newly set without bit 0.
+A beat of ARID 1, 6 or 7, which is never issued, would set ERROR.axi alone.
+A write to ERROR with 1 in bit 1, 2 or 3 clears that flag only, and a write
+during the core reset gets the ERROR response and clears nothing. The core
+and power-on resets clear the flags, and the fabric reset leaves them as they
+are (8). When a clear and a set of the same flag fall in one ``clk`` cycle,
+the set wins. A driver that finds ERROR.axi set can reload the bitmaps only
+where bit 1 is set, and discard the results of a slot only where its flag is
+set.
+
 7 Ordering Where Requests Meet
 ==============================
 
@@ -364,8 +394,8 @@ Scan: both slots' brute passes            Rows alternate between the slots that 
 Query store write against lane read       The intake's write wins. The lanes hold ``axi_rready``
                                           low for that cycle.
 Both slots finish together                Slot 0's frame goes first. Frames never interleave.
-AHB write racing a status update          ERROR.axi: a new error in the cycle of a write-1-to-clear
-                                          stays set. QUERY_COUNT and STATUS bits [2:0]: writes are
+AHB write racing a status update          ERROR.axi and, in eco4, ERROR bits 1 to 3: a new error
+                                          in the cycle of a write-1-to-clear stays set. QUERY_COUNT and STATUS bits [2:0]: writes are
                                           ignored.
 STATUS clear racing a brute decision      Eco2: a brute decision of the slot in the cycle of the
                                           clear leaves the flag set. A clear one cycle later
@@ -393,7 +423,7 @@ Both slots' requests at the AR channel    Fixed order: load, lists, vectors, slo
 ``por_n`` is asserted only together with the reset of the network-on-chip
 router that serves the AXI port. It resets the whole tile, and it alone resets
 the AXI read address register, the burst tracking and the bridge handshake. In
-eco2 and eco3 it clears both fallback flags.
+eco2 to eco4 it clears both fallback flags, and in eco4 the stream flags.
 
 8.2 Core Reset Alone
 --------------------
@@ -417,7 +447,8 @@ AXI read data              ``axi_rready`` high. Every beat of every burst that w
                            the reset, or accepted during it, is taken and discarded before any
                            new request is issued.
 AHB bridge                 The core half acknowledges each access with the error bit set.
-Fallback flags (eco2/3)    Cleared.
+Fallback flags (eco2-4)    Cleared.
+Stream flags (eco4)        Cleared.
 FABRIC_STATUS.core_reset   Set.
 =========================  =======================================================================
 
@@ -435,7 +466,8 @@ AHB slave                  Returns to idle. ``ahb_hreadyout`` is low until the r
 Bridge request             A request already raised to the core keeps its address and data until
                            its acknowledge has fallen. Its outcome is not reported.
 Core registers             Keep their values.
-Fallback flags (eco2/3)    Keep their values.
+Fallback flags (eco2-4)    Keep their values.
+Stream flags (eco4)        Keep their values.
 FABRIC_STATUS              Cleared.
 =========================  =======================================================================
 

@@ -219,3 +219,34 @@ $(REPORTS)/eco_masks.txt: $(STAMPS)/eco_masks.sha
 	cat $@
 
 endif
+
+ifneq ($(filter eco4,$(REVISION)),)
+
+# ------------------------------------------------------------------------------
+# Endpoints of the change
+# ------------------------------------------------------------------------------
+
+# Setup and hold at both corners into the registers that eco4 adds or feeds,
+# on its own final database, and those that it feeds on eco3's, where the new
+# registers are spares on their tie nets
+ECO_FED_eco4       := u_ahb.u_regs.error_axi* u_ahb.u_bridge.acknowledge_rdata?0?* \
+                      u_ahb.u_bridge.acknowledge_rdata?1?* u_ahb.u_bridge.acknowledge_rdata?2?* \
+                      u_ahb.u_bridge.acknowledge_rdata?3?*
+ECO_ENDPOINTS_eco4 := u_axi.axi_error_kind?0?* u_axi.axi_error_kind?1?* u_axi.axi_error_kind?2?* \
+                      u_ahb.u_regs.error_kind?0?* u_ahb.u_regs.error_kind?1?* u_ahb.u_regs.error_kind?2?* \
+                      $(ECO_FED_eco4)
+PATHS_COMMAND = PATHS_REPORT=$(abspath $(2)) FINAL_ODB=$(1)/final.odb FINAL_SPEF=$(1)/final.spef \
+                ECO_ENDPOINTS="$(3)" $(call pnr_command,flow/eco_paths.tcl)
+
+.PHONY: eco-paths
+
+eco-paths: $(REPORTS)/eco_paths.txt $(REPORTS)/eco_paths_start.txt
+	@cat $^
+
+$(REPORTS)/eco_paths.txt: $(BUILD)/final.odb flow/eco_paths.tcl
+	$(call run,eco_paths,$(call PATHS_COMMAND,$(BUILD),$@,$(ECO_ENDPOINTS_eco4)))
+
+$(REPORTS)/eco_paths_start.txt: $(ECO_START)/final.odb flow/eco_paths.tcl
+	$(call run,eco_paths_start,$(call PATHS_COMMAND,$(ECO_START),$@,$(ECO_FED_eco4)))
+
+endif
