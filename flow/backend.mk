@@ -333,6 +333,7 @@ handoff: handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco1 handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco2 handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco3 handoff-revision
+	$(MAKE) --no-print-directory REVISION=eco4 handoff-revision
 	$(MAKE) --no-print-directory REVISION=compact handoff-revision
 	$(MAKE) --no-print-directory REVISION=fast handoff-revision
 	$(MAKE) --no-print-directory REVISION=low_power handoff-revision
