@@ -189,12 +189,11 @@ outside the tile. The pin shapes and positions are given in the abstract view.
 8 Hand-off Views
 ================
 
-Four revisions are built from one netlist freeze, and the derivative from
+Five revisions are built from one netlist freeze, and the derivative from
 eco3's RTL. From release 1.2 the base, eco3 and the derivative are shipped,
-from release 1.4 the speed grade too, and from release 1.5 the low-power
-revision.
-Eco1 and eco2 are the steps between the base and eco3 and stay buildable with
-their views. The table below gives what each carries.
+from release 1.4 the speed grade too, from release 1.5 the low-power revision
+and from release 1.7 eco4. Eco1 and eco2 are the steps between the base and
+eco3 and stay buildable with their views. The table below gives what each carries.
 
 ==========  ==================================================================  ==========================
 Revision    Content                                                             Views in
@@ -204,6 +203,8 @@ eco1        The walk's pass count counts only passing entries not yet visited   
 eco2        Eco1 and a sticky fallback flag per slot, in STATUS[4:3] and        ``build/vse_tile_eco2/handoff``
             result bit 53
 eco3        Eco2 with ID version 3, a metal-only change                         ``build/vse_tile_eco3/handoff``
+eco4        Eco3 with the stream flags in ERROR[3:1] and ID version 4, a        ``build/vse_tile_eco4/handoff``
+            placed-cell change
 compact     Eco3's function on the compact outline of section 9                 ``build/vse_tile_compact/handoff``
 fast        Eco3's function at 1.2 GHz on the base's outline and pins           ``build/vse_tile_fast/handoff``
 low_power   Eco3's function with the macro clocks gated, on the base's outline  ``build/vse_tile_low_power/handoff``
@@ -214,10 +215,21 @@ Eco1 and eco2 are ECOs on the routed database of the base. They keep the
 base's outline, pins, macro places and clock tree, so that an abstract, a pin
 plan or a clock budget taken from the base serves every revision. Eco3 keeps
 every cell and the fill of eco2, and changes only wires and vias on M2 to M5
-and V1 to V4. The functional changes are given in *vse_tile Interface*,
-section 1, and *vse_tile Specification*, section 4.6.
+and V1 to V4. Eco4 is an ECO on eco3's routed database that adds 17 cells
+beside the read port, the registers and the bridge and moves none, so it
+keeps eco3's outline, pins, macro places, clock tree and scan chains. The
+functional changes are given in *vse_tile Interface*, section 1, and
+*vse_tile Specification*, section 4.6.
 
-``make handoff`` builds the views of all four revisions, of the derivative,
+A driver must read ID before it uses ERROR bits 1 to 3. They exist only where
+ID.version is 4 or more, and read 0 in every other revision and in the
+derivative, the speed grade and the low-power revision. Where they exist, a
+driver that finds ERROR.axi set reloads the bitmaps only if bit 1 is set and
+discards the results of a slot only if that slot's flag is set, and clears
+each flag that it has handled by writing 1 to it (*vse_tile Interface*,
+6.5).
+
+``make handoff`` builds the views of all five revisions, of the derivative,
 of the speed grade and of the low-power revision, each in its own folder, and
 ``scripts/check_handoff.py`` checks in each that every view is there and that
 the abstract leaves every reserved M7 track free. Each folder holds the views

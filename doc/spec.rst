@@ -267,8 +267,9 @@ vector fetches into the candidate queue.
 4.6 Revisions
 -------------
 
-The tile is built in four revisions. From release 1.1 the base and eco3 are
-shipped, and eco1 and eco2 stay buildable with their views. The table below
+The tile is built in five revisions. From release 1.1 the base and eco3 are
+shipped, from release 1.7 eco4 too, and eco1 and eco2 stay buildable with
+their views. The table below
 gives what each one contains and what its ID register reads with 32 lanes.
 
 =========  ============================================================  ===========
@@ -279,6 +280,8 @@ eco1       The base with the pass count of 4.4 taken over new entries    0x0565_
            only
 eco2       Eco1 with a sticky fallback flag for each slot                0x0565_2001
 eco3       Eco2 with ID version 3                                        0x0565_2003
+eco4       Eco3 with a sticky flag in ERROR for each read stream, and    0x0565_2004
+           ID version 4
 =========  ============================================================  ===========
 
 In eco2 the decision of 4.2 also sets the slot's fallback flag when the query
@@ -288,6 +291,15 @@ are given in *vse_tile Interface*, sections 4, 6.4 and 8. The flag does not
 change the search, so eco2 returns the same nodes and distances as eco1.
 Eco3 behaves exactly as eco2 but for the version field of ID, so that a driver
 can tell whether the flags exist (*vse_tile Interface*, 6.2).
+
+In eco4 a read beat with an error response also sets the flag of its stream
+in ERROR: the bitmap load, slot 0 or slot 1, in the cycle in which it sets
+ERROR.axi. The flags are cleared as ERROR.axi is, and their resets and races
+are given in *vse_tile Interface*, sections 6.5, 7 and 8. They do not change
+the search, and ID version 4 tells a driver that they exist. The compact
+derivative, the speed grade and the low-power revision keep eco3's function
+and ID. Eco4 is a placed-cell change on eco3's routed database, since the
+spare cells left after eco3 cannot hold it (R32).
 
 Each late revision is built from the frozen sources with its patches applied
 in a copy of its own, and its testbench reads that copy's cases (9.3).
