@@ -131,14 +131,16 @@ tb-poppy: $(TB_BUILD)/poppy/files.f $(TB_CASES)
 # design.json, at its own core period with hclk at 2.5 ns. The file lists
 # come from the same design.json through design_list of eco/sources.mk,
 # which recipes may use, since they are expanded after every file is read.
-# Each target has its own folder, so that all six can run under make -j.
+# Each target has its own folder, so that all eight can run under make -j.
 TB_REVISION_BUILD   := $(TB_BUILD)/revisions
 TB_PERIOD_eco3      := 1
+TB_PERIOD_eco4      := 1
 TB_PERIOD_fast      := $(TB_FAST_NS)
 TB_PERIOD_low_power := 1
 
-.PHONY: tb-lanes16-eco3 tb-lanes16-fast tb-lanes16-low-power tb-lanes16-revisions \
-        tb-four-state-eco3 tb-four-state-fast tb-four-state-low-power tb-four-state-revisions
+.PHONY: tb-lanes16-eco3 tb-lanes16-eco4 tb-lanes16-fast tb-lanes16-low-power tb-lanes16-revisions \
+        tb-four-state-eco3 tb-four-state-eco4 tb-four-state-fast tb-four-state-low-power \
+        tb-four-state-revisions
 
 # $(1) revision, $(2) Python list of design.json
 tb_revision_files = $(call design_list,build/vse_tile_$(1)/src/design.json,$(2))
@@ -197,13 +199,16 @@ $(TB_REVISION_BUILD)/%/lanes16/obj/V$(TB_TOP): $(TB_REVISION_BUILD)/%/lanes16/rt
 tb-lanes16-eco3: $(TB_REVISION_BUILD)/eco3/lanes16/obj/V$(TB_TOP)
 	$(call tb_revision_run_all,$<,eco3,$(TB_REVISION_BUILD)/eco3/lanes16/logs,+lanes=16)
 
+tb-lanes16-eco4: $(TB_REVISION_BUILD)/eco4/lanes16/obj/V$(TB_TOP)
+	$(call tb_revision_run_all,$<,eco4,$(TB_REVISION_BUILD)/eco4/lanes16/logs,+lanes=16)
+
 tb-lanes16-fast: $(TB_REVISION_BUILD)/fast/lanes16/obj/V$(TB_TOP)
 	$(call tb_revision_run_all,$<,fast,$(TB_REVISION_BUILD)/fast/lanes16/logs,+lanes=16)
 
 tb-lanes16-low-power: $(TB_REVISION_BUILD)/low_power/lanes16/obj/V$(TB_TOP)
 	$(call tb_revision_run_all,$<,low_power,$(TB_REVISION_BUILD)/low_power/lanes16/logs,+lanes=16)
 
-tb-lanes16-revisions: tb-lanes16-eco3 tb-lanes16-fast tb-lanes16-low-power
+tb-lanes16-revisions: tb-lanes16-eco3 tb-lanes16-eco4 tb-lanes16-fast tb-lanes16-low-power
 
 # The revision's kit models, bench and RTL, in the order of the Verilator build
 $(TB_REVISION_BUILD)/%/poppy/files.f: build/vse_tile_%/src/.applied
@@ -218,13 +223,16 @@ tb_four_state = $(POPPY) sim $(POPPY_FLAGS) --cache $(TB_REVISION_BUILD)/$(1)/po
 tb-four-state-eco3: $(TB_REVISION_BUILD)/eco3/poppy/files.f
 	$(call tb_revision_run_all,$(call tb_four_state,eco3),eco3,$(TB_REVISION_BUILD)/eco3/poppy/logs)
 
+tb-four-state-eco4: $(TB_REVISION_BUILD)/eco4/poppy/files.f
+	$(call tb_revision_run_all,$(call tb_four_state,eco4),eco4,$(TB_REVISION_BUILD)/eco4/poppy/logs)
+
 tb-four-state-fast: $(TB_REVISION_BUILD)/fast/poppy/files.f
 	$(call tb_revision_run_all,$(call tb_four_state,fast),fast,$(TB_REVISION_BUILD)/fast/poppy/logs)
 
 tb-four-state-low-power: $(TB_REVISION_BUILD)/low_power/poppy/files.f
 	$(call tb_revision_run_all,$(call tb_four_state,low_power),low_power,$(TB_REVISION_BUILD)/low_power/poppy/logs)
 
-tb-four-state-revisions: tb-four-state-eco3 tb-four-state-fast tb-four-state-low-power
+tb-four-state-revisions: tb-four-state-eco3 tb-four-state-eco4 tb-four-state-fast tb-four-state-low-power
 
 # ------------------------------------------------------------------------------
 # Reference model and cases
