@@ -822,13 +822,19 @@ Run                     Content                                                 
 ``+test=id_version``    Eco3: ID read after each power-on reset, during and after a
                         core reset alone, around a fabric reset that cuts one read, and
                         back to back during traffic
+``+test=error_flags``   Eco4: error beats on each of the five streams alone and two
+                        in one run with ERROR polled, each bit cleared alone, a clear
+                        of each flag in the cycle of a new error of its stream, each
+                        reset alone in mid-traffic with the flags set, and ERROR
+                        writes during the core reset
 ======================  ================================================================  ================
 
 The whole list is also run on a second build with ``LANES`` = 16 (DR-8), by
 ``make tb-lanes16`` outside sign-off, which adds ``+lanes=16``, and in the
 four-state simulator (``make tb-poppy``). ``make tb-lanes16-revisions`` and
-``make tb-four-state-revisions`` do the same with the lists of eco3, the speed
-grade at 0.833 ns and the low-power revision, each on its own RTL and bench.
+``make tb-four-state-revisions`` do the same with the lists of eco3, eco4, the
+speed grade at 0.833 ns and the low-power revision, each on its own RTL and
+bench.
 ``make tb-speed`` runs the whole list of the base at a ``clk`` period of
 0.833 ns and of 1.0 ns, both with ``hclk`` at 2.5 ns, and ``make eco3-speed``
 runs eco3's list in the same way. CI runs the 0.833 ns half of each (``make
@@ -841,7 +847,15 @@ runs ``walk_visited`` after ``fallback`` in one run (``+test=fallback
 +then=walk_visited``), because the sign-off command takes at most twelve runs.
 Eco3 runs them as eco2 does, and ``id_version`` ahead of ``registers`` in one
 run (``+test=id_version +then=registers``), with the ID checks of the other
-runs expecting version 3. In the late changes every run also names the folder
+runs expecting version 3. Eco4 runs them as eco3 does, with version 4, and
+``error_flags`` after ``races`` in one run (``+test=races
++then=error_flags``). In every eco4 run a monitor checks each ERROR read
+against the error beats seen on the read channel, the ERROR writes and the
+resets: a flag newly set without bit 0, bit 0 newly set without the flag of
+its beat's stream, a bit set with no error beat of its stream, a bit still
+clear 4 cycles after its beat, and any of bits 31 to 4 set all fail. Beats
+in the first 8 cycles after a core reset are not judged, since the
+Interface leaves open whether a stale beat then sets ERROR. In the late changes every run also names the folder
 of that revision's cases with ``+cases=``. From eco2 on, the testbench checks
 bit 53 of every beat and the STATUS flags of every run against the flags it
 derives from the model's brute decisions, the STATUS writes seen on the bus
@@ -937,6 +951,30 @@ Faulty copy               Revision     Run                    First failing chec
 ``bridge_idle_base``      Base         registers              Back-to-back read, at 1.0 ns only
 ``bridge_idle_fast``      Speed grade  id_version, registers  Back-to-back read, at 1.0 ns only
 ========================  ===========  =====================  =============================================
+
+The checks of eco4 were seen failing first on the faulty copies of eco4's RTL
+below, each in the run ``races`` then ``error_flags`` but for the ID copy,
+at 1.0 ns (R33).
+
+==============================  =====================================================  ==============================
+Faulty copy                     Fault                                                  First failing check
+==============================  =====================================================  ==============================
+``eco4_slot_flags_swapped``     Slot flags swapped                                     Bit set with no beat of its
+                                                                                       stream
+``eco4_flag_clear_wins``        Clear wins over a new error of the flag's stream       Flag cleared in the race
+``eco4_flag_late``              Flags set a cycle after ERROR.axi                      Flags of the beat missing
+``eco4_load_flag_arid1``        Load flag decoded from ARID 1                          Flags of the beat missing
+``eco4_fabric_clears``          Fabric reset clears the flags                          Bit clear after its beat
+``eco4_clear_shifted``          Each flag cleared by the write bit below its own       Bit set with no beat of its
+                                                                                       stream
+``eco4_core_reset_keeps``       Core reset leaves the flags                            Bit set with no beat of its
+                                                                                       stream
+``eco4_axi_without_slot1``      Slot 1 errors leave ERROR.axi clear                    Flag newly set without bit 0
+``eco4_load_beat_sets_axi``     Every load beat sets ERROR.axi                         Bit 0 set with no error beat
+``eco4_high_bits``              ERROR.axi also read in bit 4                           Bits 31 to 4 set
+``eco4_write_in_reset``         Access answered OKAY in the core reset                 Write during the core reset
+``eco4_id_version3``            ID version 3 (run ``id_version``, ``registers``)       ID version
+==============================  =====================================================  ==============================
 
 The races run ends with a bitmap load request that meets the end of a frame.
 Slot 0's frame is held on the result link until the request enters the bridge,
