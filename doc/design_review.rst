@@ -21,7 +21,11 @@ final layout, the kit's Liberty and small trial runs, and raised R5-1 to
 R5-3. The sixth was of the top-level testbench, from this specification, the
 Interface and the bench, before the cases of release 1.6 were written. It
 showed each finding with a faulty copy of the RTL that passed all eleven runs
-of the base, and raised R6-1 to R6-3.
+of the base, and raised R6-1 to R6-3. The seventh was of eco4's plan
+(R32), by a reviewer with no part in it, from the Interface, the plan, the
+edits of eco3 and eco4 and their netlists, looking first for terms of the
+wrong cycle, reset and scan cases, races with ERROR.axi and spares not where
+the plan puts them. It raised R7-1 to R7-4.
 Section numbers in the table refer to *vse_tile Specification* (Spec) and
 *vse_tile Interface* (Interface). Runs are the testbench runs of Spec 9.3, and
 checks are those of the sign-off command or of Spec 9.4.
@@ -499,6 +503,41 @@ The table below lists every finding with its resolution.
        to 6 are still compared only at 0, and the wrap is not reached.
      - ``+test=link``, fails first on ``count_four_bits`` at 0.833 and
        1.0 ns and on eco3 (passes, R30)
+   * - R7-1
+     - Interface 4 and 6.2 still gave the fallback flags of STATUS[4:3] and
+       result bit 53 to eco2 and eco3 alone, where 1, 6.1 and 8 give them to
+       eco4 too.
+     - low
+     - Interface 4 and 6.2 say eco2 to eco4.
+     - ``+test=fallback`` on eco4 (passes, R33)
+   * - R7-2
+     - The stage added 17 cells, not the 13 of the plan: three buffers that
+       the routed repair put on the 125 um nets of the streams, and a hold
+       buffer at ``u_filter.any_q[1][4]``, eco3's worst hold endpoint at the
+       fast corner, which read 9.98 ps after extraction against the 10 ps
+       repair margin.
+     - low
+     - R33 lists all 17 and the endpoint's hold on eco3 and eco4.
+     - ``make REVISION=eco4 eco-paths`` with that endpoint, and the goals of
+       the sign-off, 23 added with the renamed flops against 250 (R33)
+   * - R7-3
+     - The edit checked the error beat term ``_41553_`` against ``r_valid``
+       and ``r_resp`` only. Its core reset input, the only term that clears
+       the streams' flops, which have no reset, lies behind three repeaters,
+       deeper than the fan-in search.
+     - medium
+     - The edit checks that input is a true copy of ``core_running``, as
+       eco3's edit checks the ID select.
+     - The edit's own guard, and the proof of the final netlist against
+       eco4's RTL (``make REVISION=eco4 eco-equiv``, R33)
+   * - R7-4
+     - The plan left the AND4 of the ERROR select out of its count, and gave
+       distances tighter than the DEF shows: 7 um from the flags to
+       ``error_axi`` and 29 um from the streams' flops to the read port, and
+       47 um from the read data gate of bit 1 to its register.
+     - low
+     - R32 gives the DEF's distances and counts the AND4.
+     - None needed, a document change
 
 The fifth review also worked a visited bank's read and write in one cycle
 with forwarding, a reset in mid-query on ``rst_n`` and on ``por_n``, a gate
@@ -512,3 +551,9 @@ only where the specification leaves the outcome open, and is otherwise
 compared with the flags that the testbench derives. It did not reach the no
 wait state response of FABRIC_STATUS, nor STATUS and QUERY_COUNT writes that
 race an update.
+
+The seventh review also evaluated the flags' next state over all inputs and
+the read data of ERROR and ID bits 0 to 3 over random inputs, against eco3's
+netlist and the Interface, in and out of the core reset, and found no fault.
+It did not look at an error beat in the cycle before or after ``rst_n``
+changes, which no run reaches either (Release Notes, 2.1).

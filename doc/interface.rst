@@ -202,7 +202,7 @@ Bits          Field       Meaning
 [47:40]       tag         The query's tag
 [51:48]       rank        0 to 15
 [52]          slot        Slot that ran the query
-[53]          fallback    Fallback flag of the slot in eco2 and eco3, 0 in base and eco1
+[53]          fallback    Fallback flag of the slot in eco2 to eco4, 0 in base and eco1
 [54]          empty       1 when the beam holds fewer entries than rank + 1
 [63:55]       reserved    0
 ============  ==========  ======================================================
@@ -211,7 +211,7 @@ An empty beat carries distance 0 and ID 0. Frames never interleave. When both
 slots finish in the same cycle, slot 0's frame is sent first. A slot is free
 for a new query in the cycle after its last beat has been accepted.
 
-In eco2 and eco3 each beat carries the fallback flag of the frame's slot
+In eco2 to eco4 each beat carries the fallback flag of the frame's slot
 (6.4) as it stands when the beat is loaded into the result output register. The flag is
 set when the query starts as a brute scan, and the slot stays busy until its
 last beat, so every beat of a brute scan's frame carries 1. A walked query's
@@ -307,7 +307,7 @@ STATUS                [0]      load_busy       A load is pending or running
 STATUS                [1]      slot0_busy      Slot 0 holds a query
 STATUS                [2]      slot1_busy      Slot 1 holds a query
 STATUS                [4:3]    fallback        Flags of slot 0 (bit 3) and slot 1 (bit 4) in
-                                               eco2 and eco3, write 1 to clear (6.4), 0 in base
+                                               eco2 to eco4, write 1 to clear (6.4), 0 in base
                                                and eco1
 ERROR                 [0]      axi             A read beat returned an error response
 ERROR                 [1]      load            Eco4: an error response on a bitmap load beat (ARID 0),

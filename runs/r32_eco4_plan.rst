@@ -66,7 +66,9 @@ The table below gives the spare cells left in each group after eco1 to eco3,
 and what the change needs in the form that eco2's fallback flags took: for
 each flag a clear NOR2, a keep NOR2, an OA21 next state with the core
 running term, and an inverter and an AO21 for the read data, besides the
-stream terms, the ERROR select and the ID bits.
+stream terms, the ERROR select and the ID bits. The ERROR select is one AND
+of four terms, which no spare is, so it is added in any mapping and is not
+in the table.
 
 =============================  ======  ======  ======  ======  ======  ======  ======  ======
 Group (place, um)              NAND2   NOR2    INV     AO21    OA21    XOR2    BUF     SDFH
@@ -96,12 +98,12 @@ The edit (``eco/eco4/edit.tcl``) uses the spares that fit and adds the rest
 beside the registers:
 
 * Walker group: ``spare_u_walker_20`` to ``_22`` become
-  ``u_axi.axi_error_kind[0]`` to ``[2]``, 23 um from the read port's
-  registers. ``spare_u_walker_0`` (NAND2) and ``_4`` (NOR2) build the load
+  ``u_axi.axi_error_kind[0]`` to ``[2]``, 29 um (Manhattan, from the DEF)
+  from the read port's registers. ``spare_u_walker_0`` (NAND2) and ``_4`` (NOR2) build the load
   stream, ``_12`` (AO21 with its third input on the tie net) the vector ID of
   slot 0, ``_15`` and ``_14`` (OA21) the slot streams.
 * Result group: ``spare_u_result_21`` to ``_23`` become
-  ``u_ahb.u_regs.error_kind[0]`` to ``[2]``, 3 um from ``error_axi``.
+  ``u_ahb.u_regs.error_kind[0]`` to ``[2]``, 7 um from ``error_axi``.
   ``spare_u_result_1`` (NAND2) gives the ERROR write, ``_7`` (NOR2) the clear
   of bit 1, ``_9`` to ``_11`` (INV) the streams and ``_14`` and ``_15``
   (OA21) two flags' next state.
@@ -112,7 +114,9 @@ beside the registers:
   drivers and legalized with every other cell locked.
 
 The flops keep their places, clock leaves and scan chains. The route from
-the walker group to the result group is 125 um, on three nets.
+the walker group to the result group is 125 um, on three nets, and the read
+data gate of bit 1 stands 47 um from its register. The stage's routed repair
+added four more cells (R33).
 
 5 Timing Budget
 ===============
