@@ -10,7 +10,7 @@ vse_tile Release Notes
 ``vse_tile`` is the filtered vector search engine tile of a vector-database
 search accelerator, implemented flat in ASAP7 at 1.0 GHz. It is released as a
 set of configurations that are signed off together: the base, the late changes
-eco1 to eco3, the compact derivative ``vse_tile_compact``, the speed grade
+eco1 to eco4, the compact derivative ``vse_tile_compact``, the speed grade
 ``vse_tile_fast`` and the low-power revision ``vse_tile_low_power``. The run
 records named here are listed in *vse_tile Runs*.
 
@@ -186,7 +186,7 @@ The limits below apply to every configuration.
 
 * The SRAM macros have typical-only timing views, so the figures on paths
   into them and the power of the macros are estimates.
-* The edits of eco2 and eco3 find their synthesis nets by name, and they stop
+* The edits of eco2 to eco4 find their synthesis nets by name, and they stop
   with an error if the base is ever synthesized again.
 * The mask self-test runs in CI and not in ``make signoff``.
 * The first-cycle checks after each reset were seen failing on faulty copies
@@ -293,14 +293,44 @@ The limits below apply to the low-power revision alone.
   Liberty only, and on the duties of eco3's workload. The chip's budget at
   full load takes the standard cells at their workload figure.
 
+2.6 Eco4
+--------
+
+The limits below apply to eco4 alone.
+
+* Eco4 is a placed-cell change of 17 added cells, and not the metal-only
+  change that was asked for, because the spare cells left after eco3 cannot
+  hold the flags' next state and read data in any mapping tried (R32). No
+  exhaustive search over mappings was made.
+* The three flops that register each error beat's stream have no reset. The
+  error term holds the core reset, so they are flushed in its first cycle,
+  and the four-state reset check and the sign-off's gate-level runs from
+  random starts pass.
+* No run sends an error beat in the cycle before or after ``rst_n`` changes,
+  and the ERROR monitor of the testbench leaves beats in the first 8 cycles
+  after a core reset unjudged, since *vse_tile Interface*, 5.1 leaves open
+  whether a stale beat then sets ERROR.
+* A write to ERROR during the core reset is shown to clear nothing only as
+  the absence of a late effect, because the core reset clears the flags
+  itself.
+* ARID 1, 6 and 7 are never issued, so the outcome of an error beat with
+  those IDs (ERROR.axi alone) is not tested.
+* The four-state reset check runs on eco4's RTL, and its netlist is checked
+  by the scan shift through all 16 chains and by the sign-off's gate-level
+  runs, not in four states.
+* Coverage of eco4 is 99.007% of lines and 97.222% of branches, just above
+  the 99.0% and 97.2% goals. None of the unreached lines or branches is in
+  the RTL of the change.
+
 3 Sign-off of the Configurations
 ================================
 
 3.1 Base and Late Changes
 -------------------------
 
-The base and the three late changes were each signed off on a clean clone, in
-both modes of the sign-off command, as listed below.
+The base and the four late changes were each signed off in both modes of the
+sign-off command, the first four on a clean clone and eco4 on the working
+copy named in R33, as listed below.
 
 =============  ===============================  =======  ====
 Configuration  Sign-off configuration           Commit   Run
@@ -335,7 +365,7 @@ stage or needs a reason from a report, a review or a failing test.
 
 The late changes are patches in ``eco/`` that make applies to copies of the
 sources, and scripted stages on the routed database (``flow/eco.tcl`` with
-``eco/eco1/edit.tcl`` to ``eco/eco3/edit.tcl``). Eco1 moves two gate inputs
+``eco/eco1/edit.tcl`` to ``eco/eco4/edit.tcl``). Eco1 moves two gate inputs
 and needed two hold cells. Eco2 uses three spare scan flops and 20 spare gates
 beside the AHB and result logic, and adds a buffer and a hold cell. Eco3 is a
 metal-only change on eco2 that gives the ID register version 3 with one spare
@@ -344,6 +374,14 @@ every cell and the fill of eco2, reroutes four nets and changes the masks of
 M2 to M5 and V1 to V4. From release 1.1 the base and eco3 are shipped. The
 hand-off views of each revision are listed in *vse_tile Integration Notes*,
 section 8.
+
+Eco4 gives ERROR a flag for each read stream and the ID version 4. It takes
+six spare scan flops and eleven spare gates of all three groups, moves
+eco3's spare XOR from ID bit 1 to bit 0 and adds a second, and adds 13 gates
+beside the registers and the bridge, since the spares left cannot hold the
+flags (R32). The stage's routed repair added three buffers on the 125 um
+nets from the walker group to the flags and one hold buffer. No cell moved.
+From release 1.7 eco4 is shipped beside the base and eco3.
 
 3.3 Compact Derivative
 ----------------------

@@ -228,8 +228,9 @@ ifneq ($(filter eco4,$(REVISION)),)
 
 # Setup and hold at both corners into the registers that eco4 adds or feeds,
 # on its own final database, and those that it feeds on eco3's, where the new
-# registers are spares on their tie nets
-ECO_FED_eco4       := u_ahb.u_regs.error_axi* u_ahb.u_bridge.acknowledge_rdata?0?* \
+# registers are spares on their tie nets. u_filter.any_q[1][4] is eco3's worst
+# hold endpoint at the fast corner, which the stage's repair buffers.
+ECO_FED_eco4       := u_filter.any_q?1??4?* u_ahb.u_regs.error_axi* u_ahb.u_bridge.acknowledge_rdata?0?* \
                       u_ahb.u_bridge.acknowledge_rdata?1?* u_ahb.u_bridge.acknowledge_rdata?2?* \
                       u_ahb.u_bridge.acknowledge_rdata?3?*
 ECO_ENDPOINTS_eco4 := u_axi.axi_error_kind?0?* u_axi.axi_error_kind?1?* u_axi.axi_error_kind?2?* \

@@ -377,6 +377,28 @@ area without the macros, in um2.
      - 45,126, 44,998, 46,259, 44,840
      - 6,722, 6,721, 6,845, 6,733
      - `r31`_
+   * - R32
+     - e47df4f
+     - Eco4's plan: terms of eco3's netlist by net signature, spare count that rules out a metal-only change, endpoint slack
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `r32`_
+   * - R33
+     - 4218e9e
+     - Eco4 as a placed-cell change on eco3: 17 cells added, proved equal to its RTL, whole sign-off passes
+     - +83.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 45,143
+     - 6,724
+     - `r33`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -409,3 +431,5 @@ area without the macros, in um2.
 .. _r29: r29_release.rst
 .. _r30: r30_bench_closure.rst
 .. _r31: r31_release.rst
+.. _r32: r32_eco4_plan.rst
+.. _r33: r33_eco4.rst

@@ -10,7 +10,7 @@ R29 Release 1.5
 Release 1.5 adds the low-power revision ``vse_tile_low_power`` (Spec 12, R28)
 to the layouts of release 1.4. The release run was one call of
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 965b1bd
-in ``/work``, with an empty build folder and an empty ``HOME``. It builds the
+with an empty build folder and an empty ``HOME``. It builds the
 base, eco1, eco2, eco3, the derivative, the speed grade and the low-power
 revision in order from RTL to GDS with their hand-off views, runs each
 configuration's sign-off with the release bars and its project checks, the
@@ -19,7 +19,7 @@ then the self-tests and the floorplan and size checks. It ran from 06:59 to
 08:49 on 2026-12-24, 6,616 s in all, with ``THREADS`` at 8 and nothing else
 running. Memory was not sampled.
 
-A first release run started at 06:37 on a clone outside ``/work``, where the
+A first release run started at 06:37 on a clone in another folder, where the
 sign-off command found no locked files to compare, and gave its ``lock``
 check as not applicable. It was stopped during eco1, and the run above
 replaced it.

@@ -9,7 +9,7 @@ R31 Release 1.6
 
 Release 1.6 closes known gaps of the testbench and changes no RTL, flow
 script or layout (R30). The release run was one call of ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of commit 167084c in ``/work``,
+SIGNOFF_FLAGS=--release`` on a clean clone of commit 167084c,
 with an empty build folder and an empty ``HOME``, from 14:52 on 2026-12-24
 to 17:39, 10,063 s in all, with ``THREADS`` at 8. It built the seven configurations in order from RTL to GDS with
 their hand-off views, ran each configuration's sign-off with the release bars

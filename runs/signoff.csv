@@ -103,6 +103,27 @@ vse_tile_eco3,synth_cells,38182
 vse_tile_eco3,timed_endpoints,41551
 vse_tile_eco3,walk_cycles_per_distance,13.1382
 vse_tile_eco3,wire_length_um,560552
+vse_tile_eco4,bench_lanes,32
+vse_tile_eco4,bench_stream_cycles,2428
+vse_tile_eco4,bench_stream_distances,605
+vse_tile_eco4,bench_walk_cycles,4467
+vse_tile_eco4,bench_walk_distances,340
+vse_tile_eco4,cell_area_um2,6723.71
+vse_tile_eco4,core_area_um2,54520.9
+vse_tile_eco4,die_area_um2,56612.7
+vse_tile_eco4,eco_cells,23
+vse_tile_eco4,excepted_endpoints,728
+vse_tile_eco4,exceptions,18
+vse_tile_eco4,hold_slack_ns,0.008024
+vse_tile_eco4,max_delays_ns,13.5
+vse_tile_eco4,period_ns,1
+vse_tile_eco4,power_mw,141.567
+vse_tile_eco4,setup_slack_ns,0.083807
+vse_tile_eco4,stream_efficiency,1.00331
+vse_tile_eco4,synth_cells,38376
+vse_tile_eco4,timed_endpoints,41563
+vse_tile_eco4,walk_cycles_per_distance,13.1382
+vse_tile_eco4,wire_length_um,561452
 vse_tile_fast,bench_lanes,32
 vse_tile_fast,bench_stream_cycles,2428
 vse_tile_fast,bench_stream_distances,605

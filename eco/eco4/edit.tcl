@@ -60,6 +60,14 @@ proc expect_inputs {net registers} {
     }
 }
 expect_inputs $id_low_zero {{u_axi.r_id[0]$_DFFE_PP_} {u_axi.r_id[1]$_DFFE_PP_}}
+
+# The error beat's core reset term lies behind repeaters, deeper than the
+# fan-in search, and is the only term that clears the streams' flops
+set running_copies [copies_of $core_running]
+set running_input  [[net_of [driver_of $error_beat] C] getName]
+if {![dict exists $running_copies $running_input] || [dict get $running_copies $running_input]} {
+    error "eco: [$error_beat getName] does not take a true copy of [$core_running getName]"
+}
 expect_inputs $index_low {{u_ahb.u_bridge.held_index[2]$_DFF_P_} {u_ahb.u_bridge.held_index[3]$_DFF_P_}}
 
 # Registers read through their outputs, in the polarity given
