@@ -1134,7 +1134,8 @@ self-test run with the other unit testbenches. The three run side by side
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
 On the testbench of release 1.6 the base and eco3 keep two survivors, and
-neither can be caught by a test written from this specification (R30). The
+neither can be caught by a test written from this specification (R30). Eco4's
+draw on its own RTL and bench keeps the same two, and catches the others (R33). The
 table below gives them.
 
 =========================================  ==============================================
