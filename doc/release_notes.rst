@@ -31,6 +31,8 @@ Release  Commit   Configurations shipped                         Release run  Ti
 1.4      21f3422  Base, eco3, compact derivative, speed grade    R26          5,626 s
 1.5      965b1bd  Base, eco3, compact, speed grade, low power    R29          6,616 s
 1.6      167084c  Base, eco3, compact, speed grade, low power    R31          10,063 s
+1.7      f5dcee4  Base, eco3, eco4, compact, speed grade, low     R34          15,762 s
+                  power
 =======  =======  =============================================  ===========  ========
 
 From release 1.1 each release run was one ``make signoff
@@ -172,6 +174,26 @@ passed, the faulty copies among them. The final DEF, GDS and netlist of every
 configuration equal R29's byte for byte. CI passed on a clean clone of
 c16b4f8 in 1,450 s with the release run beside it, and the commits after
 c16b4f8 change documents, records and the ``signoff`` target only.
+
+1.8 Release 1.7
+---------------
+
+Release 1.7 is commit f5dcee4. It adds eco4, which gives ERROR a
+write-1-to-clear flag for the bitmap load and for each slot's reads and the
+ID version 4 (*vse_tile Interface*, 6.5), to the seven configurations of
+release 1.6, whose layouts it keeps. Eco4 is a placed-cell change of 17 cells
+on eco3's routed database, because the spare cells left after eco3 cannot
+hold it (R32). Its final netlist is proved equal to its patched RTL, and its
+whole sign-off passed with every project check (R33).
+
+Its release run was one ``make signoff SIGNOFF_FLAGS=--release`` of all eight
+configurations on a clean clone of f5dcee4 with an empty ``HOME`` (R34,
+15,762 s). Every configuration gave SIGNOFF PASS with the release bars, with
+its figures compared with those recorded, and every project check passed,
+the faulty copies among them. The final DEF, GDS and netlist of the seven
+configurations of release 1.6 equal R31's byte for byte, and eco4's equal
+R33's. CI passed on a clean clone of f5dcee4 in 2,237 s with the release run
+beside it. The commits after f5dcee4 change documents and records only.
 
 2 Known Limits
 ==============

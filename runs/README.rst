@@ -399,6 +399,17 @@ area without the macros, in um2.
      - 45,143
      - 6,724
      - `r33`_
+   * - R34
+     - f5dcee4
+     - Release 1.7: one release run of all eight configurations passes, the seven of 1.6 equal to R31's
+     - +92.3, +92.3, +84.8, +83.8, +83.8, +52.9, +28.1, +61.6
+     - 0
+     - +8.0, +8.7, +6.0, +7.5
+     - 0
+     - 0
+     - 45,126, 45,143, 44,998, 46,259, 44,840
+     - 6,722, 6,724, 6,721, 6,845, 6,733
+     - `r34`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -433,3 +444,4 @@ area without the macros, in um2.
 .. _r31: r31_release.rst
 .. _r32: r32_eco4_plan.rst
 .. _r33: r33_eco4.rst
+.. _r34: r34_release.rst
