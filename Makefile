@@ -358,7 +358,7 @@ ci-derived: eco-sources
 .PHONY: ci-bench
 
 ci-bench: eco-sources
-	$(MAKE) --no-print-directory -j 4 --output-sync=target TB_THREADS=2 FAULT_THREADS=2 \
+	$(MAKE) --no-print-directory -j 6 --output-sync=target TB_THREADS=2 FAULT_THREADS=2 \
 	    faults tb-lanes16 tb-poppy tb-lanes16-revisions tb-four-state-revisions xcheck-low-power-selftest
 
 ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \

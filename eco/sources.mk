@@ -223,7 +223,9 @@ ci-eco: eco-cases-check
 	python3 $(call eco_src,eco2)/model/test_vse_model.py
 	python3 $(call eco_src,eco3)/model/test_vse_model.py
 	python3 $(call eco_src,eco4)/model/test_vse_model.py
-	signoff run $(ECO_SIGNOFF_DIR)/vse_tile_eco1.toml --only design,bench --out $(ECO_CI_OUT)/signoff_eco1
-	signoff run $(ECO_SIGNOFF_DIR)/vse_tile_eco2.toml --only design,bench --out $(ECO_CI_OUT)/signoff_eco2
-	signoff run $(ECO_SIGNOFF_DIR)/vse_tile_eco3.toml --only design,bench --out $(ECO_CI_OUT)/signoff_eco3
-	signoff run $(ECO_SIGNOFF_DIR)/vse_tile_eco4.toml --only design,bench --out $(ECO_CI_OUT)/signoff_eco4
+	$(MAKE) --no-print-directory -j 4 --output-sync=target $(addprefix ci-eco-bench-,$(ECO_REVISIONS))
+
+# The design and bench checks of each late change, side by side, each in its
+# own output folder
+ci-eco-bench-%:
+	signoff run $(ECO_SIGNOFF_DIR)/vse_tile_$*.toml --only design,bench --out $(ECO_CI_OUT)/signoff_$*
