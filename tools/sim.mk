@@ -409,6 +409,23 @@ beam_passed = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep 
 
 beam_milliseconds = $$(( ($$(date +%s%N) - $(1)) / 1000000 ))
 
+# $(1) mutants folder, $(2) mutant, $(3) its subshell: writes the subshell's
+# report to NAME.line and 'caught' or 'missed' to NAME.verdict, both removed
+# first so that no earlier run's verdict stands
+mutant_verdict = mkdir -p $(1) && rm -f $(1)/$(2).line $(1)/$(2).verdict && \
+                 if $(3) > $(1)/$(2).line 2>&1; then echo caught; else echo missed; fi > $(1)/$(2).verdict
+
+# $(1) self-test, $(2) mutants folder, $(3) mutants: prints each report line
+# and fails unless every verdict reads 'caught'; a missing verdict counts as
+# not caught
+mutant_summary = failed=0; \
+                 for mutant in $(3); do \
+                     cat $(2)/$$mutant.line 2>/dev/null || echo "$$mutant: no report"; \
+                     [ "$$(cat $(2)/$$mutant.verdict 2>/dev/null)" = caught ] || failed=$$((failed + 1)); \
+                 done; \
+                 echo "$(1): $$failed of $(words $(3)) mutants not caught, logs in $(2)"; \
+                 test $$failed -eq 0
+
 $(BEAM_BUILD)/good/obj/Vvse_beam_tb: $(BEAM_STAMP) $(BEAM_TB)
 	@rm -rf $(BEAM_BUILD)/good
 	@start=$$(date +%s%N); \
@@ -471,11 +488,16 @@ beam_mutant = ( folder=$(BEAM_BUILD)/mutants/$(1); start=$$(date +%s%N); \
                 printf '%-16s line %-4s caught %6d ms  %s\n' $(1) "$$(head -n 1 $$folder/mutant.diff | cut -dc -f1)" \
                     $(call beam_milliseconds,$$start) "$$(grep -m 1 -o 'cycle [0-9]*, .*' $$folder/run.log)" )
 
-beam-test-selftest: beam-test
-	@failed=0; \
-	$(foreach mutant,$(BEAM_MUTANTS),$(call beam_mutant,$(mutant)) || failed=$$((failed + 1));) \
-	echo "beam-test-selftest: $$failed of $(words $(BEAM_MUTANTS)) mutants not caught, logs in $(BEAM_BUILD)/mutants"; \
-	test $$failed -eq 0
+# Each mutant is a target of its own, so that make -j builds and runs them
+# side by side; the self-test prints their lines in list order.
+BEAM_MUTANT_GOALS := $(addprefix beam-mutant-,$(BEAM_MUTANTS))
+.PHONY: $(BEAM_MUTANT_GOALS)
+
+$(BEAM_MUTANT_GOALS): beam-mutant-%: beam-test
+	@$(call mutant_verdict,$(BEAM_BUILD)/mutants,$*,$(call beam_mutant,$*))
+
+beam-test-selftest: $(BEAM_MUTANT_GOALS)
+	@$(call mutant_summary,beam-test-selftest,$(BEAM_BUILD)/mutants,$(BEAM_MUTANTS))
 
 # ------------------------------------------------------------------------------
 # Beam testbench in Poppy, four-state
@@ -597,11 +619,16 @@ bridge_mutant = ( folder=$(BRIDGE_BUILD)/mutants/$(1); start=$$(date +%s%N); \
                       "$$(grep -m 1 -o 'hclk cycle [0-9]*: .*' $$folder/run_$(firstword $(BRIDGE_PERIODS_PS)).log)"; \
                   test $$missed -eq 0 )
 
-bridge-test-selftest: bridge-test
-	@failed=0; \
-	$(foreach mutant,$(BRIDGE_MUTANTS),$(call bridge_mutant,$(mutant)) || failed=$$((failed + 1));) \
-	echo "bridge-test-selftest: $$failed of $(words $(BRIDGE_MUTANTS)) mutants not caught, logs in $(BRIDGE_BUILD)/mutants"; \
-	test $$failed -eq 0
+# Each mutant is a target of its own, so that make -j builds and runs them
+# side by side; the self-test prints their lines in list order.
+BRIDGE_MUTANT_GOALS := $(addprefix bridge-mutant-,$(BRIDGE_MUTANTS))
+.PHONY: $(BRIDGE_MUTANT_GOALS)
+
+$(BRIDGE_MUTANT_GOALS): bridge-mutant-%: bridge-test
+	@$(call mutant_verdict,$(BRIDGE_BUILD)/mutants,$*,$(call bridge_mutant,$*))
+
+bridge-test-selftest: $(BRIDGE_MUTANT_GOALS)
+	@$(call mutant_summary,bridge-test-selftest,$(BRIDGE_BUILD)/mutants,$(BRIDGE_MUTANTS))
 
 # ------------------------------------------------------------------------------
 # Bridge testbench in Poppy, four-state
@@ -754,11 +781,16 @@ mem_gate_mutant = ( folder=$(MEM_GATE_BUILD)/mutants/$(1); start=$$(date +%s%N);
                             echo "$(1): fails without the shift phase too (log $$folder/run_no_shift.log)"; exit 1; fi; \
                         echo "$(1): passes without the shift phase";) )
 
-mem-gate-test-selftest: mem-gate-test
-	@failed=0; \
-	$(foreach mutant,$(MEM_GATE_MUTANTS),$(call mem_gate_mutant,$(mutant)) || failed=$$((failed + 1));) \
-	echo "mem-gate-test-selftest: $$failed of $(words $(MEM_GATE_MUTANTS)) mutants not caught, logs in $(MEM_GATE_BUILD)/mutants"; \
-	test $$failed -eq 0
+# Each mutant is a target of its own, so that make -j builds and runs them
+# side by side; the self-test prints their lines in list order.
+MEM_GATE_MUTANT_GOALS := $(addprefix mem-gate-mutant-,$(MEM_GATE_MUTANTS))
+.PHONY: $(MEM_GATE_MUTANT_GOALS)
+
+$(MEM_GATE_MUTANT_GOALS): mem-gate-mutant-%: mem-gate-test
+	@$(call mutant_verdict,$(MEM_GATE_BUILD)/mutants,$*,$(call mem_gate_mutant,$*))
+
+mem-gate-test-selftest: $(MEM_GATE_MUTANT_GOALS)
+	@$(call mutant_summary,mem-gate-test-selftest,$(MEM_GATE_BUILD)/mutants,$(MEM_GATE_MUTANTS))
 
 # ------------------------------------------------------------------------------
 # Memory gate testbench in Poppy, four-state
