@@ -348,25 +348,50 @@ ci-low-power:
 	$(MAKE) --no-print-directory low-power-bench
 
 # The derivative, the speed grade, the low-power revision and the bench
-# closure run side by side, each in its own folder, once the source copies
-# are made, to keep CI within 20 minutes
-ci-derived: eco-sources
+# closure side by side, each in its own folder, once the source copies and
+# shared benches are made
+ci-derived: ci-shared
 	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-compact ci-fast ci-low-power ci-bench
+
+# The revisions read the source copies and shared benches; the speed grade
+# and the low-power revision take their pins from the base's floorplan and
+# compare them with the base's power grid stage
+ci-compact ci-fast ci-low-power: ci-shared
+ci-fast ci-low-power: ci-flow
 
 # The faulty copies and the lists of the revisions beyond the base, side by
 # side, each build on two threads
-.PHONY: ci-bench
+.PHONY: ci-bench ci-shared
 
-ci-bench: eco-sources
+ci-bench: ci-shared
 	$(MAKE) --no-print-directory -j 6 --output-sync=target TB_THREADS=2 FAULT_THREADS=2 \
 	    faults tb-lanes16 tb-poppy tb-lanes16-revisions tb-four-state-revisions xcheck-low-power-selftest
 
-ci: ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
-    beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
-    tb-speed-fast eco3-speed-fast tb-id-selftest \
-    mem-gate-test-selftest mem-gate-test-four-state power-breakdown-selftest \
-    check-final-selftest check-handoff-selftest check-ports-selftest mask-diff-selftest bump-sweep-selftest \
-    ci-eco ci-derived
+# What more than one check of CI reads, made before the checks start so that
+# no two of them build the same file: the source copies of the revisions and
+# the benches that both a list and the faulty copies run
+CI_SHARED := $(TB_BUILD)/verilator/V$(TB_TOP) \
+             $(foreach revision,eco3 eco4 fast,$(ECO_BENCH_BUILD)/$(revision)/obj/V$(TB_TOP))
+
+ci-shared:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory -j 4 TB_THREADS=3 $(CI_SHARED)
+
+# Every check of CI. Once the shared files are made the checks run side by
+# side, each in its own folders: the flows at their own thread counts, the
+# unit benches' mutants each as a target of its own, to keep CI within 20
+# minutes on a clean clone
+CI_JOBS   := 10
+CI_CHECKS := ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
+             beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
+             tb-speed-fast eco3-speed-fast tb-id-selftest \
+             mem-gate-test-selftest mem-gate-test-four-state power-breakdown-selftest \
+             check-final-selftest check-handoff-selftest check-ports-selftest mask-diff-selftest bump-sweep-selftest \
+             ci-eco ci-compact ci-fast ci-low-power ci-bench
+
+ci:
+	$(MAKE) --no-print-directory ci-shared
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse TB_THREADS=2 $(CI_CHECKS)
 
 # ------------------------------------------------------------------------------
 # Sign-off

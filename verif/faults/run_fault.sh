@@ -109,4 +109,8 @@ for run in "${runs[@]}"; do
     fi
 done | tee "$out/result.txt"
 
+# The objects of the faulty copy are removed, its binary kept: 34 copies
+# would otherwise hold about 6 GB of build files
+find "$out/obj" -type f ! -name Vvse_tile_tb -delete
+
 ! grep -q "^fault $name: " "$out/result.txt"
