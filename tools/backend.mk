@@ -18,6 +18,10 @@ export HOLD_OPTIONS := -hold_missed_only
 # $(1) scratch folder.
 scan_shift_simulator = poppy sim --threads $(THREADS) --cache $(1)/cache --top scan_shift_tb
 
+# Four-state simulation of the reset bench on a netlist, given its files.
+# $(1) scratch folder.
+xcheck_netlist_simulator = poppy sim --threads $(THREADS) --cache $(1)/cache --top vse_reset_xcheck_tb
+
 # Repair on extracted parasitics after the detailed route, which routes its
 # own changes and takes back a round that leaves violations. Without
 # -hold_missed_only its hold step put 1,159 buffers on 12 failing ends. A
