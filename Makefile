@@ -459,7 +459,7 @@ check-floorplan-low_power:
 signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in scan-shift-selftest check-final check-handoff $(DERIVATIVE_CHECKS); do \
+	for check in scan-shift-selftest check-final check-handoff xcheck-netlist $(DERIVATIVE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory xcheck TB_RTL="$(RTL_FILES)" TB_BUILD=$(BUILD)/tb || failed="$$failed xcheck"; \
@@ -478,7 +478,7 @@ signoff:
 	    $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || failed="$$failed $$revision"; \
 	done; \
 	for check in check-final-selftest check-handoff-selftest check-ports-selftest xcheck-selftest \
-	             xcheck-low-power-selftest faults; do \
+	             xcheck-netlist-selftest xcheck-low-power-selftest faults; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	python3 scripts/check_floorplan.py || failed="$$failed check_floorplan"; \

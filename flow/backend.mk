@@ -297,6 +297,28 @@ scan-shift-selftest: $(BUILD)/final.v $(CHAIN_REPORT)
 	$(call run,scan_shift_selftest,$(SCAN_SHIFT_COMMAND) --break-chain 7)
 
 # ------------------------------------------------------------------------------
+# Four-state reset check on the final netlist
+# ------------------------------------------------------------------------------
+
+# The reset bench of 'make xcheck' on the final netlist, with the kit's cell
+# models and no register's start value known
+XCHECK_NETLIST_WORK    = $(BUILD)/xcheck_netlist
+XCHECK_NETLIST_COMMAND = python3 scripts/xcheck_netlist.py --netlist $(BUILD)/final.v \
+                         --work $(1) --simulator '$(call xcheck_netlist_simulator,$(1))'
+
+# The register of query_ready, whose held copy must make the check fail
+XCHECK_NETLIST_HELD := \u_intake.query_ready$$_DFF_P_
+
+.PHONY: xcheck-netlist xcheck-netlist-selftest
+
+xcheck-netlist: $(BUILD)/final.v
+	$(call run,xcheck_netlist,$(call XCHECK_NETLIST_COMMAND,$(XCHECK_NETLIST_WORK)))
+
+xcheck-netlist-selftest: $(BUILD)/final.v
+	$(call run,xcheck_netlist_selftest,$(call XCHECK_NETLIST_COMMAND,$(XCHECK_NETLIST_WORK)_selftest) \
+	    --hold-register '$(XCHECK_NETLIST_HELD)')
+
+# ------------------------------------------------------------------------------
 # Whole back end
 # ------------------------------------------------------------------------------
 
