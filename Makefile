@@ -367,20 +367,18 @@ ci-bench: ci-shared
 	$(MAKE) --no-print-directory -j 6 --output-sync=target TB_THREADS=2 FAULT_THREADS=2 \
 	    faults tb-lanes16 tb-poppy tb-lanes16-revisions tb-four-state-revisions xcheck-low-power-selftest
 
-# What more than one check of CI reads, made before the checks start so that
-# no two of them build the same file: the source copies of the revisions and
-# the benches that both a list and the faulty copies run
+# What more than one check of CI reads: the source copies of the revisions
+# and the benches that both a list and the faulty copies run. The checks that
+# call make again name them as prerequisites, so that they are made once, in
+# this make, before any of those checks starts.
 CI_SHARED := $(TB_BUILD)/verilator/V$(TB_TOP) \
              $(foreach revision,eco3 eco4 fast,$(ECO_BENCH_BUILD)/$(revision)/obj/V$(TB_TOP))
 
-ci-shared:
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory -j 4 TB_THREADS=3 $(CI_SHARED)
+ci-shared: eco-sources $(CI_SHARED)
 
-# Every check of CI. Once the shared files are made the checks run side by
-# side, each in its own folders: the flows at their own thread counts, the
-# unit benches' mutants each as a target of its own, to keep CI within 20
-# minutes on a clean clone
+# Every check of CI, side by side, each in its own folders: the flows at their
+# own thread counts, the unit benches' mutants each as a target of its own, to
+# keep CI within 20 minutes on a clean clone
 CI_JOBS   := 10
 CI_CHECKS := ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
              beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
@@ -390,7 +388,6 @@ CI_CHECKS := ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-sel
              ci-eco ci-compact ci-fast ci-low-power ci-bench
 
 ci:
-	$(MAKE) --no-print-directory ci-shared
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse TB_THREADS=2 $(CI_CHECKS)
 
 # ------------------------------------------------------------------------------
