@@ -193,10 +193,18 @@ its figures compared with those recorded, and every project check passed,
 the faulty copies among them. The final DEF, GDS and netlist of the seven
 configurations of release 1.6 equal R31's byte for byte, and eco4's equal
 R33's. CI passed on a clean clone of f5dcee4 in 2,237 s with the release run
-beside it. Alone on the machine, CI on a clean clone of b78f595, which runs
-the late changes' bench checks side by side, passed in 1,521 s, over the
-20 minutes that CI must keep to (2.6). The commits after f5dcee4 change
-documents, records and the CI targets only.
+beside it, and in 1,521 s alone on b78f595, over the 20 minutes that CI must
+keep to.
+
+The commits after f5dcee4 change documents, records and the CI targets, and
+add one project check to ``make signoff``; the RTL, constraints, flow and
+layouts are those of release 1.7 (R35). CI runs every check side by side in
+one ``make -j 10`` and passed on a clean clone of 677c379 with an empty
+``HOME`` in 676 s. The four-state reset check now also runs on each
+configuration's final netlist (``make xcheck-netlist``, *vse_tile
+Specification*, 9.4) and passed on all eight, rebuilt from the committed
+files equal to R34's byte for byte; its self-test fails the check on a copy
+of the base's netlist whose ``query_ready`` register holds its own output.
 
 2 Known Limits
 ==============
@@ -340,12 +348,6 @@ The limits below apply to eco4 alone.
   itself.
 * ARID 1, 6 and 7 are never issued, so the outcome of an error beat with
   those IDs (ERROR.axi alone) is not tested.
-* The four-state reset check runs on eco4's RTL, and its netlist is checked
-  by the scan shift through all 16 chains and by the sign-off's gate-level
-  runs, not in four states.
-* CI with eco4's bench, lists and faulty copies takes 1,521 s alone on the
-  machine (b78f595), over the 20-minute bound. Most of it is the serial part
-  ahead of the derived flows, which was not split further.
 * Coverage of eco4 is 99.007% of lines and 97.222% of branches, just above
   the 99.0% and 97.2% goals. None of the unreached lines or branches is in
   the RTL of the change.

@@ -1039,8 +1039,14 @@ The checks below cover what the sign-off command does not measure.
   and cell each on their own layer (``scripts/mask_diff.py --selftest``).
 * Each late change's patches apply to the frozen sources, its model writes its
   cases again, and its testbench passes (``make ci-eco``).
-* The scan shift simulation, the four-state reset check and ``check_final``
-  also run on each late change's netlist and layout.
+* The scan shift simulation and ``check_final`` also run on each late
+  change's netlist and layout, and the four-state reset check on its RTL.
+* The four-state reset check also runs on the final netlist of every
+  configuration, with the kit's cell models made zero-delay, the macro and
+  clock gate models, and no register's start value known (``make
+  xcheck-netlist``). Its self-test feeds the register of ``query_ready`` its
+  own output in a copy of the base's netlist and must see the check fail
+  (``make xcheck-netlist-selftest``).
 * The derivative of 10 runs the same checks on its own netlist and layout,
   with the floorplan check held to its 52% (``check_floorplan.py --targets
   compact``). Its final netlist is proved equal to eco3's patched RTL, and its
@@ -1126,8 +1132,12 @@ equivalence proofs, its placed pins against the base's power grid stage, its fee
 its testbench at 0.833 ns (``make ci-fast``). The low-power revision runs the
 same way with its proof against eco3's RTL and eco3's testbench at 1.0 ns
 (``make ci-low-power``), and the memory gate testbench and the breakdown's
-self-test run with the other unit testbenches. The three run side by side
-(``make ci-derived``).
+self-test run with the other unit testbenches. Every one of these checks runs
+side by side with the others in one ``make -j 10``, each in its own folders:
+the source copies of the revisions and the benches that more than one check
+runs are prerequisites made once in that make, and each mutant of a unit
+testbench is a target of its own. The four-state reset check of a final
+netlist (9.4) needs a routed layout and runs in ``make signoff``, not in CI.
 
 9.6 Mutants
 -----------

@@ -410,6 +410,17 @@ area without the macros, in um2.
      - 45,126, 45,143, 44,998, 46,259, 44,840
      - 6,722, 6,724, 6,721, 6,845, 6,733
      - `r34`_
+   * - R35
+     - 677c379
+     - CI at -j 10 passes in 676 s on a clean clone; the four-state reset check passes on all eight final netlists, equal to R34's
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `r35`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -445,3 +456,4 @@ area without the macros, in um2.
 .. _r32: r32_eco4_plan.rst
 .. _r33: r33_eco4.rst
 .. _r34: r34_release.rst
+.. _r35: r35_ci_xcheck_netlist.rst
