@@ -67,8 +67,9 @@ and what the change needs in the form that eco2's fallback flags took: for
 each flag a clear NOR2, a keep NOR2, an OA21 next state with the core
 running term, and an inverter and an AO21 for the read data, besides the
 stream terms, the ERROR select and the ID bits. The ERROR select is one AND
-of four terms, which no spare is, so it is added in any mapping and is not
-in the table.
+of four terms, which no spare is. Built from spares it would take two NAND2
+and one NOR2 more, which would deepen the NOR2 shortfall below, so it is
+added as one AND4 and is not in the table.
 
 =============================  ======  ======  ======  ======  ======  ======  ======  ======
 Group (place, um)              NAND2   NOR2    INV     AO21    OA21    XOR2    BUF     SDFH
