@@ -307,7 +307,7 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out $(CI_BUILD)/signoff_early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(CI_BUILD)/signoff_bench
+	$(CI_NICE) signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(CI_BUILD)/signoff_bench
 
 mask-diff-selftest:
 	python3 scripts/mask_diff.py --selftest
@@ -355,16 +355,17 @@ ci-derived: ci-shared
 
 # The revisions read the source copies and shared benches; the speed grade
 # and the low-power revision take their pins from the base's floorplan and
-# compare them with the base's power grid stage
+# compare them with the base's power grid stage, so they start once that
+# stage is made and need not wait for the rest of the base's flow
 ci-compact ci-fast ci-low-power: ci-shared
-ci-fast ci-low-power: ci-flow
+ci-fast ci-low-power: build/$(TOP)/3_pdn.def
 
 # The faulty copies and the lists of the revisions beyond the base, side by
 # side, each build on two threads
 .PHONY: ci-bench ci-shared
 
 ci-bench: ci-shared
-	$(MAKE) --no-print-directory -j 6 --output-sync=target TB_THREADS=2 FAULT_THREADS=2 \
+	$(CI_NICE) $(MAKE) --no-print-directory -j 8 --output-sync=target TB_THREADS=2 FAULT_THREADS=2 \
 	    faults tb-lanes16 tb-poppy tb-lanes16-revisions tb-four-state-revisions xcheck-low-power-selftest
 
 # What more than one check of CI reads: the source copies of the revisions
@@ -376,14 +377,26 @@ CI_SHARED := $(TB_BUILD)/verilator/V$(TB_TOP) \
 
 ci-shared: eco-sources $(CI_SHARED)
 
+# The unit testbenches, with each mutant a target of its own
+.PHONY: ci-units
+
+ci-units:
+	$(CI_NICE) $(MAKE) --no-print-directory -j 8 --output-sync=target TB_THREADS=1 \
+	    beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
+	    mem-gate-test-selftest mem-gate-test-four-state
+
+# The checks off CI's longest chain, which runs through the base's flow to
+# its power grid stage and then through the speed grade's and the low-power
+# revision's flows and early sign-off, run at a lower priority: the chain
+# keeps its cores, and they fill the rest
+CI_NICE := nice -n 10
+
 # Every check of CI, side by side, each in its own folders: the flows at their
-# own thread counts, the unit benches' mutants each as a target of its own, to
-# keep CI within 20 minutes on a clean clone
+# own thread counts, the bench checks below them in priority, to keep CI
+# within 20 minutes on a clean clone
 CI_JOBS   := 10
 CI_CHECKS := ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
-             beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
-             tb-speed-fast eco3-speed-fast tb-id-selftest \
-             mem-gate-test-selftest mem-gate-test-four-state power-breakdown-selftest \
+             ci-units tb-speed-fast eco3-speed-fast tb-id-selftest power-breakdown-selftest \
              check-final-selftest check-handoff-selftest check-ports-selftest mask-diff-selftest bump-sweep-selftest \
              ci-eco ci-compact ci-fast ci-low-power ci-bench
 

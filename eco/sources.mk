@@ -223,7 +223,7 @@ ci-eco: eco-cases-check
 	python3 $(call eco_src,eco2)/model/test_vse_model.py
 	python3 $(call eco_src,eco3)/model/test_vse_model.py
 	python3 $(call eco_src,eco4)/model/test_vse_model.py
-	$(MAKE) --no-print-directory -j 4 --output-sync=target $(addprefix ci-eco-bench-,$(ECO_REVISIONS))
+	$(CI_NICE) $(MAKE) --no-print-directory -j 4 --output-sync=target $(addprefix ci-eco-bench-,$(ECO_REVISIONS))
 
 # The design and bench checks of each late change, side by side, each in its
 # own output folder

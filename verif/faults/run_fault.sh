@@ -65,8 +65,10 @@ for file in "${rtl_names[@]}"; do
     rtl_files+=("$out/src/rtl/$(basename "$file")")
 done
 
+# Compiled without optimization, which takes a fifth less CPU time; most
+# faulty runs stop at their first failing check
 "$verilator" --binary --timing -j "$threads" -Wno-fatal --top-module vse_tile_tb \
-    -Mdir "$out/obj" "$source"/tb/models/*.sv "${bench_files[@]}" "${rtl_files[@]}" > "$out/build.log" 2>&1 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir "$out/obj" "$source"/tb/models/*.sv "${bench_files[@]}" "${rtl_files[@]}" > "$out/build.log" 2>&1 \
     || { tail -n 20 "$out/build.log"; die "the faulty copy does not build"; }
 
 # ------------------------------------------------------------------------------
