@@ -199,8 +199,8 @@ keep to.
 The commits after f5dcee4 change documents, records and the CI targets, and
 add one project check to ``make signoff``; the RTL, constraints, flow and
 layouts are those of release 1.7 (R35). CI runs every check side by side in
-one ``make -j 10`` and passed on a clean clone of 677c379 with an empty
-``HOME`` in 676 s. The four-state reset check now also runs on each
+one ``make -j 10``, the bench checks at a lower priority than the flows, and
+passed on a clean clone of d7e20bb with an empty ``HOME`` in 602 s. The four-state reset check now also runs on each
 configuration's final netlist (``make xcheck-netlist``, *vse_tile
 Specification*, 9.4) and passed on all eight, rebuilt from the committed
 files equal to R34's byte for byte; its self-test fails the check on a copy

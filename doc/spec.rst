@@ -1136,7 +1136,10 @@ self-test run with the other unit testbenches. Every one of these checks runs
 side by side with the others in one ``make -j 10``, each in its own folders:
 the source copies of the revisions and the benches that more than one check
 runs are prerequisites made once in that make, and each mutant of a unit
-testbench is a target of its own. The four-state reset check of a final
+testbench is a target of its own. The speed grade's and the low-power
+revision's flows start once the base's power grid stage is made, and the
+bench checks run at a lower priority than the flows and early sign-off
+runs, which form the longest chain. The four-state reset check of a final
 netlist (9.4) needs a routed layout and runs in ``make signoff``, not in CI.
 
 9.6 Mutants

@@ -48,6 +48,19 @@ Changes, in order:
 * 677c379: one make of every check, with the shared source copies and
   benches as prerequisites of the checks that call make again, since the
   first step of 8f9a8ea left most cores idle for two minutes.
+* d7e20bb: two later runs of the same files took 857 s and 1,008 s. The one
+  timed line by line showed the cause: with every check at the same
+  priority the base's placement took 65 s in place of 17 s, so the speed
+  grade's and the low-power revision's flows, which waited for the whole
+  base flow, started only at 366 s and ended at 788 s, and the faulty copies
+  ended at 1,008 s with the load under 9 for the last three minutes. From
+  d7e20bb those two flows start once the base's power grid stage is made
+  (they read only its floorplan and power grid), the bench checks (unit
+  mutants under ``make ci-units``, the faulty copies and lists of ``make
+  ci-bench`` at ``-j 8``, the sign-off command's bench and mutant runs) run
+  at ``nice -n 10`` beside the flows and early sign-off runs, and the faulty
+  copies are compiled without optimization (63 to 51 CPU seconds for one
+  copy with its runs, caught on the same line).
 
 ``bash .ci/run`` on a clean clone, with an empty ``HOME`` and nothing else
 running:
@@ -58,10 +71,16 @@ Commit                              Result  Time
 f637727 with the files of 8f9a8ea   pass    693 s
 8f9a8ea                             pass    771 s
 677c379                             pass    676 s
+c8b414a (CI files of 677c379)       pass    857 s
+c8b414a, ``make ci`` timed by line  pass    1,008 s
+c8b414a with the files of d7e20bb   pass    577 s
+d7e20bb                             pass    602 s
 ==================================  ======  =====
 
-The 771 s of 8f9a8ea had a few short simulations beside it. The run of
-677c379 printed, among its other lines:
+The 771 s of 8f9a8ea had a few short simulations beside it. The spread of
+the runs of 677c379's CI files, 676 to 1,008 s, is the order in which the
+checks got the cores; from d7e20bb the flows come first. The run of 677c379
+printed, among its other lines:
 
 .. code-block:: text
 
