@@ -334,7 +334,15 @@ The limits below apply to eco4 alone.
 * Eco4 is a placed-cell change of 17 added cells, and not the metal-only
   change that was asked for, because the spare cells left after eco3 cannot
   hold the flags' next state and read data in any mapping tried (R32). No
-  exhaustive search over mappings was made.
+  exhaustive search over mappings was made, and the count does not rule one
+  out: the mappings tried used the XOR2 spares only for the ID and, in one,
+  the read data, where an XOR2 can also stand in for an inverter (one input
+  on the tie-high net) or for the OR of two terms that are never both true,
+  such as the two stream terms of a slot or a read data bit that reads 0
+  under the ERROR select. Counted by the inputs each cell merges, the change
+  needs about 30 against 32 in the spares of all three groups, so only an
+  exact search, which was not run, could settle whether a metal-only mapping
+  exists.
 * The three flops that register each error beat's stream have no reset. The
   error term holds the core reset, so they are flushed in its first cycle,
   and the four-state reset check and the sign-off's gate-level runs from
