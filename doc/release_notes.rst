@@ -182,8 +182,8 @@ Release 1.7 is commit f5dcee4. It adds eco4, which gives ERROR a
 write-1-to-clear flag for the bitmap load and for each slot's reads and the
 ID version 4 (*vse_tile Interface*, 6.5), to the seven configurations of
 release 1.6, whose layouts it keeps. Eco4 is a placed-cell change of 17 cells
-on eco3's routed database, because the spare cells left after eco3 cannot
-hold it (R32). Its final netlist is proved equal to its patched RTL, and its
+on eco3's routed database, because the spare cells left after eco3 could not
+hold it in any mapping tried (R32, 2.6). Its final netlist is proved equal to its patched RTL, and its
 whole sign-off passed with every project check (R33).
 
 Its release run was one ``make signoff SIGNOFF_FLAGS=--release`` of all eight
@@ -332,8 +332,8 @@ The limits below apply to the low-power revision alone.
 The limits below apply to eco4 alone.
 
 * Eco4 is a placed-cell change of 17 added cells, and not the metal-only
-  change that was asked for, because the spare cells left after eco3 cannot
-  hold the flags' next state and read data in any mapping tried (R32). No
+  change that was asked for, because the spare cells left after eco3 could
+  not hold the flags' next state and read data in any mapping tried (R32). No
   exhaustive search over mappings was made, and the count does not rule one
   out: the mappings tried used the XOR2 spares only for the ID and, in one,
   the read data, where an XOR2 can also stand in for an inverter (one input
@@ -416,8 +416,8 @@ section 8.
 Eco4 gives ERROR a flag for each read stream and the ID version 4. It takes
 six spare scan flops and eleven spare gates of all three groups, moves
 eco3's spare XOR from ID bit 1 to bit 0 and adds a second, and adds 13 gates
-beside the registers and the bridge, since the spares left cannot hold the
-flags (R32). The stage's routed repair added three buffers on the 125 um
+beside the registers and the bridge, since the spares left could not hold
+the flags in any mapping tried (R32, 2.6). The stage's routed repair added three buffers on the 125 um
 nets from the walker group to the flags and one hold buffer. No cell moved.
 From release 1.7 eco4 is shipped beside the base and eco3.
 

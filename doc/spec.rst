@@ -299,7 +299,7 @@ are given in *vse_tile Interface*, sections 6.5, 7 and 8. They do not change
 the search, and ID version 4 tells a driver that they exist. The compact
 derivative, the speed grade and the low-power revision keep eco3's function
 and ID. Eco4 is a placed-cell change on eco3's routed database, since the
-spare cells left after eco3 cannot hold it (R32).
+spare cells left after eco3 could not hold it in any mapping tried (R32).
 
 Each late revision is built from the frozen sources with its patches applied
 in a copy of its own, and its testbench reads that copy's cases (9.3).

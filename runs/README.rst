@@ -379,7 +379,7 @@ area without the macros, in um2.
      - `r31`_
    * - R32
      - e47df4f
-     - Eco4's plan: terms of eco3's netlist by net signature, spare count that rules out a metal-only change, endpoint slack
+     - Eco4's plan: terms of eco3's netlist by net signature, spare count that rules out the metal-only mappings tried, endpoint slack
      - --
      - --
      - --

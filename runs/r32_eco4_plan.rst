@@ -12,7 +12,8 @@ read error (load, slot 0, slot 1) and the ID version 4 (*vse_tile
 Interface*, 6.2 and 6.5). The base layers of eco3 were to be kept, so the
 plan below first writes the change as terms of eco3's final netlist and
 counts the spare cells that it needs against those left after eco3. The
-count rules out a metal-only change, and the change is made as a placed-cell
+count rules out a metal-only change in every mapping tried (section 3 says
+which, and what it leaves open), and the change is made as a placed-cell
 change on eco3's routed database instead, as eco1 and eco2 were. The terms
 and counts come from commit e47df4f, the queries from
 ``scripts/net_signatures.py`` and ``flow/eco_paths.tcl``.
@@ -90,7 +91,11 @@ NAND2 and inverters only, the flags need twelve NAND2 against ten left in
 all three groups, and with the read data through NOR2 and XOR2 they need nine
 NOR2 against five. No exhaustive search over mappings was made. The spare
 set cannot hold the change in any mapping tried, so it is a placed-cell
-change.
+change. The mappings tried do not use an XOR2 as an inverter (one input on
+the tie-high net) or as the OR of two terms that are never both true, and a
+count of the inputs that each cell merges, about 30 needed against 32 in
+the spares, does not rule such a mapping out (*vse_tile Release Notes*,
+2.6).
 
 4 Placed-Cell Change
 ====================

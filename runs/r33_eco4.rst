@@ -10,7 +10,7 @@ R33 Late Change 4 (eco4), Placed Cells
 Change 4 gives ERROR a write-1-to-clear flag for the bitmap load and for each
 slot's reads, set in the cycle of ERROR.axi, and the ID version 4
 (``eco/eco4/rtl.patch``, *vse_tile Interface*, 6.5). The spare cells left
-after eco3 cannot hold it (R32), so the stage ``9_eco`` applies
+after eco3 could not hold it in any mapping tried (R32), so the stage ``9_eco`` applies
 ``eco/eco4/edit.tcl`` to eco3's routed database as a placed-cell change,
 with ``METAL_ONLY`` off. The figures below are from commit 4218e9e and the
 working copy that followed it, whose flow files and patches equal the

@@ -7,8 +7,9 @@
 # the stream of each error beat in the cycle of axi_error, and three beside
 # the registers hold the flags. Each takes the name that synthesis gives its
 # register and stays on its clock leaf and scan chain. The spare gates left
-# after eco3 cannot hold the flags' next state and read data (runs/r32), so
-# thirteen gates are added beside the registers and the bridge.
+# after eco3 could not hold the flags' next state and read data in any
+# mapping tried (runs/r32), so thirteen gates are added beside the registers
+# and the bridge.
 
 # ------------------------------------------------------------------------------
 # Terms of the start netlist
