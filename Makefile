@@ -377,10 +377,12 @@ CI_SHARED := $(TB_BUILD)/verilator/V$(TB_TOP) \
 
 ci-shared: eco-sources $(CI_SHARED)
 
-# The unit testbenches, with each mutant a target of its own
+# The unit testbenches, with each mutant a target of its own. The beam and
+# memory gate benches read the speed grade's and the low-power revision's
+# source copies, which this make makes first.
 .PHONY: ci-units
 
-ci-units:
+ci-units: eco-sources
 	$(CI_NICE) $(MAKE) --no-print-directory -j 8 --output-sync=target TB_THREADS=1 \
 	    beam-test-selftest beam-test-four-state bridge-test-selftest bridge-test-four-state \
 	    mem-gate-test-selftest mem-gate-test-four-state
