@@ -200,7 +200,8 @@ The commits after f5dcee4 change documents, records and the CI targets, and
 add one project check to ``make signoff``; the RTL, constraints, flow and
 layouts are those of release 1.7 (R35). CI runs every check side by side in
 one ``make -j 10``, the bench checks at a lower priority than the flows, and
-passed on a clean clone of d7e20bb with an empty ``HOME`` in 602 s. The four-state reset check now also runs on each
+passed on clean clones of fa957bf with an empty ``HOME`` in 638 s and
+672 s. The four-state reset check now also runs on each
 configuration's final netlist (``make xcheck-netlist``, *vse_tile
 Specification*, 9.4) and passed on all eight, rebuilt from the committed
 files equal to R34's byte for byte; its self-test fails the check on a copy

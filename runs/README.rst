@@ -411,8 +411,8 @@ area without the macros, in um2.
      - 6,722, 6,724, 6,721, 6,845, 6,733
      - `r34`_
    * - R35
-     - d7e20bb
-     - CI side by side passes in 602 s on a clean clone; the four-state reset check passes on all eight final netlists, equal to R34's
+     - fa957bf
+     - CI side by side passes in 638 s and 672 s on clean clones; the four-state reset check passes on all eight final netlists, equal to R34's
      - --
      - --
      - --

@@ -61,6 +61,12 @@ Changes, in order:
   at ``nice -n 10`` beside the flows and early sign-off runs, and the faulty
   copies are compiled without optimization (63 to 51 CPU seconds for one
   copy with its runs, caught on the same line).
+* fa957bf: a clean clone of a4e8040 failed after 150 s, when the unit
+  benches' make, which started before this make had made the source copies,
+  copied eco1's into eco2's while this make did the same. The unit benches
+  read the speed grade's and the low-power revision's copies, so ``make
+  ci-units`` now waits for them. In the next run every source copy and every
+  shared bench was made once, by one make.
 
 ``bash .ci/run`` on a clean clone, with an empty ``HOME`` and nothing else
 running:
@@ -75,6 +81,10 @@ c8b414a (CI files of 677c379)       pass    857 s
 c8b414a, ``make ci`` timed by line  pass    1,008 s
 c8b414a with the files of d7e20bb   pass    577 s
 d7e20bb                             pass    602 s
+b456bf7                             pass    602 s
+a4e8040                             fail    150 s
+fa957bf                             pass    638 s
+fa957bf, a second clean clone       pass    672 s
 ==================================  ======  =====
 
 The 771 s of 8f9a8ea had a few short simulations beside it. The spread of
