@@ -151,5 +151,20 @@ and the self-test on the base's netlist failed the check, as it must:
 
 The bench checks the control outputs of each domain from the fourth cycle of
 a reset; data outputs and the register contents behind them are not judged.
-The whole sign-off of the configurations was not run again, since no input
-of it changed; ``make signoff`` runs the new check from this commit on.
+
+Eco4's whole sign-off with its project checks, now with the new check among
+them, ran once more on the working copy of c76cc37 (``make REVISION=eco4
+signoff-revision``, 1,044 s, without ``--record``), since the sign-off loop
+calls it for each configuration:
+
+.. code-block:: text
+
+   SIGNOFF PASS vse_tile_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   check_final: PASS
+   check_handoff: PASS
+   xcheck_netlist: done in 1 s
+   xcheck: every control output known after each reset
+   signoff: eco4, the command and every project check passed
+
+The whole sign-off of the other seven configurations was not run again, since
+no input of it changed; ``make signoff`` runs the new check on each of them.
