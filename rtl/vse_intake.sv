@@ -47,8 +47,10 @@ module vse_intake (
   logic         transfer;
   logic         capture_valid;
   logic         capture_first;
+  logic         capture_grant;
   logic [127:0] capture_data;
   logic         capture_clk;
+  logic         header_grant;
 
   assign transfer = query_valid & query_ready;
 
@@ -70,9 +72,11 @@ module vse_intake (
   always_ff @(posedge capture_clk) begin
     if (core_rst) begin
       capture_first <= 1'b0;
+      capture_grant <= 1'b0;
       capture_data  <= '0;
     end else begin
       capture_first <= query_first;
+      capture_grant <= header_grant;
       capture_data  <= query_data;
     end
   end
@@ -115,7 +119,9 @@ module vse_intake (
 
   assign busy_free     = ~busy_released;
   assign header_slot   = ~busy_free[0];
-  assign header_taken  = is_header & header_allowed & (|busy_free);
+  // A header is taken when it was granted at its transfer or ends an open
+  // query, never on the gate as it stands at the decode
+  assign header_taken  = is_header & (capture_grant | open) & (|busy_free);
   assign last_beat     = is_vector & (beat_count == 3'd7);
   assign pair_complete = is_vector & beat_count[0];
 
@@ -161,7 +167,8 @@ module vse_intake (
 
   // The beat in flight on the link is not yet decoded. It is assumed to be
   // the last vector beat, so that a header in the following cycle always
-  // finds a slot.
+  // finds a slot. A header transferred in that cycle is granted by the same
+  // gate that raised the ready, and keeps the grant with its capture.
   logic beats_left;
   logic header_room;
 
@@ -171,11 +178,13 @@ module vse_intake (
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      query_ready <= 1'b0;
-      intake_idle <= 1'b0;
+      query_ready  <= 1'b0;
+      header_grant <= 1'b0;
+      intake_idle  <= 1'b0;
     end else begin
-      query_ready <= ready_next;
-      intake_idle <= ~(|busy_next) & ~open_next & ~ready_next & ~transfer;
+      query_ready  <= ready_next;
+      header_grant <= header_room;
+      intake_idle  <= ~(|busy_next) & ~open_next & ~ready_next & ~transfer;
     end
   end
 
