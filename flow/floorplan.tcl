@@ -70,17 +70,29 @@ puts [format "outline: core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um (%.0f 
 # Routing tracks
 # ------------------------------------------------------------------------------
 
+# The vertical M7 tracks start at the die width modulo half their pitch, so
+# that a tile mirrored about its east edge has its tracks on the same grid
+# and one chip grid meets every tile of the array. An offset under half a
+# wire would put the first wire across the west edge, so it takes the next.
+set m7_pitch  [expr {round(0.064 * $dbu)}]
+set m7_offset [expr {round($die_width * $dbu) % ($m7_pitch / 2)}]
+if {$m7_offset < $m7_pitch / 4} {
+    incr m7_offset [expr {$m7_pitch / 2}]
+}
+set m7_offset [expr {double($m7_offset) / $dbu}]
+puts [format "tracks: M7 x offset %.3f um" $m7_offset]
+
 # Layer  x offset  x pitch  y offset  y pitch
-set track_table {
+set track_table [subst {
     M1   0.009  0.036  0.009  0.036
     M3   0.009  0.036  0.009  0.036
     M4   0.009  0.036  0.012  0.048
     M5   0.012  0.048  0.012  0.048
     M6   0.012  0.048  0.016  0.064
-    M7   0.016  0.064  0.016  0.064
+    M7   $m7_offset  0.064  0.016  0.064
     M8   0.116  0.080  0.116  0.080
     M9   0.116  0.080  0.116  0.080
-}
+}]
 foreach {layer x_offset x_pitch y_offset y_pitch} $track_table {
     make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
 }
@@ -376,6 +388,33 @@ foreach port $axi_pins {
 }
 puts [format "pins: %d AXI ports on the north edge at %.3f um" [llength $axi_pins] $pin_pitch]
 
+# In a tile mirrored about its east edge each north pin stands at twice the
+# die width less its own place. Where that is off the M5 grid, the pin is
+# widened toward the nearest track of the mirrored grid, so that a chip wire
+# on the grid lands inside the pin in either orientation.
+set m5_track  [expr {round($m5_pitch * $dbu)}]
+set m5_first  [expr {round($m5_offset * $dbu)}]
+set m5_mirror [expr {(2 * round($die_width * $dbu) - 2 * $m5_first) % $m5_track}]
+if {$m5_mirror > $m5_track / 2} {
+    set m5_mirror [expr {$m5_mirror - $m5_track}]
+}
+foreach port $axi_pins {
+    set bterm  [$block findBTerm $port]
+    set bpin   [lindex [$bterm getBPins] 0]
+    set box    [lindex [$bpin getBoxes] 0]
+    set status [$bpin getPlacementStatus]
+    set layer  [$box getTechLayer]
+    set x0     [expr {[$box xMin] + min(0, $m5_mirror)}]
+    set x1     [expr {[$box xMax] + max(0, $m5_mirror)}]
+    set y0     [$box yMin]
+    set y1     [$box yMax]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus $status
+}
+puts [format "pins: north pins widened by %d nm for the mirrored grid" [expr {abs($m5_mirror) * 1000 / $dbu}]]
+
 # Everything else on the west edge, clear of the query store
 set store_bottom [expr {$margin + $north_y - $halo}]
 if {$plan eq "compact"} {
@@ -394,18 +433,16 @@ place_pins -hor_layers M4 -ver_layers M5 \
 # covers only the wire width of its tracks, so a wire on the next track keeps
 # its spacing.
 set m7         [$tech findLayer M7]
-set m7_pitch   0.064
-set m7_offset  0.016
-set m7_width   0.032
+set m7_grid    [lsort -integer [[$block findTrackGrid $m7] getGridX]]
+set m7_width   [$m7 getWidth]
 set period     24
 set reserved   [expr {round($period * $::env(M7_RESERVED))}]
-set tracks     [expr {int(($die_width - $m7_offset) / $m7_pitch) + 1}]
+set tracks     [llength $m7_grid]
 set blockages  0
 for {set first 0} {$first + $reserved <= $tracks} {incr first $period} {
-    set x0 [expr {$m7_offset + $first * $m7_pitch - $m7_width / 2}]
-    set x1 [expr {$m7_offset + ($first + $reserved - 1) * $m7_pitch + $m7_width / 2}]
-    odb::dbObstruction_create $block $m7 \
-        [expr {round($x0 * $dbu)}] 0 [expr {round($x1 * $dbu)}] [expr {round($die_height * $dbu)}]
+    set x0 [expr {[lindex $m7_grid $first] - $m7_width / 2}]
+    set x1 [expr {[lindex $m7_grid [expr {$first + $reserved - 1}]] + $m7_width / 2}]
+    odb::dbObstruction_create $block $m7 $x0 0 $x1 [expr {round($die_height * $dbu)}]
     incr blockages
 }
 puts [format "M7: %d of %d tracks reserved in %d blockages" [expr {$blockages * $reserved}] $tracks $blockages]

@@ -30,8 +30,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offs
 # M7 straps sit in the middle of the free tracks between the reserved bands
 # (8 tracks reserved in every 24, the first band at the die's left edge), VDD
 # and VSS in neighbouring bands and a pair every sixth band.
-set m7_pitch   0.064
-set m7_offset  0.016
+set m7_grid    [[$block findTrackGrid [$tech findLayer M7]] getGridX]
+set m7_pitch   [um [expr {[lindex $m7_grid 1] - [lindex $m7_grid 0]}]]
+set m7_offset  [um [lindex $m7_grid 0]]
 set band       [expr {24 * $m7_pitch}]
 set m7_width   0.544
 set core_x0    [um [$core xMin]]
