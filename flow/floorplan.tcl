@@ -70,24 +70,30 @@ puts [format "outline: core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um (%.0f 
 # Routing tracks
 # ------------------------------------------------------------------------------
 
-# The vertical M7 tracks start at the die width modulo half their pitch, so
-# that a tile mirrored about its east edge has its tracks on the same grid
-# and one chip grid meets every tile of the array. An offset under half a
-# wire would put the first wire across the west edge, so it takes the next.
-set m7_pitch  [expr {round(0.064 * $dbu)}]
-set m7_offset [expr {round($die_width * $dbu) % ($m7_pitch / 2)}]
-if {$m7_offset < $m7_pitch / 4} {
-    incr m7_offset [expr {$m7_pitch / 2}]
+# The vertical M5 and M7 tracks start at the die width modulo half their
+# pitch, so that a tile mirrored about its east edge has its tracks and
+# north pins on the same grid and one chip grid meets every tile of the
+# array. An offset under half a wire would put the first wire across the
+# west edge, so it takes the next.
+proc mirror_offset {pitch} {
+    global die_width dbu
+    set pitch  [expr {round($pitch * $dbu)}]
+    set offset [expr {round($die_width * $dbu) % ($pitch / 2)}]
+    if {$offset < $pitch / 4} {
+        incr offset [expr {$pitch / 2}]
+    }
+    return [expr {double($offset) / $dbu}]
 }
-set m7_offset [expr {double($m7_offset) / $dbu}]
-puts [format "tracks: M7 x offset %.3f um" $m7_offset]
+set m5_offset [mirror_offset 0.048]
+set m7_offset [mirror_offset 0.064]
+puts [format "tracks: M5 x offset %.3f um, M7 x offset %.3f um" $m5_offset $m7_offset]
 
 # Layer  x offset  x pitch  y offset  y pitch
 set track_table [subst {
     M1   0.009  0.036  0.009  0.036
     M3   0.009  0.036  0.009  0.036
     M4   0.009  0.036  0.012  0.048
-    M5   0.012  0.048  0.012  0.048
+    M5   $m5_offset  0.048  0.012  0.048
     M6   0.012  0.048  0.016  0.064
     M7   $m7_offset  0.064  0.016  0.064
     M8   0.116  0.080  0.116  0.080
@@ -361,7 +367,6 @@ foreach {bus width} {axi_rid 3 axi_rresp 2} {
 foreach port {axi_rlast axi_rvalid axi_rready} { lappend axi_pins $port }
 
 set m5_pitch  0.048
-set m5_offset 0.012
 if {$plan eq "tile"} {
     set pin_pitch [expr {floor(0.9 * $core_width / [llength $axi_pins] / $m5_pitch) * $m5_pitch}]
     set pin_pitch [expr {max($pin_pitch, 2 * $m5_pitch)}]
@@ -388,32 +393,6 @@ foreach port $axi_pins {
 }
 puts [format "pins: %d AXI ports on the north edge at %.3f um" [llength $axi_pins] $pin_pitch]
 
-# In a tile mirrored about its east edge each north pin stands at twice the
-# die width less its own place. Where that is off the M5 grid, the pin is
-# widened toward the nearest track of the mirrored grid, so that a chip wire
-# on the grid lands inside the pin in either orientation.
-set m5_track  [expr {round($m5_pitch * $dbu)}]
-set m5_first  [expr {round($m5_offset * $dbu)}]
-set m5_mirror [expr {(2 * round($die_width * $dbu) - 2 * $m5_first) % $m5_track}]
-if {$m5_mirror > $m5_track / 2} {
-    set m5_mirror [expr {$m5_mirror - $m5_track}]
-}
-foreach port $axi_pins {
-    set bterm  [$block findBTerm $port]
-    set bpin   [lindex [$bterm getBPins] 0]
-    set box    [lindex [$bpin getBoxes] 0]
-    set status [$bpin getPlacementStatus]
-    set layer  [$box getTechLayer]
-    set x0     [expr {[$box xMin] + min(0, $m5_mirror)}]
-    set x1     [expr {[$box xMax] + max(0, $m5_mirror)}]
-    set y0     [$box yMin]
-    set y1     [$box yMax]
-    odb::dbBPin_destroy $bpin
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
-    $bpin setPlacementStatus $status
-}
-puts [format "pins: north pins widened by %d nm for the mirrored grid" [expr {abs($m5_mirror) * 1000 / $dbu}]]
 
 # Everything else on the west edge, clear of the query store
 set store_bottom [expr {$margin + $north_y - $halo}]
