@@ -5,7 +5,9 @@
 # ==============================================================================
 
 import argparse
+import bisect
 import glob
+import math
 import os
 import re
 import sys
@@ -16,10 +18,10 @@ from collections import defaultdict
 # ------------------------------------------------------------------------------
 
 # Starting utilization of the base tile, of its compact derivative, of its
-# speed grade and of its low-power revision, which keep the base's outline. The
-# outline is rounded to whole sites and rows, which moves it by a few tenths
-# of a point.
-UTILIZATION        = {"tile": 0.46, "compact": 0.52, "fast": 0.46, "low_power": 0.46}
+# speed grade, of its low-power revision and of the late changes eco3 and
+# eco4, which keep the base's outline. The outline is rounded to whole sites
+# and rows, which moves it by a few tenths of a point.
+UTILIZATION        = {"tile": 0.46, "compact": 0.52, "fast": 0.46, "low_power": 0.46, "eco3": 0.46, "eco4": 0.46}
 UTILIZATION_SLACK  = 0.01
 ORIENTATIONS       = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 ROTATIONS          = {"W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -32,6 +34,14 @@ M7_RESERVED        = 1.0 / 3.0
 M7_RESERVED_SLACK  = 0.01
 M7_WINDOW_UM       = 10.0
 M7_WINDOW_RANGE    = (0.25, 0.42)
+
+# Chip wires over the tile
+M7_WIDTH_UM        = 0.032
+M5_WIDTH_UM        = 0.024
+
+# Orientations of the array in x. MX keeps the x of R0 and R180 that of MY,
+# the tile mirrored about its east edge.
+MIRRORS            = {"R0": "MX", "MY": "R180"}
 
 SIGNAL_LAYERS      = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS      = ["M8", "M9"]
@@ -48,10 +58,10 @@ CASES         = os.path.join(ROOT, "tests", "cases", "floorplan")
 
 # Build folder and settings overlay of each set of targets
 BUILDS        = {"tile": "vse_tile", "compact": "vse_tile_compact", "fast": "vse_tile_fast",
-                 "low_power": "vse_tile_low_power"}
+                 "low_power": "vse_tile_low_power", "eco3": "vse_tile_eco3", "eco4": "vse_tile_eco4"}
 OVERLAYS      = {"tile": None, "compact": os.path.join(ROOT, "flow", "compact.mk"),
                  "fast": os.path.join(ROOT, "flow", "fast.mk"),
-                 "low_power": os.path.join(ROOT, "flow", "low_power.mk")}
+                 "low_power": os.path.join(ROOT, "flow", "low_power.mk"), "eco3": None, "eco4": None}
 
 # Checks whose targets differ between the two sets
 COMPACT_CHECKS = ("settings", "utilization")
@@ -300,6 +310,58 @@ def overlap(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
+def merged(spans):
+    joined = []
+    for low, high in sorted(spans):
+        if joined and low <= joined[-1][1]:
+            joined[-1][1] = max(joined[-1][1], high)
+        else:
+            joined.append([low, high])
+    return joined
+
+
+def within(spans, starts, low, high):
+    """Whether [low, high] lies inside one of the merged spans, whose starts are given."""
+    index = bisect.bisect_right(starts, low) - 1
+    return index >= 0 and spans[index][1] >= high
+
+
+def grid_offset(x, origin, pitch):
+    """Distance from x to the nearest point of the grid, between -pitch/2 and pitch/2."""
+    offset = (x - origin) % pitch
+    return offset - pitch if offset > pitch / 2 else offset
+
+
+def vertical_grid(design, layer):
+    """Origin and pitch of the first vertical track line of a layer, and every vertical track."""
+    lines = [(start, count, step) for axis, start, count, step in design.tracks.get(layer, []) if axis == "X"]
+    if not lines or lines[0][2] <= 0:
+        return None
+    tracks = sorted({start + index * step for start, count, step in lines for index in range(count)})
+    return lines[0][0], lines[0][2], tracks
+
+
+# Pin shape turned by its DEF orientation about its place
+PIN_TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "FN": lambda x, y: (-x, y),
+             "FS": lambda x, y: (x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+             "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+
+
+def pin_box(pin):
+    x, y, orient = pin["place"]
+    x0, y0, x1, y1 = pin["box"]
+    corners = [PIN_TURNS.get(orient, PIN_TURNS["N"])(px, py) for px, py in ((x0, y0), (x1, y1))]
+    xs, ys = [corner[0] for corner in corners], [corner[1] for corner in corners]
+    return (x + min(xs), y + min(ys), x + max(xs), y + max(ys))
+
+
+def wire_shortfall(low, high, origin, pitch, half):
+    """How far the best-placed wire of the grid juts out of [low, high], 0 where one fits."""
+    index = math.floor(((low + high) / 2 - origin) / pitch)
+    centres = [origin + (index + step) * pitch for step in (-1, 0, 1, 2)]
+    return min(max(low - (centre - half), centre + half - high, 0) for centre in centres)
+
+
 def macros_of(design, masters):
     return sorted(name for name, (master, place, orient) in design.components.items()
                   if master in masters and masters[master].kind == "BLOCK")
@@ -544,6 +606,71 @@ def check_m7(context):
         100 * share, len(tracks), M7_WINDOW_UM, 100 * low, 100 * high)
 
 
+def check_mirror(context):
+    design = context["design"]
+    problems = []
+    grid = vertical_grid(design, "M7")
+    if grid is None:
+        return ["no vertical M7 tracks"], ""
+    origin, pitch, tracks = grid
+    west, bottom, east, top = design.die
+    nm = 1000.0 / design.dbu
+    frames = {"R0": (lambda x: x, west, east),
+              "MY": (lambda x: 2 * east - x, east, 2 * east - west)}
+
+    # Mirrored tracks
+    worst = max((grid_offset(2 * east - x, origin, pitch) for x in tracks), key=abs)
+    if worst:
+        problems.append("the M7 tracks are %g nm off the chip grid in MY and R180" % (worst * nm))
+
+    # Chip wires inside the reserved bands
+    bands = [(box[0], box[2]) for box in design.blockages.get("M7", []) if box[1] <= bottom and box[3] >= top]
+    if not bands:
+        return problems + ["no full-height M7 blockage"], ""
+    own = merged(bands)
+    reserved = sum(within(own, [span[0] for span in own], x, x) for x in tracks)
+    half = M7_WIDTH_UM * design.dbu / 2
+    counts = {}
+    for frame, (place, low, high) in frames.items():
+        spans = merged(tuple(sorted((place(x0), place(x1)))) for x0, x1 in bands)
+        starts = [span[0] for span in spans]
+        first = math.ceil((low + half - origin) / pitch)
+        last = math.floor((high - half - origin) / pitch)
+        chip = [origin + index * pitch for index in range(first, last + 1)]
+        kept = sum(within(spans, starts, x - half, x + half) for x in chip)
+        counts[frame] = (kept, len(chip), kept / len(spans))
+    if any(kept != reserved or abs(kept / total - M7_RESERVED) > M7_RESERVED_SLACK
+           for kept, total, band in counts.values()):
+        problems.append("chip routes keep %s, against %d reserved" % (" and ".join(
+            "%d of %d M7 tracks (%.1f%%, %g a band) in %s" % (kept, total, 100.0 * kept / total, band, frame)
+            for frame, (kept, total, band) in counts.items()), reserved))
+
+    # North pins
+    north = {name: pin_box(pin) for name, pin in design.pins.items()
+             if pin["layer"] == "M5" and pin["place"] and pin["box"] and pin_edge(design, pin) == "north"}
+    m5 = vertical_grid(design, "M5")
+    if not north:
+        problems.append("no M5 pins on the north edge")
+    elif m5 is None:
+        problems.append("no vertical M5 tracks")
+    else:
+        for frame, (place, low, high) in frames.items():
+            shortfalls = {}
+            for name, box in north.items():
+                x0, x1 = sorted((place(box[0]), place(box[2])))
+                shortfalls[name] = wire_shortfall(x0, x1, m5[0], m5[1], M5_WIDTH_UM * design.dbu / 2)
+            missed = sorted(name for name, value in shortfalls.items() if value > 0)
+            if missed:
+                name = max(missed, key=shortfalls.get)
+                problems.append("%d of %d north pins hold no %g nm chip M5 wire in %s, the worst, %s, by %g nm" % (
+                    len(missed), len(north), 1000 * M5_WIDTH_UM, frame, name, shortfalls[name] * nm))
+
+    text = "M7 on one grid, chip routes keep %s, %d north pins hold a %g nm M5 wire in both" % (" and ".join(
+        "%d of %d tracks (%.1f%%) in %s and %s" % (kept, total, 100.0 * kept / total, frame, MIRRORS[frame])
+        for frame, (kept, total, band) in counts.items()), len(north), 1000 * M5_WIDTH_UM)
+    return problems, text
+
+
 def check_layers(context):
     design, settings = context["design"], context["settings"]
     problems = []
@@ -700,11 +827,12 @@ CHECKS = {
     "channels":     check_channels,
     "pins":         check_pins,
     "m7":           check_m7,
+    "mirror":       check_mirror,
     "layers":       check_layers,
     "scan":         check_scan,
 }
 
-OUTLINED = {"utilization", "halos", "pins", "m7"}
+OUTLINED = {"utilization", "halos", "pins", "m7", "mirror"}
 
 
 # ------------------------------------------------------------------------------
@@ -739,7 +867,7 @@ def run(def_path, floorplan_path, settings_path, names, quiet=False, targets="ti
 
 
 def selftest():
-    """Each check passes its good cases and fails each bad one for the reason that its header gives."""
+    """Each check passes its good cases and fails each bad one for every reason that its header gives."""
     cases = sorted(glob.glob(os.path.join(CASES, "*.def")) + glob.glob(os.path.join(CASES, "*.mk")))
     settings_good = os.path.join(CASES, "settings_good.mk")
     overlay_good = os.path.join(CASES, "compact_settings_good.mk")
@@ -756,7 +884,7 @@ def selftest():
         check, expect = name.group(2), name.group(3)
         covered.add((targets, check))
         with open(case) as handle:
-            reason = re.search(r"^# Fails with: (.*?)\s*$", handle.read(), re.M)
+            reasons = re.findall(r"^# Fails with: (.*?)\s*$", handle.read(), re.M)
 
         # A compact settings case is an overlay on the good base settings
         if case.endswith(".mk") and targets == "compact":
@@ -771,11 +899,12 @@ def selftest():
         if expect == "good":
             passed = not problems
             text = "passes" if passed else "fails a good input: " + problems[0]
-        elif reason is None:
+        elif not reasons:
             passed, text = False, "has no '# Fails with:' line"
         else:
-            passed = any(reason.group(1) in problem for problem in problems)
-            text = "fails: " + reason.group(1) if passed else "misses: " + reason.group(1)
+            missed = [reason for reason in reasons if not any(reason in problem for problem in problems)]
+            passed = not missed
+            text = "fails: " + "; ".join(reasons) if passed else "misses: " + "; ".join(missed)
         outcomes.append(passed)
         print("%-5s  %-12s  %-28s  %s" % ("ok" if passed else "WRONG", check, base, text))
 
@@ -791,8 +920,8 @@ def selftest():
 def main():
     parser = argparse.ArgumentParser(description="Check the vse_tile layout against its floorplan and scan targets.")
     parser.add_argument("--targets", choices=sorted(BUILDS), default="tile",
-                        help="targets of the base tile, its compact derivative, its speed grade or its low-power "
-                             "revision (default tile)")
+                        help="targets of the base tile, its compact derivative, its speed grade, its low-power "
+                             "revision or the late changes eco3 and eco4, which keep the base's (default tile)")
     parser.add_argument("--def", dest="def_path",
                         help="placed DEF (default 5_place.def in the build folder of the targets, build/vse_tile for "
                              "the base)")

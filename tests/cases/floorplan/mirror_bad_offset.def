@@ -1,0 +1,61 @@
+# ==============================================================================
+# mirror_bad_offset.def
+# M7 tracks 16 nm from the west edge of a 30.738 um die
+# ==============================================================================
+# Fails with: the M7 tracks are 4 nm off the chip grid in MY
+# Fails with: (29.2%, 7 a band) in MY
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN vse_tile ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 30738 10000 ) ;
+TRACKS X 12 DO 640 STEP 48 LAYER M5 ;
+TRACKS Y 12 DO 208 STEP 48 LAYER M5 ;
+TRACKS X 16 DO 481 STEP 64 LAYER M7 ;
+TRACKS Y 16 DO 156 STEP 64 LAYER M7 ;
+PINS 5 ;
+    - axi_arid[0] + NET axi_arid[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -18 -42 ) ( 18 42 )
+        + FIXED ( 9618 9958 ) N ;
+    - axi_arid[1] + NET axi_arid[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -18 -42 ) ( 18 42 )
+        + FIXED ( 10194 9958 ) N ;
+    - axi_arvalid + NET axi_arvalid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -18 -42 ) ( 18 42 )
+        + FIXED ( 10770 9958 ) N ;
+    - axi_rready + NET axi_rready + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -18 -42 ) ( 18 42 )
+        + FIXED ( 11346 9958 ) N ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 5004 ) N ;
+END PINS
+BLOCKAGES 20 ;
+    - LAYER M7 RECT ( 0 0 ) ( 480 10000 ) ;
+    - LAYER M7 RECT ( 1536 0 ) ( 2016 10000 ) ;
+    - LAYER M7 RECT ( 3072 0 ) ( 3552 10000 ) ;
+    - LAYER M7 RECT ( 4608 0 ) ( 5088 10000 ) ;
+    - LAYER M7 RECT ( 6144 0 ) ( 6624 10000 ) ;
+    - LAYER M7 RECT ( 7680 0 ) ( 8160 10000 ) ;
+    - LAYER M7 RECT ( 9216 0 ) ( 9696 10000 ) ;
+    - LAYER M7 RECT ( 10752 0 ) ( 11232 10000 ) ;
+    - LAYER M7 RECT ( 12288 0 ) ( 12768 10000 ) ;
+    - LAYER M7 RECT ( 13824 0 ) ( 14304 10000 ) ;
+    - LAYER M7 RECT ( 15360 0 ) ( 15840 10000 ) ;
+    - LAYER M7 RECT ( 16896 0 ) ( 17376 10000 ) ;
+    - LAYER M7 RECT ( 18432 0 ) ( 18912 10000 ) ;
+    - LAYER M7 RECT ( 19968 0 ) ( 20448 10000 ) ;
+    - LAYER M7 RECT ( 21504 0 ) ( 21984 10000 ) ;
+    - LAYER M7 RECT ( 23040 0 ) ( 23520 10000 ) ;
+    - LAYER M7 RECT ( 24576 0 ) ( 25056 10000 ) ;
+    - LAYER M7 RECT ( 26112 0 ) ( 26592 10000 ) ;
+    - LAYER M7 RECT ( 27648 0 ) ( 28128 10000 ) ;
+    - LAYER M7 RECT ( 29184 0 ) ( 29664 10000 ) ;
+END BLOCKAGES
+END DESIGN
