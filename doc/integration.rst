@@ -161,12 +161,22 @@ added, so its drop is an upper estimate.
 6 Routing over the Tile
 =======================
 
-The tile routes its signals on M1 to M7. A third of the M7 tracks, 1,588 of
-4,765 across the tile, is reserved for chip routes that cross the tile from
-north to south. The reserved tracks are spread evenly across the width and are
-free of the tile's wires and obstructions in the abstract view. M7 runs
-vertically at 0.064 um pitch. M8 and M9 over the tile belong to its power mesh,
-and the chip does not route signals on them there.
+The tile routes its signals on M1 to M7. A third of the M7 tracks, 1,560 of
+4,680 across the tile in 195 bands of 8, is reserved for chip routes that
+cross the tile from north to south. The reserved tracks are spread evenly
+across the width and are free of the tile's wires and obstructions in the
+abstract view. M7 runs vertically at 0.064 um pitch, on tracks at 0.018 +
+0.064 *n* um from the die's west edge. The offset is the die width modulo
+half the pitch, so the east neighbour, which is the tile mirrored about the
+shared edge, has its tracks and reserved bands on the same grid, and the
+south neighbour, mirrored about its north edge, keeps them in x. One chip
+grid on these tracks therefore gives every reserved track its full spacing
+in every tile of the array. The M5 tracks follow the same rule at their own
+pitch, at 0.018 + 0.048 *n* um, so the north pins stand on one chip M5 grid
+in either orientation. The west pins on M4 do not: in the south neighbour
+they stand half an M4 pitch, 24 nm, off the grid of the tile above it. M8 and M9
+over the tile belong to its power mesh, and the chip does not route signals
+on them there.
 
 7 Pins and Abutment
 ===================
@@ -282,7 +292,7 @@ Figure                   Base                    Derivative
 Die (um)                 299.538 x 189.000       281.988 x 177.930
 Die area (um2)           56,613                  50,174
 Core margin (um)         2.16                    2.16
-M7 tracks, reserved      1,588 of 4,765          1,472 of 4,406
+M7 tracks, reserved      1,560 of 4,680          1,472 of 4,406
 Bumps for each rail      18                      15
 M8 and M9 straps         1.6 um every 10.8 um    2.0 um every 6.0 um
 Insertion, ``clk``, SS   374.3 ps                347.9 ps
@@ -297,7 +307,14 @@ east edges carry no pins, so either can abut another tile. The derivative is
 two aligns them by an edge and leaves the difference free.
 
 A third of the M7 tracks is reserved across the whole width as in section 6,
-1,472 tracks in 184 strips, and the abstract leaves each free. M8 and M9 over
+1,472 tracks in 184 strips, and the abstract leaves each free. The tracks lie
+at 0.036 + 0.064 *n* um and the M5 tracks at 0.012 + 0.048 *n* um from the
+west edge, by the rule of section 6 for its die width, so its mirrored
+neighbours share its grids and its north pins stand on the M5 grid in either
+orientation. In an array that mixes the two
+layouts the derivative's M7 grid meets the base's only where its west edge
+stands 0.046 um, or that plus a multiple of 0.064 um, east of a base tile's
+west edge. M8 and M9 over
 the tile belong to its denser power mesh. The drop limit and the bump
 assumption of section 5 apply, with 15 bumps for each rail over the smaller
 die, and its sign-off drop is 2.39% on VDD and 1.39% on VSS (R19). The

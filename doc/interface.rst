@@ -81,7 +81,8 @@ Port            Dir   Width  Function
 --------------
 
 The query link is a valid/ready link on ``clk``. A beat is transferred in a
-cycle in which ``query_valid`` and ``query_ready`` are both high.
+cycle in which ``query_valid`` and ``query_ready`` are both high. A source
+holds valid and the beat's data until the beat is transferred.
 
 =================  ====  =====  ======================================================
 Port               Dir   Width  Function
@@ -96,7 +97,8 @@ Port               Dir   Width  Function
 ---------------
 
 The result link is a valid/ready link on ``clk``. A beat is transferred in a
-cycle in which ``result_valid`` and ``result_ready`` are both high.
+cycle in which ``result_valid`` and ``result_ready`` are both high. A source
+holds valid and the beat's data until the beat is transferred.
 
 =================  ====  =====  ======================================================
 Port               Dir   Width  Function
@@ -178,13 +180,25 @@ Bits          Field       Meaning
 Vector beat *k* (1 to 8) carries elements 16(*k* - 1) + *j* for *j* = 0 to 15,
 element *j* of the beat in bits [8*j* + 7 : 8*j*], as two's-complement INT8.
 
-The intake accepts a header only when the tile is enabled (``CTRL.enable``),
-no bitmap load is pending or running, the core is out of reset and a slot is
-free. The header then reserves the lowest free slot, and the eight vector beats
-that follow are accepted without further condition. A beat with
-``query_first`` high always starts a new query. A query whose vector is not
-complete is then discarded and its slot is freed. A vector beat that arrives
-with no query open is accepted and dropped.
+The intake accepts a new header only when the tile is enabled
+(``CTRL.enable``), no bitmap load is pending or running, the core is out of
+reset and a slot is free. After a CTRL write in ``clk`` cycle *W* (6.3),
+headers are refused from cycle *W* + 2 on where the write clears enable, and
+from cycle *W* + 3 on where it requests a load. The header reserves the
+lowest free slot, and the eight vector beats that follow are accepted. The
+first of them waits one cycle in two cases only:
+
+* its header is transferred in cycle *W* + 1 after a write that clears
+  enable, or in cycle *W* + 2 after one that requests a load, with no query
+  open;
+* its header ends an open query after that query's seventh vector beat while
+  the other slot is busy, CTRL.enable is clear or a load is pending.
+
+A beat with ``query_first`` high always starts a new query. A header that
+ends an open query is always taken into the slot that query frees, and the
+open query is discarded. A pending load waits for the new query (7). With no
+query open, ``query_ready`` is high only while a header would be accepted,
+and a vector beat taken then is dropped.
 
 4 Result Format
 ===============
@@ -209,7 +223,7 @@ Bits          Field       Meaning
 
 An empty beat carries distance 0 and ID 0. Frames never interleave. When both
 slots finish in the same cycle, slot 0's frame is sent first. A slot is free
-for a new query in the cycle after its last beat has been accepted.
+for a new query from the second cycle after its last beat has been accepted.
 
 In eco2 to eco4 each beat carries the fallback flag of the frame's slot
 (6.4) as it stands when the beat is loaded into the result output register. The flag is
@@ -235,9 +249,10 @@ ARID     Kind                   ARLEN   Address                            Outst
 4, 5     Node vector, slot      3       VEC_BASE + 128 *n*                 16 a slot
 =======  =====================  ======  =================================  ===========
 
-ARID 1, 6 and 7 are never issued. Beats of different IDs may interleave. A
-read data beat whose ``axi_rresp`` is not OKAY is used as it is, and sets
-``ERROR.axi``.
+A burst is outstanding from its address handshake to the handshake of its
+last beat. Addresses are formed modulo 2\ :sup:`32`. ARID 1, 6 and 7 are
+never issued. Beats of different IDs may interleave. A read data beat whose
+``axi_rresp`` is not OKAY is used as it is, and sets ``ERROR.axi``.
 
 5.2 Adjacency List
 ------------------
@@ -321,7 +336,9 @@ MIN_PASS              [5:0]    min_pass        A list with fewer passing entries
 ADJ_BASE              [31:6]   base            Byte address of node 0's list
 VEC_BASE              [31:7]   base            Byte address of node 0's vector
 BITMAP_BASE           [31:9]   base            Byte address of the bitmap image
-QUERY_COUNT           [15:0]   count           Frames sent since reset, wraps
+QUERY_COUNT           [15:0]   count           Frames sent since reset, wraps. A frame is
+                                               counted from the second cycle after its last
+                                               beat is accepted
 FABRIC_STATUS         [0]      core_reset      The core was in reset since this bit was cleared
 ====================  =======  ==============  ===============================================
 
@@ -404,6 +421,10 @@ Load request while a slot is busy         The load stays pending (STATUS.load_bu
                                           new header is accepted, and the load starts once both
                                           slots are free. A second request while one is pending
                                           or running is ignored.
+Header that ends an open query            Taken into the slot that the open query frees, whose
+                                          vector is discarded, also while new headers are
+                                          refused. A pending load waits for the new query, which
+                                          runs to its frame also with CTRL.enable clear.
 AHB access during the core reset          ERROR response, no register changes, reads 0.
                                           FABRIC_STATUS is served normally.
 AHB access during the fabric reset        Not accepted: ``ahb_hreadyout`` is low until the fabric
@@ -424,6 +445,8 @@ Both slots' requests at the AR channel    Fixed order: load, lists, vectors, slo
 router that serves the AXI port. It resets the whole tile, and it alone resets
 the AXI read address register, the burst tracking and the bridge handshake. In
 eco2 to eco4 it clears both fallback flags, and in eco4 the stream flags.
+After a power-on reset FABRIC_STATUS.core_reset reads 0, or may read 1 where
+``rst_n`` was low as well.
 
 8.2 Core Reset Alone
 --------------------
@@ -444,8 +467,10 @@ Result link                ``result_valid`` low. A frame in progress stops where
 AXI read address           A pending ``axi_arvalid`` stays high with its address until
                            ``axi_arready``.
 AXI read data              ``axi_rready`` high. Every beat of every burst that was outstanding at
-                           the reset, or accepted during it, is taken and discarded before any
-                           new request is issued.
+                           the reset, accepted during it, or accepted after it from a request
+                           raised before it, is taken and discarded before any new request is
+                           issued. Such a beat taken after the reset whose ``axi_rresp`` is not
+                           OKAY sets ERROR.axi, and in eco4 the flag of its ARID.
 AHB bridge                 The core half acknowledges each access with the error bit set.
 Fallback flags (eco2-4)    Cleared.
 Stream flags (eco4)        Cleared.

@@ -350,8 +350,8 @@ The limits below apply to eco4 alone.
   random starts pass.
 * No run sends an error beat in the cycle before or after ``rst_n`` changes,
   and the ERROR monitor of the testbench leaves beats in the first 8 cycles
-  after a core reset unjudged, since *vse_tile Interface*, 5.1 leaves open
-  whether a stale beat then sets ERROR.
+  after a core reset unjudged, although *vse_tile Interface*, 8.2 states
+  that a stale beat then sets ERROR.axi and, in eco4, the flag of its ARID.
 * A write to ERROR during the core reset is shown to clear nothing only as
   the absence of a late effect, because the core reset clears the flags
   itself.

@@ -483,7 +483,7 @@ Core at 46%                                          57,950
 
 The average cell area is an estimate until the first synthesized netlist gives
 the real one. A core of 57,950 um2 at 1.6:1 is 305 um wide and 190 um high,
-snapped to the row and track grid. Macros take 34% of it.
+snapped to sites and rows. Macros take 34% of it.
 
 The outline was fixed at RTL freeze from the frozen netlist, whose 38,218
 cells cover 5,494 um2. With the macros that is 25,050 um2, which at 46% and
@@ -584,19 +584,25 @@ keeps the number from growing.
 8.6 M7 Tracks
 -------------
 
-M7 runs north to south at 0.064 um pitch, which gives 4,765 tracks across the
-305 um core. The table below gives their split.
+M7 runs north to south at 0.064 um pitch. Its tracks lie at 0.018 + 0.064 *n*
+um from the die's west edge, 4,680 across the frozen die. The offset is the
+die width modulo half the pitch, so a tile mirrored about its east edge, as
+the east neighbour is, has its tracks on the same grid, and one chip grid
+meets every tile of the array. The table below gives their split in the base's
+floorplan and power grid.
 
 ===================================  ========  ======
 Use                                  Tracks    Share
 ===================================  ========  ======
-Reserved for chip routes             1,588     33%
-Power straps, at most                619       13%
-Signals                              2,558     54%
+Reserved for chip routes             1,560     33.3%
+Under a strap or within a spacing    640       13.7%
+Signals                              2,480     53.0%
 ===================================  ========  ======
 
-The reserved tracks are routing blockages spread evenly across the width, and
-the straps lie only between them.
+The reserved tracks are 195 routing blockages of 8 tracks in every 24, spread
+evenly across the width, and the straps lie only between them. The M5 tracks
+follow the same rule at their own pitch, 0.018 + 0.048 *n* um, so the north
+pins, which stand on them, are on the chip's M5 grid in either orientation.
 
 8.7 IR Drop
 -----------
@@ -775,6 +781,8 @@ Figure                 Definition
 In the walk phase the memory model returns the first beat of each burst
 50 cycles after its address is accepted. The stream efficiency is
 ``stream_cycles * lanes / (128 * stream_distances)`` and must be at most 1.05.
+The bound holds at a fixed memory latency of 1, 10, 30 and 50 cycles, which
+give the same stream figures (R36).
 The walk rate, ``walk_cycles / walk_distances``, is recorded without a bound.
 
 9.3 Run List
@@ -854,8 +862,7 @@ against the error beats seen on the read channel, the ERROR writes and the
 resets: a flag newly set without bit 0, bit 0 newly set without the flag of
 its beat's stream, a bit set with no error beat of its stream, a bit still
 clear 4 cycles after its beat, and any of bits 31 to 4 set all fail. Beats
-in the first 8 cycles after a core reset are not judged, since the
-Interface leaves open whether a stale beat then sets ERROR. In the late changes every run also names the folder
+in the first 8 cycles after a core reset are not judged. In the late changes every run also names the folder
 of that revision's cases with ``+cases=``. From eco2 on, the testbench checks
 bit 53 of every beat and the STATUS flags of every run against the flags it
 derives from the model's brute decisions, the STATUS writes seen on the bus
