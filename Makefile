@@ -289,7 +289,7 @@ SIGNOFF_CONFIG := signoff/$(TOP)$(REVISION_TAG).toml
 CI_BUILD       := build/ci
 CI_SIGNOFF     := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-floorplan ci-early ci-signoff ci-derived mask-diff-selftest
+.PHONY: ci ci-model ci-floorplan ci-early ci-signoff ci-derived
 
 ci-model:
 	python3 model/test_vse_model.py
@@ -309,8 +309,17 @@ ci-early: ci-flow
 ci-signoff:
 	$(CI_NICE) signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(CI_BUILD)/signoff_bench
 
-mask-diff-selftest:
-	python3 scripts/mask_diff.py --selftest
+# Eco3 and eco4 through global placement, with the equivalence of their
+# placed netlists to their RTL, their pins against the base's power grid
+# stage, their early sign-off checks and their floorplan and size targets
+.PHONY: ci-eco3-layout ci-eco4-layout
+
+ci-eco3-layout ci-eco4-layout: ci-eco%-layout:
+	$(MAKE) --no-print-directory REVISION=eco$* ci-flow sources-check
+	python3 scripts/check_ports.py --reference-def build/$(TOP)/3_pdn.def --def build/$(TOP)_eco$*/5_place.def
+	signoff run signoff/$(TOP)_eco$*.toml --early build/$(TOP)_eco$*/5_place.def --out $(CI_BUILD)/signoff_early_eco$*
+	python3 scripts/check_floorplan.py --targets eco$*
+	python3 scripts/check_size.py --results build/$(TOP)_eco$*/reports/1_synth_results.txt
 
 # The derivative through global placement, with its equivalence, its early
 # sign-off checks and its floorplan at its own targets
@@ -357,8 +366,8 @@ ci-derived: ci-shared
 # and the low-power revision take their pins from the base's floorplan and
 # compare them with the base's power grid stage, so they start once that
 # stage is made and need not wait for the rest of the base's flow
-ci-compact ci-fast ci-low-power: ci-shared
-ci-fast ci-low-power: build/$(TOP)/3_pdn.def
+ci-compact ci-fast ci-low-power ci-eco3-layout ci-eco4-layout: ci-shared
+ci-fast ci-low-power ci-eco3-layout ci-eco4-layout: build/$(TOP)/3_pdn.def
 
 # The faulty copies and the lists of the revisions beyond the base, side by
 # side, each build on two threads
@@ -399,8 +408,8 @@ CI_NICE := nice -n 10
 CI_JOBS   := 10
 CI_CHECKS := ci-model ci-flow ci-floorplan ci-early ci-signoff xcheck xcheck-selftest tb-models tb-models-selftest \
              ci-units tb-speed-fast eco3-speed-fast tb-id-selftest power-breakdown-selftest \
-             check-final-selftest check-handoff-selftest check-ports-selftest mask-diff-selftest bump-sweep-selftest \
-             ci-eco ci-compact ci-fast ci-low-power ci-bench
+             check-final-selftest check-handoff-selftest check-ports-selftest bump-sweep-selftest \
+             ci-eco ci-eco3-layout ci-eco4-layout ci-compact ci-fast ci-low-power ci-bench
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse TB_THREADS=2 $(CI_CHECKS)
@@ -430,13 +439,13 @@ check-handoff: handoff-revision
 check-handoff-selftest:
 	python3 scripts/check_handoff.py --selftest
 
-# The port lists of the derivative, the speed grade and the low-power
+# The port lists of eco4, the derivative, the speed grade and the low-power
 # revision against eco3's
 check-ports: $(BUILD)/final.v
 	python3 scripts/check_ports.py --reference build/$(TOP)_eco3/final.v --netlist $(BUILD)/final.v
 
-# The die and pins of the speed grade and of the low-power revision against
-# the base's, the speed grade's denser mesh aside
+# The die and pins of the late changes, the speed grade and the low-power
+# revision against the base's, the speed grade's denser mesh aside
 check-pins: $(BUILD)/final.def
 	python3 scripts/check_ports.py --reference-def build/$(TOP)/final.def --def $(BUILD)/final.def \
 	    $(if $(filter fast,$(REVISION)),--supply-mesh-differs)
@@ -447,17 +456,29 @@ check-ports-selftest:
 # One revision: its build, its whole sign-off and the project's checks of
 # its netlist and layout. A late change and the derivative also prove their
 # final netlist equal to their patched RTL, and run the four-state reset
-# check on that RTL. The derivative's port list must equal eco3's, and its
-# floorplan is held to its own targets. The speed grade's pins must equal
-# the base's, its synthesized netlist must equal eco3's RTL, and the drop is
-# judged at every alignment of the bump grid. So are the low-power
+# check on that RTL. The drop of the base and of the derivative is judged at
+# every alignment of the bump grid. The late changes' pins must equal the
+# base's, and eco4's port list eco3's. The derivative's port list must equal
+# eco3's, and its floorplan is held to its own targets. The speed grade's
+# pins must equal the base's, its synthesized netlist must equal eco3's RTL,
+# and its drop is judged at every alignment. So are the low-power
 # revision's, whose RTL must equal eco3's outside the memory wrappers.
-DERIVATIVE_CHECKS := $(if $(filter compact,$(REVISION)),check-ports check-floorplan-compact) \
+DERIVATIVE_CHECKS := $(if $(filter base,$(REVISION)),bump-sweep) \
+                     $(if $(filter eco3,$(REVISION)),check-pins check-floorplan-eco3) \
+                     $(if $(filter eco4,$(REVISION)),check-ports check-pins check-floorplan-eco4) \
+                     $(if $(filter compact,$(REVISION)),check-ports check-floorplan-compact bump-sweep) \
                      $(if $(filter fast,$(REVISION)),check-ports check-pins check-floorplan-fast rtl-equiv bump-sweep) \
                      $(if $(filter low_power,$(REVISION)),check-ports check-pins check-floorplan-low_power rtl-equiv \
                                                           bump-sweep)
 
-.PHONY: check-floorplan-compact check-floorplan-fast check-floorplan-low_power check-pins
+.PHONY: check-floorplan-eco3 check-floorplan-eco4 check-floorplan-compact check-floorplan-fast \
+        check-floorplan-low_power check-pins
+
+check-floorplan-eco3:
+	python3 scripts/check_floorplan.py --targets eco3
+
+check-floorplan-eco4:
+	python3 scripts/check_floorplan.py --targets eco4
 
 check-floorplan-compact:
 	python3 scripts/check_floorplan.py --targets compact
@@ -478,11 +499,10 @@ signoff-revision: backend handoff-revision $(if $(REVISION_TAG),eco-equiv)
 	if [ -n "$$failed" ]; then echo "signoff: $(REVISION) failed:$$failed"; exit 1; fi; \
 	echo "signoff: $(REVISION), the command and every project check passed"
 
-# Every revision in order, since each late change starts from the routed
-# database of the one before, then the derivative and the speed grade, and
-# the low-power revision, and the self-tests, the faulty copies and the
-# placement checks once
-REVISIONS := base eco1 eco2 eco3 eco4 compact fast low_power
+# Every revision, the base first since the late changes, the speed grade
+# and the low-power revision take their pins from its floorplan, then the
+# self-tests, the faulty copies and the placement checks once
+REVISIONS := base eco3 eco4 compact fast low_power
 
 signoff:
 	@failed=""; \
@@ -495,6 +515,10 @@ signoff:
 	done; \
 	python3 scripts/check_floorplan.py || failed="$$failed check_floorplan"; \
 	python3 scripts/check_size.py || failed="$$failed check_size"; \
+	python3 scripts/check_size.py --results build/$(TOP)_eco3/reports/1_synth_results.txt \
+	    || failed="$$failed check_size_eco3"; \
+	python3 scripts/check_size.py --results build/$(TOP)_eco4/reports/1_synth_results.txt \
+	    || failed="$$failed check_size_eco4"; \
 	python3 scripts/check_size.py --results build/$(TOP)_compact/reports/1_synth_results.txt \
 	    || failed="$$failed check_size_compact"; \
 	python3 scripts/check_size.py --results build/$(TOP)_fast/reports/1_synth_results.txt \

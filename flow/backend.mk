@@ -238,9 +238,7 @@ $(BUILD)/9_balance.odb $(BUILD)/9_balance.def &: $(STAMPS)/balance.sha
 
 FINAL_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC PHYSICAL_CELLS RCX_RULES
 
-# A late change gives the final stage its own database, since the base's
-# clock tree must stay as routed
-FINAL_INPUT ?= $(BUILD)/9_balance.odb
+FINAL_INPUT := $(BUILD)/9_balance.odb
 
 final: $(BUILD)/final.odb
 
@@ -274,8 +272,7 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sha
 # Scan shift simulation
 # ------------------------------------------------------------------------------
 
-# A late change shifts through the chains of the base, which hold its spares
-CHAIN_REPORT ?= $(REPORTS)/6_stitch_chains.txt
+CHAIN_REPORT := $(REPORTS)/6_stitch_chains.txt
 
 SCAN_SHIFT_WORK    = $(BUILD)/scan_shift
 SCAN_SHIFT_COMMAND = python3 scripts/scan_shift.py --netlist $(BUILD)/final.v \
@@ -348,12 +345,10 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef .sdc _slow.lib
 
 handoff-revision: $(HANDOFF_FILES)
 
-# From the base, the views of every revision, of the derivative, of the
+# From the base, the views of the late changes, of the derivative, of the
 # speed grade and of the low-power revision, each in its own folder
 ifeq ($(REVISION),base)
 handoff: handoff-revision
-	$(MAKE) --no-print-directory REVISION=eco1 handoff-revision
-	$(MAKE) --no-print-directory REVISION=eco2 handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco3 handoff-revision
 	$(MAKE) --no-print-directory REVISION=eco4 handoff-revision
 	$(MAKE) --no-print-directory REVISION=compact handoff-revision

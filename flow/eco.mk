@@ -1,33 +1,27 @@
 # ==============================================================================
 # eco.mk
-# Late changes on the routed base, a folder each
+# Late changes and revisions from patched RTL, a folder each
 # ==============================================================================
 
-# Included by the Makefile ahead of the back-end stages, whose final stage
-# and scan shift take FINAL_INPUT and CHAIN_REPORT from here
+# Included by the Makefile ahead of the back-end stages
 
-.PHONY: eco eco-equiv eco-route eco-masks
+.PHONY: eco eco-equiv
 
 # ------------------------------------------------------------------------------
 # Every change
 # ------------------------------------------------------------------------------
 
-# eco1 starts from the base's final database, eco2 from eco1's, eco3 from
-# eco2's and eco4 from eco3's, each in a make call of its own. The base must
-# be built first.
+# Eco3 and eco4 are built afresh from their patched RTL, each in a make call
+# of its own, once the base's floorplan has given them its pins
 ECO_TARGETS := backend eco-equiv handoff
 
 ifeq ($(REVISION),base)
 
 eco:
-	$(MAKE) --no-print-directory REVISION=eco1 $(ECO_TARGETS)
-	$(MAKE) --no-print-directory REVISION=eco2 $(ECO_TARGETS)
 	$(MAKE) --no-print-directory REVISION=eco3 $(ECO_TARGETS)
 	$(MAKE) --no-print-directory REVISION=eco4 $(ECO_TARGETS)
 
 eco-equiv:
-	$(MAKE) --no-print-directory REVISION=eco1 eco-equiv
-	$(MAKE) --no-print-directory REVISION=eco2 eco-equiv
 	$(MAKE) --no-print-directory REVISION=eco3 eco-equiv
 	$(MAKE) --no-print-directory REVISION=eco4 eco-equiv
 
@@ -120,50 +114,14 @@ $(RTL_EQUIV)/report.json: $(STAMPS)/rtl_equiv.sha
 	$(file >$(RTL_EQUIV)/job.yaml,$(box_equiv_job))
 	$(call run,rtl_equiv,$(call equiv_command,$(realpath $(RTL_EQUIV))))
 
-else
-
-ECO_START_eco1 := build/$(TOP)
-ECO_START_eco2 := build/$(TOP)_eco1
-ECO_START_eco3 := build/$(TOP)_eco2
-ECO_START_eco4 := build/$(TOP)_eco3
-ECO_START      := $(ECO_START_$(REVISION))
-ifeq ($(ECO_START),)
-$(error REVISION is base, eco1, eco2, eco3, eco4, compact, fast or low_power, not $(REVISION))
-endif
-
-ECO_EDIT     := eco/$(REVISION)/edit.tcl
-FINAL_INPUT  := $(BUILD)/9_eco.odb
-CHAIN_REPORT := build/$(TOP)/reports/6_stitch_chains.txt
+else ifneq ($(filter eco3 eco4,$(REVISION)),)
 
 # Synthesis reads the patched copy of the RTL
 $(STAMPS)/synth.sha: $(call eco_stamp,$(REVISION))
 
-# ------------------------------------------------------------------------------
-# 9 Change on the routed start
-# ------------------------------------------------------------------------------
+else
 
-ECO_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC DONT_USE ROUTE_LAYERS THREADS CLOCK_RC_LAYER \
-                CLOCK_LAYERS HOLD_CELLS DECAP_CELLS FILL_CELLS TAP_CELL RCX_RULES ROUTED_REPAIR MEND_ROUNDS \
-                SETUP_MARGIN HOLD_MARGIN METAL_ONLY
-
-eco-route: $(BUILD)/9_eco.odb
-
-$(STAMPS)/eco.sha: $(ECO_START)/final.odb $(ECO_START)/final.spef FORCE
-	$(call stamp,$(ECO_START)/final.odb $(ECO_START)/final.spef $(SDC_FILES) $(ECO_EDIT) \
-	    flow/eco.tcl flow/drc_mend.tcl,\
-	    $(call pnr_command,flow/eco.tcl) $(call pnr_command,flow/drc_mend.tcl) \
-	    $(call settings_of,$(ECO_SETTINGS)))
-
-# The edit with its incremental route, then the base's mend of the last
-# router markers
-$(BUILD)/9_eco.odb $(BUILD)/9_eco.def &: $(STAMPS)/eco.sha
-	$(call run,9_eco,START_ODB=$(ECO_START)/final.odb START_SPEF=$(ECO_START)/final.spef \
-	    EDIT_SCRIPT=$(ECO_EDIT) STAGE=9_eco REPORTS=$(REPORTS) \
-	    STAGE_ODB=$(BUILD)/9_eco_route.odb STAGE_DEF=$(BUILD)/9_eco_route.def \
-	    $(call pnr_command,flow/eco.tcl))
-	$(call run,9_eco_mend,ROUTE_ODB=$(BUILD)/9_eco_route.odb ROUTE_DRC=$(REPORTS)/9_eco_drc.rpt \
-	    REPORTS=$(REPORTS) STAGE_ODB=$(BUILD)/9_eco.odb STAGE_DEF=$(BUILD)/9_eco.def \
-	    $(call pnr_command,flow/drc_mend.tcl))
+$(error REVISION is base, eco3, eco4, compact, fast or low_power, not $(REVISION))
 
 endif
 
@@ -193,61 +151,5 @@ $(ECO_EQUIV)/report.json: $(STAMPS)/eco_equiv.sha
 	$(file >$(ECO_EQUIV)/job.yaml,$(equiv_job))
 	$(call run,eco_equiv,$(call equiv_command,$(realpath $(ECO_EQUIV))))
 
-
-endif
-
-ifneq ($(filter eco%,$(REVISION)),)
-
-# ------------------------------------------------------------------------------
-# Masks of the change
-# ------------------------------------------------------------------------------
-
-# Layers whose shapes differ from the start's GDS, the masks that the change
-# costs
-KLAYOUT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
-MASKS_COMMAND   = python3 scripts/mask_diff.py --old $(ECO_START)/final.gds --new $(BUILD)/final.gds \
-                  --top $(TOP) --layers $(KLAYOUT_LAYERS)
-
-eco-masks: $(REPORTS)/eco_masks.txt
-
-$(STAMPS)/eco_masks.sha: $(BUILD)/final.gds $(ECO_START)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.gds $(ECO_START)/final.gds scripts/mask_diff.py,$(MASKS_COMMAND))
-
-$(REPORTS)/eco_masks.txt: $(STAMPS)/eco_masks.sha
-	$(MASKS_COMMAND) > $@.new
-	mv $@.new $@
-	cat $@
-
-endif
-
-ifneq ($(filter eco4,$(REVISION)),)
-
-# ------------------------------------------------------------------------------
-# Endpoints of the change
-# ------------------------------------------------------------------------------
-
-# Setup and hold at both corners into the registers that eco4 adds or feeds,
-# on its own final database, and those that it feeds on eco3's, where the new
-# registers are spares on their tie nets. u_filter.any_q[1][4] is eco3's worst
-# hold endpoint at the fast corner, which the stage's repair buffers.
-ECO_FED_eco4       := u_filter.any_q?1??4?* u_ahb.u_regs.error_axi* u_ahb.u_bridge.acknowledge_rdata?0?* \
-                      u_ahb.u_bridge.acknowledge_rdata?1?* u_ahb.u_bridge.acknowledge_rdata?2?* \
-                      u_ahb.u_bridge.acknowledge_rdata?3?*
-ECO_ENDPOINTS_eco4 := u_axi.axi_error_kind?0?* u_axi.axi_error_kind?1?* u_axi.axi_error_kind?2?* \
-                      u_ahb.u_regs.error_kind?0?* u_ahb.u_regs.error_kind?1?* u_ahb.u_regs.error_kind?2?* \
-                      $(ECO_FED_eco4)
-PATHS_COMMAND = PATHS_REPORT=$(abspath $(2)) FINAL_ODB=$(1)/final.odb FINAL_SPEF=$(1)/final.spef \
-                ECO_ENDPOINTS="$(3)" $(call pnr_command,flow/eco_paths.tcl)
-
-.PHONY: eco-paths
-
-eco-paths: $(REPORTS)/eco_paths.txt $(REPORTS)/eco_paths_start.txt
-	@cat $^
-
-$(REPORTS)/eco_paths.txt: $(BUILD)/final.odb flow/eco_paths.tcl
-	$(call run,eco_paths,$(call PATHS_COMMAND,$(BUILD),$@,$(ECO_ENDPOINTS_eco4)))
-
-$(REPORTS)/eco_paths_start.txt: $(ECO_START)/final.odb flow/eco_paths.tcl
-	$(call run,eco_paths_start,$(call PATHS_COMMAND,$(ECO_START),$@,$(ECO_FED_eco4)))
 
 endif

@@ -11,12 +11,12 @@ export TOP              := vse_tile
 export LANES            := 32
 export THREADS          := 8
 
-# The base, a late change (eco1, eco2, eco3) on the routed base, the
-# compact derivative (compact), the speed grade (fast) or the low-power
-# revision (low_power), each built in a folder of its own. A late change
-# reads the patched copy of the sources, the derivative that of eco3, and
-# the speed grade and the low-power revision each their own patched copy of
-# eco3's.
+# The base, a late change (eco3, eco4), the compact derivative (compact),
+# the speed grade (fast) or the low-power revision (low_power), each built
+# in a folder of its own. A late change reads the patched copy of the
+# sources, the derivative that of eco3, and the speed grade and the
+# low-power revision each their own patched copy of eco3's. Eco1 and eco2
+# are steps of eco3's RTL and have no layout of their own.
 REVISION                ?= base
 REVISION_TAG            := $(if $(filter-out base,$(REVISION)),_$(REVISION))
 
@@ -25,10 +25,9 @@ REVISION_TAG            := $(if $(filter-out base,$(REVISION)),_$(REVISION))
 export RTL_DIR          := $(if $(REVISION_TAG),build/$(TOP)$(REVISION_TAG)/src/rtl,rtl)
 export RTL_FILES         = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
-# Eco3 keeps the base layers of eco2. Its ECO and mend stages then refuse any
-# change of a cell or of the fill, and a timing miss stops them in place of
-# repair.
-export METAL_ONLY       := $(if $(filter eco3,$(REVISION)),1,0)
+# A metal-only change makes the mend stage refuse any change of a cell or
+# of the fill. No configuration built here is one.
+export METAL_ONLY       := 0
 
 export FUNC_SDC         ?= constraints/func.sdc
 export SIGNOFF_SDC_DIR  := /opt/signoff
@@ -115,6 +114,18 @@ export MACRO_VIEW_POWER_MW := fakeram_256x128 2.9 fakeram7_64x256 2.7 fakeram_25
 
 export PLACE_DENSITY    := 0.62
 export PLACE_SEED       := 1
+
+# ------------------------------------------------------------------------------
+# Late changes
+# ------------------------------------------------------------------------------
+
+# Eco3 and eco4 are laid out afresh from their patched RTL on the base's
+# outline. The west-edge pins are placed by their connections, so every pin
+# is copied from the base's floorplan.
+ifneq ($(filter eco3 eco4,$(REVISION)),)
+PDN_INPUT               = $(BUILD)/2_pins.odb
+export PIN_REFERENCE    := build/$(TOP)/2_floorplan.def
+endif
 
 # ------------------------------------------------------------------------------
 # Compact derivative

@@ -12,26 +12,6 @@ def   = "build/vse_tile_eco3/final.def"
 gds   = "build/vse_tile_eco3/final.gds"
 
 # ------------------------------------------------------------------------------
-# Late change
-# ------------------------------------------------------------------------------
-
-[frozen]
-start  = "build/vse_tile_eco2/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M8", "M9", "V8"]
-
-# A metal-only change: every cell and the fill stay as they are
-[[goal]]
-figure = "eco_cells"
-value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 0
-
-[[goal]]
-figure = "eco_nets"
-value  = "nets_rerouted"
-max    = 250
-
-# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

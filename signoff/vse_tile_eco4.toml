@@ -12,26 +12,6 @@ def   = "build/vse_tile_eco4/final.def"
 gds   = "build/vse_tile_eco4/final.gds"
 
 # ------------------------------------------------------------------------------
-# Late change
-# ------------------------------------------------------------------------------
-
-[frozen]
-start = "build/vse_tile_eco3/final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The six spare flops that hold the stream of each error beat and the three
-# ERROR flags take the names of their RTL registers. Each stays the same cell
-# in the same place on the same clock leaf and scan chain.
-except = ["spare_u_walker_20", "spare_u_walker_21", "spare_u_walker_22",
-          "spare_u_result_21", "spare_u_result_22", "spare_u_result_23",
-          "u_axi.axi_error_kind*", "u_ahb.u_regs.error_kind*"]
-reason = "spare flops renamed to the RTL registers that they implement, unmoved and on their own clock leaves"
-
-[[goal]]
-figure = "eco_cells"
-value  = "cells_added + cells_moved"
-max    = 250
-
-# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
