@@ -24,6 +24,11 @@ export SOUTH_GAP        := 11.88
 # widest width of Spec 8.2
 export CHANNEL_MIN      := 20.0
 
+# Placement
+# The band under the queues and the first five banks, which stand higher
+# than the base's
+export PLACE_BLOCKAGES  := 83.75 88.32 229.81 98.28
+
 # Power grid
 # Sign-off read a drop of 5.0% at the visited banks by the east edge with the
 # base's mesh, which has 15 bumps for each rail here. The widest M8 and M9

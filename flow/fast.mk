@@ -28,13 +28,6 @@ export PIN_REFERENCE    := build/$(TOP)/2_floorplan.def
 export MACRO_POWER_MW   := fakeram_256x128 3.6 fakeram7_64x256 2.4 fakeram_256x64 2.4 fakeregfile_128x64 2.4
 export MACRO_VIEW_POWER_MW := fakeram_256x128 3.5 fakeram7_64x256 3.2 fakeram_256x64 3.4 fakeregfile_128x64 6.6
 
-# Placement
-# The first global route of the speed grade overflowed M4 at the south-east
-# corner of the fourth slot 0 visited bank, where the scan unit's logic packs
-# the band between the bitmaps and the banks (R25). Global placement keeps
-# the band under the banks free.
-PLACE_INPUT             = $(BUILD)/4_blockages.odb
-export PLACE_BLOCKAGES  := 77.0 88.32 222.5 96.12
 # With the base's mesh the sign-off drop read 2.43% at the centred bumps, and
 # the base's worst bump offset (2.56% on VSS at the visited banks, R22) would
 # read about 3.1%. The M8 rows over the bank row and the M9 columns over its

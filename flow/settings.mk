@@ -115,6 +115,14 @@ export MACRO_VIEW_POWER_MW := fakeram_256x128 2.9 fakeram7_64x256 2.7 fakeram_25
 export PLACE_DENSITY    := 0.62
 export PLACE_SEED       := 1
 
+# The scan unit's logic packs the band between the bitmaps' tops and the
+# banks above them, at the north mouths of the bitmap channels, where the
+# global routes of the speed grade (R25), eco3 and the derivative (R36)
+# overflowed by one to three tracks. Global placement keeps the band under
+# the banks free.
+PLACE_INPUT             = $(BUILD)/4_blockages.odb
+export PLACE_BLOCKAGES  := 77.0 88.32 222.5 96.12
+
 # ------------------------------------------------------------------------------
 # Late changes
 # ------------------------------------------------------------------------------
