@@ -561,12 +561,21 @@ SWEEP_JOBS := 8
 
 .PHONY: bump-sweep bump-sweep-selftest
 
-bump-sweep: $(BUILD)/final.def
+# The sweep runs again when the layout, the configuration, the feed points,
+# the script or the RTL and testbench that give the activity change
+bump-sweep: $(SWEEP_OUT)/table.txt
+	cat $<
+
+$(STAMPS)/bump_sweep.sha: $(BUILD)/final.def FORCE
+	$(call stamp,$(BUILD)/final.def $(SIGNOFF_CONFIG) $(LIMITS_TOML) $(SOURCES_TOML) scripts/bump_sweep.py \
+	    $(RTL_FILES) $(wildcard tb/*.sv),$(SWEEP_STEP) $(SWEEP_JOBS))
+
+$(SWEEP_OUT)/table.txt: $(STAMPS)/bump_sweep.sha
 	python3 scripts/bump_sweep.py generate --def $(BUILD)/final.def --config $(SIGNOFF_CONFIG) \
 	    --sources $(SOURCES_TOML) --out $(SWEEP_OUT) --step $(SWEEP_STEP)
 	ls -d $(SWEEP_OUT)/x*_y* | xargs -P $(SWEEP_JOBS) -I {} sh -c \
 	    'signoff run {}/config.toml --only ir --out {}/signoff > {}/signoff.log 2>&1; echo "{}: $$(tail -n 1 {}/signoff.log)"'
-	python3 scripts/bump_sweep.py collect --out $(SWEEP_OUT) --step $(SWEEP_STEP) --table $(SWEEP_OUT)/table.txt
+	python3 scripts/bump_sweep.py collect --out $(SWEEP_OUT) --step $(SWEEP_STEP) --table $@
 
 bump-sweep-selftest: $(BUILD)/3_pdn.odb
 	@rm -rf $(BUILD)/bump_sweep_selftest

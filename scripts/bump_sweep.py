@@ -241,6 +241,8 @@ def collect(args):
     over = [row[0] for row in rows if max(row[1][0], row[2][0]) > args.limit]
     lines.append("%d of %d offsets over %.0f%%%s" % (len(over), len(rows), args.limit,
                                                    (": " + " ".join(over)) if over else ""))
+    if over:
+        problems.append("%d offsets over the %.0f%% limit" % (len(over), args.limit))
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if args.table:
@@ -275,11 +277,32 @@ def selftest(args):
         sys.stdout = stdout
     if verdict == 0:
         failures.append("collect passed a sweep without any ir report")
+
+    # A full sweep passes under the limit and fails with one drop over it
+    for worst, wanted in ((2.5, 0), (3.5, 1)):
+        sweep = os.path.join(args.scratch, "limit_%.1f" % worst)
+        for index, (dx, dy) in enumerate((dx, dy) for dx in offsets(args.step) for dy in offsets(args.step)):
+            folder = os.path.join(sweep, label(dx, dy), "signoff")
+            os.makedirs(folder, exist_ok=True)
+            drop = worst if index == 0 else 1.0
+            items = [{"name": "drop/" + rail, "text": "%.3f %% (at most 3.000), %.1f mV at cell (1.0, 2.0)" % (drop, 7 * drop)}
+                     for rail in RAILS]
+            with open(os.path.join(folder, "report.json"), "w") as handle:
+                json.dump({"checks": {"ir": {"items": items}}}, handle)
+        quiet = argparse.Namespace(out=sweep, step=args.step, limit=3.0, table=None)
+        stdout, sys.stdout = sys.stdout, open(os.devnull, "w")
+        try:
+            verdict = collect(quiet)
+        finally:
+            sys.stdout.close()
+            sys.stdout = stdout
+        if verdict != wanted:
+            failures.append("collect gave %d on a sweep whose worst drop is %.1f%%" % (verdict, worst))
     for failure in failures:
         print("FAIL %s" % failure)
     if failures:
         return 1
-    print("bump-sweep selftest: the committed points are reproduced, a moved point and a missing report are caught")
+    print("bump-sweep selftest: the committed points are reproduced, a moved point, a missing report and a drop over the limit are caught")
     return 0
 
 
