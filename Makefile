@@ -568,7 +568,7 @@ bump-sweep: $(SWEEP_OUT)/table.txt
 
 $(STAMPS)/bump_sweep.sha: $(BUILD)/final.def FORCE
 	$(call stamp,$(BUILD)/final.def $(SIGNOFF_CONFIG) $(LIMITS_TOML) $(SOURCES_TOML) scripts/bump_sweep.py \
-	    $(RTL_FILES) $(wildcard tb/*.sv),$(SWEEP_STEP) $(SWEEP_JOBS))
+	    $(RTL_FILES) $(wildcard tb/*.sv),$(SWEEP_STEP))
 
 $(SWEEP_OUT)/table.txt: $(STAMPS)/bump_sweep.sha
 	python3 scripts/bump_sweep.py generate --def $(BUILD)/final.def --config $(SIGNOFF_CONFIG) \
