@@ -7,7 +7,7 @@ TB_TOP     := vse_tile_tb
 TB_BUILD   := build/tb
 TB_THREADS := 4
 TB_RUNS    := workload walk_entry walk_expand queue_full brute link \
-              core_reset fabric_reset por registers races
+              intake core_reset fabric_reset por registers races
 
 # The package comes first, the rest in any order
 TB_FILES   := tb/vse_tb_pkg.sv tb/vse_tb_axi_memory.sv tb/vse_tb_axi_checker.sv \
