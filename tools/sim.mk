@@ -269,8 +269,8 @@ xcheck-selftest: $(TB_MODELS) $(TB_RTL) $(XCHECK_TB)
 	@rm -rf $(XCHECK_BUILD)/bad
 	@mkdir -p $(XCHECK_BUILD)/bad/rtl
 	cp $(TB_RTL) $(XCHECK_BUILD)/bad/rtl/
-	sed -i "/query_ready <= 1'b0;/d" $(XCHECK_BUILD)/bad/rtl/vse_intake.sv
-	! grep -q "query_ready <= 1'b0;" $(XCHECK_BUILD)/bad/rtl/vse_intake.sv
+	sed -i "/query_ready  <= 1'b0;/d" $(XCHECK_BUILD)/bad/rtl/vse_intake.sv
+	test $$(diff $(filter %/vse_intake.sv,$(TB_RTL)) $(XCHECK_BUILD)/bad/rtl/vse_intake.sv | grep -c '^<') -eq 1
 	! ( $(call xcheck_command,$(XCHECK_BUILD)/bad,$(addprefix $(XCHECK_BUILD)/bad/rtl/,$(notdir $(TB_RTL)))) )
 	grep -q 'BENCH FAIL' $(XCHECK_BUILD)/bad/run.log
 	@echo "xcheck-selftest: the check fails on RTL without the query_ready reset"
@@ -297,7 +297,7 @@ XCHECK_LOW_POWER_FILE_clearing     := vse_filter.sv
 XCHECK_LOW_POWER_EDIT_clearing     := /clearing   <= '0;/d
 XCHECK_LOW_POWER_FIRST_clearing    := ERROR: macro clock unknown after the core reset acted
 XCHECK_LOW_POWER_FILE_query_ready  := vse_intake.sv
-XCHECK_LOW_POWER_EDIT_query_ready  := /query_ready <= 1'b0;/d
+XCHECK_LOW_POWER_EDIT_query_ready  := /query_ready  <= 1'b0;/d
 XCHECK_LOW_POWER_FIRST_query_ready := ERROR: core control output unknown
 
 .PHONY: xcheck-low-power xcheck-low-power-selftest
