@@ -10,6 +10,14 @@
 # lone leaves on their own buffer still arrive early.
 export CTS_OPTIONS  := -max_skew 30
 
+# Eco4's tree builder spent the whole 30 ps bound on its own estimate
+# (30.4 ps), and the extracted tree came to 41.6 ps, with 300 read data
+# registers of the AXI port 15 ps early, more than any leaf driver could make
+# up. A bound of 20 ps gave 14.1 ps on the estimate and 27.0 ps extracted.
+ifeq ($(REVISION),eco4)
+export CTS_OPTIONS  := -max_skew 20
+endif
+
 # Hold repair pads ends that already meet the margin unless told otherwise,
 # which took 1,866 buffers for 147 failing ends on global routes
 export HOLD_OPTIONS := -hold_missed_only
