@@ -10,11 +10,12 @@
 # lone leaves on their own buffer still arrive early.
 export CTS_OPTIONS  := -max_skew 30
 
-# Eco4's tree builder spent the whole 30 ps bound on its own estimate
-# (30.4 ps), and the extracted tree came to 41.6 ps, with 300 read data
-# registers of the AXI port 15 ps early, more than any leaf driver could make
-# up. A bound of 20 ps gave 14.1 ps on the estimate and 27.0 ps extracted.
-ifeq ($(REVISION),eco4)
+# At 30 ps the extracted trees of eco4 and the speed grade came to 41.6 and
+# 34.8 ps, with the AXI port's read data registers early in groups too large
+# for any leaf driver to slow. A bound of 20 ps gave 27.0 and 27.1 ps. On the
+# base it gave 26.2 ps but an insertion delay of 443.8 ps, so the base keeps
+# 30 ps (R37).
+ifneq ($(filter eco4 fast,$(REVISION)),)
 export CTS_OPTIONS  := -max_skew 20
 endif
 
