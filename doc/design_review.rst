@@ -518,7 +518,7 @@ The table below lists every finding with its resolution.
        repair margin.
      - low
      - R33 lists all 17 and the endpoint's hold on eco3 and eco4.
-     - ``make REVISION=eco4 eco-paths`` with that endpoint, and the goals of
+     - ``make REVISION=eco4 eco-paths`` at 8cc1b5d with that endpoint, and the goals of
        the sign-off, 23 added with the renamed flops against 250 (R33)
    * - R7-3
      - The edit checked the error beat term ``_41553_`` against ``r_valid``

@@ -114,7 +114,7 @@ then be computed again.
 The die's sides are not multiples of 50 um, so each tile of the array meets
 the chip's bump grid at another offset. The drop was therefore computed with
 the grid shifted over one pitch in x and in y, in steps of 12.5 um, VSS
-keeping its half-pitch offset (R22, ``make bump-sweep``). Every offset keeps
+keeping its half-pitch offset (R37, ``make bump-sweep``). Every offset keeps
 both rails within the limit, so a tile can be placed at any alignment to the
 grid without a new analysis. The table below gives the worst offset of each
 layout and rail, as the grid's shift in +x and +y from the grid centred on
@@ -124,8 +124,8 @@ the die.
 Layout      Rail  Worst offset (um)   Drop       Centred grid
 ==========  ====  ==================  =========  =================
 Base        VDD   x 0, y 25.0         2.30%      2.02%
-Base        VSS   x 12.5, y 25.0      2.56%      1.57%
-Derivative  VDD   x 0, y 0            2.39%      2.39%
+Base        VSS   x 12.5, y 25.0      2.56%      1.58%
+Derivative  VDD   x 0, y 0            2.38%      2.38%
 Derivative  VSS   x 25.0, y 25.0      2.35%      1.39%
 ==========  ====  ==================  =========  =================
 
@@ -134,27 +134,27 @@ Between the steps the drop was not computed. Over a tile the grid gives 15 to
 
 The table below gives the tile's power on the sustained workload of the
 testbench (``+test=workload``, both slots busy, ``clk`` at 1.0 GHz), at the
-typical corner (TT), from the sign-off runs R12 of the base and R19 of the
-derivative. The sign-off command counts the macros twice: the power that
-*vse_tile Specification*, 8.7, assumes for them at full load, and the power
-that the SRAM views' own tables give at the workload. The late changes differ
-from the base by less than 0.2 mW (runs R13, R14 and R16).
+typical corner (TT), from the sign-off runs of R37. The sign-off command
+counts the macros twice: the power that *vse_tile Specification*, 8.7,
+assumes for them at full load, and the power that the SRAM views' own tables
+give at the workload. Eco3 and eco4 differ from the base by less than
+0.3 mW.
 
 ==============================  ==============  ==============
 Part                            Base (mW)       Derivative (mW)
 ==============================  ==============  ==============
 Macros, assumed power           50.0            50.0
-Macros, SRAM view tables        81.5            81.7
-Standard cells                  9.9             9.9
-Sign-off total                  141.4           141.6
+Macros, SRAM view tables        81.5            81.8
+Standard cells                  9.7             9.6
+Sign-off total                  141.2           141.5
 ==============================  ==============  ==============
 
 The two macro figures are two estimates of the same memories, so the chip's
-power budget takes the macros once, at the views' 81.5 mW (81.7 mW for the
+power budget takes the macros once, at the views' 81.5 mW (81.8 mW for the
 derivative). That figure is the larger, so it bounds the other, and it is
 the one that the chip's own power analysis will read from the same views.
-Neither is a measured figure of the memories. A tile then draws 91.4 mW at
-full load, or 91.6 mW for the derivative, and 16 tiles about 1.46 W. The
+Neither is a measured figure of the memories. A tile then draws 91.2 mW at
+full load, or 91.4 mW for the derivative, and 16 tiles about 1.46 W. The
 tile's drop analysis is fed with the sign-off total, both macro figures
 added, so its drop is an upper estimate.
 
@@ -174,7 +174,11 @@ grid on these tracks therefore gives every reserved track its full spacing
 in every tile of the array. The M5 tracks follow the same rule at their own
 pitch, at 0.018 + 0.048 *n* um, so the north pins stand on one chip M5 grid
 in either orientation. The west pins on M4 do not: in the south neighbour
-they stand half an M4 pitch, 24 nm, off the grid of the tile above it. M8 and M9
+they stand half an M4 pitch, 24 nm, off the grid of the tile above it.
+Tiles that abut on their east edges form a pair, and the channel at the
+pairs' west edges carries their pins. The one chip grid holds across the
+array where the pairs stand at an x pitch that is a multiple of 0.192 um,
+the common multiple of the M5 and M7 pitches. M8 and M9
 over the tile belong to its power mesh, and the chip does not route signals
 on them there.
 
@@ -199,37 +203,29 @@ outside the tile. The pin shapes and positions are given in the abstract view.
 8 Hand-off Views
 ================
 
-Five revisions are built from one netlist freeze, and the derivative from
-eco3's RTL. From release 1.2 the base, eco3 and the derivative are shipped,
-from release 1.4 the speed grade too, from release 1.5 the low-power revision
-and from release 1.7 eco4. Eco1 and eco2 are the steps between the base and
-eco3 and stay buildable with their views. The table below gives what each carries.
+The base, eco3, eco4, the derivative, the speed grade and the low-power
+revision are shipped, each laid out from its own RTL. Eco1 and eco2 are the
+steps of RTL between the base and eco3 and have no layout. The table below
+gives what each shipped layout carries.
 
 ==========  ==================================================================  ==========================
 Revision    Content                                                             Views in
 ==========  ==================================================================  ==========================
 base        The frozen design                                                   ``build/vse_tile/handoff``
-eco1        The walk's pass count counts only passing entries not yet visited   ``build/vse_tile_eco1/handoff``
-eco2        Eco1 and a sticky fallback flag per slot, in STATUS[4:3] and        ``build/vse_tile_eco2/handoff``
-            result bit 53
-eco3        Eco2 with ID version 3, a metal-only change                         ``build/vse_tile_eco3/handoff``
-eco4        Eco3 with the stream flags in ERROR[3:1] and ID version 4, a        ``build/vse_tile_eco4/handoff``
-            placed-cell change
+eco3        The base with the walk's pass count over passing entries not yet    ``build/vse_tile_eco3/handoff``
+            visited (eco1), a sticky fallback flag per slot in STATUS[4:3] and
+            result bit 53 (eco2), and ID version 3
+eco4        Eco3 with the stream flags in ERROR[3:1] and ID version 4           ``build/vse_tile_eco4/handoff``
 compact     Eco3's function on the compact outline of section 9                 ``build/vse_tile_compact/handoff``
 fast        Eco3's function at 1.2 GHz on the base's outline and pins           ``build/vse_tile_fast/handoff``
 low_power   Eco3's function with the macro clocks gated, on the base's outline  ``build/vse_tile_low_power/handoff``
             and pins
 ==========  ==================================================================  ==========================
 
-Eco1 and eco2 are ECOs on the routed database of the base. They keep the
-base's outline, pins, macro places and clock tree, so that an abstract, a pin
-plan or a clock budget taken from the base serves every revision. Eco3 keeps
-every cell and the fill of eco2, and changes only wires and vias on M2 to M5
-and V1 to V4. Eco4 is an ECO on eco3's routed database that adds 17 cells
-beside the read port, the registers and the bridge and moves none, so it
-keeps eco3's outline, pins, macro places, clock tree and scan chains. The
-functional changes are given in *vse_tile Interface*, section 1, and
-*vse_tile Specification*, section 4.6.
+Eco3 and eco4 keep the base's outline, pins and macro places, so that an
+abstract or a pin plan taken from the base serves them too. Their clock
+trees and timing views are their own. The functional changes are given in
+*vse_tile Interface*, section 1, and *vse_tile Specification*, section 4.6.
 
 A driver must read ID before it uses ERROR bits 1 to 3. They exist only where
 ID.version is 4 or more, and read 0 in every other revision and in the
@@ -239,10 +235,11 @@ discards the results of a slot only if that slot's flag is set, and clears
 each flag that it has handled by writing 1 to it (*vse_tile Interface*,
 6.5).
 
-``make handoff`` builds the views of all five revisions, of the derivative,
-of the speed grade and of the low-power revision, each in its own folder, and
-``scripts/check_handoff.py`` checks in each that every view is there and that
-the abstract leaves every reserved M7 track free. Each folder holds the views
+``make handoff`` builds the views of the six shipped layouts, each in its own
+folder, and ``scripts/check_handoff.py`` checks in each that every view is
+there, that the abstract leaves every reserved M7 track free, and that a chip
+grid over the tile and over its mirror about the east edge keeps every
+reserved track clear of the abstract's M7 obstructions. Each folder holds the views
 below.
 
 =========================  ====================================================================
@@ -267,9 +264,9 @@ timing figures are estimates. The timing models are written one corner to a
 session, from the functional constraints without their port driving cell, so
 that the chip's own drivers are not counted twice.
 
-Hold inside the tile is met at the fast corner with +8.0 ps on the base and
-the late changes, +8.7 ps on the derivative and +6.0 ps on the speed grade
-(R26), and +7.5 ps on the low-power revision (R28). The timing models carry the port arcs only, so a chip that times the
+Hold inside the tile is met at the fast corner with +3.8 ps on the base,
++8.1 ps on eco3, +2.0 ps on eco4, +9.1 ps on the derivative, and +8.3 ps on
+the speed grade and the low-power revision (R37). The timing models carry the port arcs only, so a chip that times the
 tile flat from its netlist and parasitics must time hold inside it again with
 its own clock arrival at ``clk``, because that margin is small.
 
@@ -295,7 +292,7 @@ Core margin (um)         2.16                    2.16
 M7 tracks, reserved      1,560 of 4,680          1,472 of 4,406
 Bumps for each rail      18                      15
 M8 and M9 straps         1.6 um every 10.8 um    2.0 um every 6.0 um
-Insertion, ``clk``, SS   374.3 ps                347.9 ps
+Insertion, ``clk``, SS   355.2 ps                393.4 ps
 =======================  ======================  ======================
 
 Its pins keep the edges of section 7. The 309 AXI pins stand on M5 at 0.576
@@ -311,15 +308,15 @@ A third of the M7 tracks is reserved across the whole width as in section 6,
 at 0.036 + 0.064 *n* um and the M5 tracks at 0.012 + 0.048 *n* um from the
 west edge, by the rule of section 6 for its die width, so its mirrored
 neighbours share its grids and its north pins stand on the M5 grid in either
-orientation. In an array that mixes the two
-layouts the derivative's M7 grid meets the base's only where its west edge
-stands 0.046 um, or that plus a multiple of 0.064 um, east of a base tile's
-west edge. M8 and M9 over
+orientation. In an array that mixes the two layouts no shift puts both of the
+derivative's grids on the base's: its M7 grid meets the base's where its west
+edge stands 0.046 um, or that plus a multiple of 0.064 um, east of a base
+tile's west edge, and its north pins then lie off the base's M5 grid. M8 and M9 over
 the tile belong to its denser power mesh. The drop limit and the bump
 assumption of section 5 apply, with 15 bumps for each rail over the smaller
-die, and its sign-off drop is 2.39% on VDD and 1.39% on VSS (R19). The
+die, and its sign-off drop is 2.38% on VDD and 1.39% on VSS (R37). The
 grid centred on the die is its worst alignment for VDD, and at any offset
-the drop stays within 2.39% on VDD and 2.35% on VSS (R22). A bump grid
+the drop stays within 2.38% on VDD and 2.35% on VSS (R37). A bump grid
 coarser than assumed needs the drop computed again.
 
 10 Speed Grade
@@ -342,24 +339,24 @@ chip's paths to the router, to the dispatch links and to the fabric must meet
 the same outside delays (400, 550 and 1,250 ps) as for the base. The tile's
 inside time is 167 ps shorter on every ``clk`` port. The table below gives
 the figures that the chip takes for a tile of this grade, from its sign-off
-run and bump sweep (R25).
+run and bump sweep (R37).
 
 =====================================  ==============  ==============
 Figure                                 Base            Speed grade
 =====================================  ==============  ==============
 ``clk`` period                         1.000 ns        0.833 ns
-Insertion, ``clk``, latest leaf, SS    374.3 ps        352.5 ps
-Skew, ``clk``, SS (``check-final``)    26.8 ps         29.5 ps
+Insertion, ``clk``, latest leaf, SS    355.2 ps        378.6 ps
+Skew, ``clk``, SS (``check-final``)    32.3 ps         27.1 ps
 Macros, SRAM view tables               81.5 mW         97.5 mW
-Standard cells                         9.9 mW          11.8 mW
-Tile budget, macros once               91.4 mW         109.3 mW
+Standard cells                         9.7 mW          11.9 mW
+Tile budget, macros once               91.2 mW         109.4 mW
 16 tiles                               1.46 W          1.75 W
 Drop, centred bumps, VDD               2.02%           1.68%
 =====================================  ==============  ==============
 
 The power is the sign-off command's at the typical corner on the sustained
 workload of the testbench at the grade's own period, counted as in section 5.
-The sign-off total is 169.3 mW, with the macros' assumed power of 60.0 mW at
+The sign-off total is 169.4 mW, with the macros' assumed power of 60.0 mW at
 1.2 times the base's. The chip's power grid and its bumps must carry 1.2 times
 the base's current for each tile of this grade. The drop at every alignment of
 the bump grid is given in the table below, as in section 5.
@@ -368,7 +365,7 @@ the bump grid is given in the table below, as in section 5.
 Layout       Rail  Worst offset (um)   Drop       Centred grid
 ===========  ====  ==================  =========  =================
 Speed grade  VDD   x 12.5, y 0         1.71%      1.68%
-Speed grade  VSS   x 37.5, y 0         2.22%      1.40%
+Speed grade  VSS   x 37.5, y 25.0      2.29%      1.46%
 ===========  ====  ==================  =========  =================
 
 The chip's clock tree must match the insertion delay above at each tile of
@@ -392,41 +389,41 @@ unchanged.
    :alt: Layout of vse_tile_low_power
 
 The table below gives the figures that the chip takes for a tile of this
-revision beside the base's of section 10, from the sign-off run R28. The power is
+revision beside the base's of section 10, from the sign-off runs of R37. The power is
 counted as in section 5, with the macros taken once at their views' tables.
 
 =====================================  ==============  ==============
 Figure                                 Base            Low power
 =====================================  ==============  ==============
-Insertion, ``clk``, latest leaf, SS    374.3 ps        391.4 ps
-Skew, ``clk``, SS (``check-final``)    26.8 ps         24.6 ps
-Macros, SRAM view tables, workload     81.5 mW         22.1 mW
-Standard cells, workload               9.9 mW          9.6 mW
-Tile budget at the workload            91.4 mW         31.8 mW
+Insertion, ``clk``, latest leaf, SS    355.2 ps        378.0 ps
+Skew, ``clk``, SS (``check-final``)    32.3 ps         25.8 ps
+Macros, SRAM view tables, workload     81.5 mW         22.2 mW
+Standard cells, workload               9.7 mW          9.7 mW
+Tile budget at the workload            91.2 mW         31.9 mW
 16 tiles at the workload               1.46 W          0.51 W
 Macros, SRAM view tables, full load    81.5 mW         81.5 mW
-Tile budget at full load               91.4 mW         91.2 mW
+Tile budget at full load               91.2 mW         91.2 mW
 16 tiles at full load                  1.46 W          1.46 W
-Drop, centred bumps, VDD               2.02%           0.84%
-Drop, worst bump offset, VDD and VSS   2.30%, 2.56%    1.23%, 1.27%
+Drop, centred bumps, VDD               2.02%           0.86%
+Drop, worst bump offset, VDD and VSS   2.30%, 2.56%    1.23%, 1.32%
 =====================================  ==============  ==============
 
 At full load every macro is read or written on every cycle, so each of the
 29 macro clock pins sees every edge, as every pin did before the gating. Its
 views' figure is then the 29 clock pins at 2.69 mW each with the leakage and
 the pin switching of the workload. The standard cells are taken at their
-workload figure in both rows. The sign-off total at the workload is 81.8 mW,
+workload figure in both rows. The sign-off total at the workload is 82.0 mW,
 with the specification's assumed macro power of 50.0 mW unchanged.
 
 The gating saves power only while the macros are idle, and a query mix of
 back-to-back scans keeps the bitmaps busy on every cycle. The chip's power
 grid, its bumps and its supply budget must therefore take the full-load
 figure, 91.2 mW a tile and 1.46 W for 16, the same as for the base. The
-workload figure, 31.8 mW a tile, serves for the chip's energy per query and
+workload figure, 31.9 mW a tile, serves for the chip's energy per query and
 its average power. The tile's drop was judged at the workload's power, and
-the base's drop analysis at 141.4 mW, with both macro figures added, bounds
+the base's drop analysis at 141.2 mW, with both macro figures added, bounds
 this revision at full load on the same mesh.
 
 The chip's clock tree must match the insertion delay above at each tile of
-this revision, 17.1 ps later than the base's. The views are those of section 8,
+this revision, 22.8 ps later than the base's. The views are those of section 8,
 in ``build/vse_tile_low_power/handoff``.

@@ -195,8 +195,9 @@ first of them waits one cycle in two cases only:
   the other slot is busy, CTRL.enable is clear or a load is pending.
 
 A beat with ``query_first`` high always starts a new query. A header that
-ends an open query is always taken into the slot that query frees, and the
-open query is discarded. A pending load waits for the new query (7). With no
+ends an open query is always taken: the open query is discarded, its slot is
+freed, and the header reserves the lowest free slot, also while new headers
+are refused. A pending load waits for the new query (7). With no
 query open, ``query_ready`` is high only while a header would be accepted,
 and a vector beat taken then is dropped.
 
@@ -421,10 +422,11 @@ Load request while a slot is busy         The load stays pending (STATUS.load_bu
                                           new header is accepted, and the load starts once both
                                           slots are free. A second request while one is pending
                                           or running is ignored.
-Header that ends an open query            Taken into the slot that the open query frees, whose
-                                          vector is discarded, also while new headers are
-                                          refused. A pending load waits for the new query, which
-                                          runs to its frame also with CTRL.enable clear.
+Header that ends an open query            Taken into the lowest slot free once the open query,
+                                          whose vector is discarded, has freed its own, also while
+                                          new headers are refused. A pending load waits for the
+                                          new query, which runs to its frame also with CTRL.enable
+                                          clear.
 AHB access during the core reset          ERROR response, no register changes, reads 0.
                                           FABRIC_STATUS is served normally.
 AHB access during the fabric reset        Not accepted: ``ahb_hreadyout`` is low until the fabric

@@ -10,7 +10,7 @@ vse_tile Release Notes
 ``vse_tile`` is the filtered vector search engine tile of a vector-database
 search accelerator, implemented flat in ASAP7 at 1.0 GHz. It is released as a
 set of configurations that are signed off together: the base, the late changes
-eco1 to eco4, the compact derivative ``vse_tile_compact``, the speed grade
+eco3 and eco4, whose RTL takes eco1 and eco2 as steps, the compact derivative ``vse_tile_compact``, the speed grade
 ``vse_tile_fast`` and the low-power revision ``vse_tile_low_power``. The run
 records named here are listed in *vse_tile Runs*.
 
@@ -207,6 +207,41 @@ Specification*, 9.4) and passed on all eight, rebuilt from the committed
 files equal to R34's byte for byte; its self-test fails the check on a copy
 of the base's netlist whose ``query_ready`` register holds its own output.
 
+1.9 After Release 1.7
+---------------------
+
+The commits after 8cc1b5d mend two faults that every configuration carried,
+and each configuration is laid out afresh (R36, R37).
+
+* The intake judged a header a cycle after its transfer, so a header
+  transferred as CTRL.enable was cleared or a load was requested, or one that
+  ended an open query while headers were refused, could complete its
+  handshake and never be answered. The grant of the cycle that raised
+  ``query_ready`` now travels with the beat, and a header that ends an open
+  query is always taken (*vse_tile Interface*, 3). The intake run of the
+  testbench fails on the old intake and passes on every configuration's RTL.
+* The M7 tracks of a tile mirrored about its east edge lay 4 nm off the first
+  tile's grid, so chip routes kept 7 of every 24 tracks over the east
+  neighbour. The M5 and M7 tracks now start at the die width modulo half
+  their pitch, and the floorplan and hand-off checks judge the tile and its
+  mirror on one chip grid (*vse_tile Integration Notes*, 6).
+* Eco3 and eco4 are laid out from their patched RTL on the base's outline and
+  pins, like the speed grade and the low-power revision, and no longer as
+  changes on a routed database. Their ECO stages run at 8cc1b5d.
+* Global placement keeps the band under the banks free in every
+  configuration, as the speed grade did, after the global routes of eco3 and
+  the derivative overflowed there by one and three tracks.
+* The bump sweep fails on a drop over the limit, which it listed before
+  without failing.
+
+All six configurations were signed off again (R37). Eco3, eco4, the
+derivative, the speed grade and the low-power revision gave SIGNOFF PASS with
+every project check. The base gave SIGNOFF PASS and every project check but
+the skew of ``clk`` in ``check_final``, 32.3 ps at the slow corner against
+30 ps after three attempts, which stands in ``signoff/pending``. Eco4 and the
+speed grade bound the clock tree builder at 20 ps. No release run was made
+of this state.
+
 2 Known Limits
 ==============
 
@@ -220,9 +255,16 @@ The limits below apply to every configuration.
 
 * The SRAM macros have typical-only timing views, so the figures on paths
   into them and the power of the macros are estimates.
-* The edits of eco2 to eco4 find their synthesis nets by name, and they stop
-  with an error if the base is ever synthesized again.
-* The mask self-test runs in CI and not in ``make signoff``.
+* The ECO stages of eco1 to eco4 (``flow/eco.tcl`` with
+  ``eco/eco1/edit.tcl`` to ``eco/eco4/edit.tcl``), the mask comparison and
+  eco4's endpoint report run at commit 8cc1b5d, on the routed databases of
+  release 1.7, and no longer run. The edits find their synthesis nets by name
+  and stop with an error on the present base.
+* In a tile mirrored about its south edge the west pins on M4 stand half a
+  pitch, 24 nm, off the chip's M4 grid (*vse_tile Integration Notes*, 6).
+* In an array that mixes the base and the derivative, no shift puts both the
+  derivative's M5 and M7 grids on the base's (*vse_tile Integration Notes*,
+  9).
 * The first-cycle checks after each reset were seen failing on faulty copies
   that act only in the final step of each reset run, with all traffic cut.
 * After ``por_n`` alone the first ID and STATUS reads can only be answered,
@@ -243,30 +285,32 @@ The limits below apply to every configuration.
   between them. A grid coarser than 50 um needs it computed again.
 * The sign-off DRC deck runs on a sample of windows, 105 of the derivative's
   522.
+* Hold at the fast corner in sign-off stands below the flow's 10 ps repair
+  margin in every configuration: +3.8 ps on the base, +8.1 ps on eco3,
+  +2.0 ps on eco4, +9.1 ps on the derivative and +8.3 ps on the speed grade
+  and the low-power revision (R37).
 
 2.2 Clock Skew of the Sign-off Command
 --------------------------------------
 
 The sign-off command reports a clock skew figure of its own,
 ``clock_skew_ns``, which no locked limit bounds. The table below gives it from
-R26 beside the measure of *vse_tile Specification*, section 8.9.
+R37 beside the measure of *vse_tile Specification*, section 8.9.
 
-=============================  ========  ===========  ==========
-Measure                        Base      Speed grade  Derivative
-=============================  ========  ===========  ==========
-``clock_skew_ns``              24.0 ps   25.8 ps      32.7 ps
-``check_final`` (Spec 8.9)     26.8 ps   29.5 ps      28.5 ps
-=============================  ========  ===========  ==========
+=============================  ========  ========  ========  ===========  ==========
+Measure                        Base      Eco3      Eco4      Speed grade  Derivative
+=============================  ========  ========  ========  ===========  ==========
+``clock_skew_ns``              31.9 ps   25.5 ps   23.5 ps   25.7 ps      27.1 ps
+``check_final`` (Spec 8.9)     32.3 ps   26.7 ps   27.0 ps   27.1 ps      28.7 ps
+=============================  ========  ========  ========  ===========  ==========
 
 The command's figure is the spread of the arrival that its own timing gives
 the register clock pins of ``clk`` at the slow corner, on its own extraction
 and without the 29 macro clock pins. The measure of Spec 8.9 is read by
 ``check_final`` from the extraction of the flow. It takes the late arrival,
-with the derates, at every register and macro clock pin. On the base and the
-derivative both measures start from the same earliest leaf. On the derivative
-the command places ``u_intake.write_address[1]`` 7.2 ps later than the mean
-of the early and late arrivals of the flow, so by the command's measure the
-tree of the derivative is 2.7 ps over the 30 ps target of Spec 8.9.
+with the derates, at every register and macro clock pin. By both measures
+the base's tree is over the 30 ps target, and it stands in
+``signoff/pending``.
 
 2.3 Compact Derivative
 ----------------------
@@ -292,8 +336,6 @@ The limits below apply to the speed grade alone.
   across the core (*vse_tile Specification*, section 11.6).
 * The balance stage aims 1 ps inside the skew target, against 3 ps on the
   base (*vse_tile Specification*, section 11.5).
-* Hold at the fast corner (+6.0 ps in sign-off) stands below the 10 ps repair
-  margin of the flow.
 * The review of the plan (*vse_tile Design Review*, R4) was worked on the
   trial layouts of the speed patch, which were built before the review ended.
   The patch was committed after it.
@@ -303,11 +345,8 @@ The limits below apply to the speed grade alone.
 
 The limits below apply to the low-power revision alone.
 
-* Hold at the fast corner (+7.5 ps in sign-off) stands below the 10 ps repair
-  margin of the flow.
-* The insertion delay, 391.4 ps at SS, is 8.6 ps inside the 400 ps target and
-  17.1 ps later than the base's, so the chip's tree must balance tiles of this
-  revision on their own figure.
+* The insertion delay, 378.0 ps at SS, is 22.8 ps later than the base's, so
+  the chip's tree must balance tiles of this revision on their own figure.
 * The RTL names ``ICGx1`` for the 29 macro clock gates, and a layout stage
   gives them ``ICGx8DC`` before the tree. A synthesized netlist alone
   therefore has the weaker gate, which cannot drive a macro clock pin within
@@ -332,18 +371,6 @@ The limits below apply to the low-power revision alone.
 
 The limits below apply to eco4 alone.
 
-* Eco4 is a placed-cell change of 17 added cells, and not the metal-only
-  change that was asked for, because the spare cells left after eco3 could
-  not hold the flags' next state and read data in any mapping tried (R32). No
-  exhaustive search over mappings was made, and the count does not rule one
-  out: the mappings tried used the XOR2 spares only for the ID and, in one,
-  the read data, where an XOR2 can also stand in for an inverter (one input
-  on the tie-high net) or for the OR of two terms that are never both true,
-  such as the two stream terms of a slot or a read data bit that reads 0
-  under the ERROR select. Counted by the inputs each cell merges, the change
-  needs about 30 against 32 in the spares of all three groups, so only an
-  exact search, which was not run, could settle whether a metal-only mapping
-  exists.
 * The three flops that register each error beat's stream have no reset. The
   error term holds the core reset, so they are flushed in its first cycle,
   and the four-state reset check and the sign-off's gate-level runs from
@@ -357,7 +384,7 @@ The limits below apply to eco4 alone.
   itself.
 * ARID 1, 6 and 7 are never issued, so the outcome of an error beat with
   those IDs (ERROR.axi alone) is not tested.
-* Coverage of eco4 is 99.007% of lines and 97.222% of branches, just above
+* Coverage of eco4 is 99.011% of lines and 97.222% of branches, just above
   the 99.0% and 97.2% goals. None of the unreached lines or branches is in
   the RTL of the change.
 
@@ -367,60 +394,48 @@ The limits below apply to eco4 alone.
 3.1 Base and Late Changes
 -------------------------
 
-The base and the four late changes were each signed off in both modes of the
-sign-off command, the first four on a clean clone and eco4 on the working
-copy named in R33, as listed below.
+The base, eco3 and eco4 were each laid out from their RTL and signed off in
+both modes of the sign-off command, one configuration at a time in the
+working copy, with ``--record`` (R37), as listed below.
 
-=============  ===============================  =======  ====
-Configuration  Sign-off configuration           Commit   Run
-=============  ===============================  =======  ====
-Base           ``signoff/vse_tile.toml``        5c50dcf  R12
-Eco1           ``signoff/vse_tile_eco1.toml``   08e1852  R13
-Eco2           ``signoff/vse_tile_eco2.toml``   08e1852  R14
-Eco3           ``signoff/vse_tile_eco3.toml``   ee5d2c1  R16
-=============  ===============================  =======  ====
+=============  ===============================  ===============================================
+Configuration  Sign-off configuration           Result
+=============  ===============================  ===============================================
+Base           ``signoff/vse_tile.toml``        SIGNOFF PASS; ``check_final`` fails on the skew
+Eco3           ``signoff/vse_tile_eco3.toml``   SIGNOFF PASS and every project check
+Eco4           ``signoff/vse_tile_eco4.toml``   SIGNOFF PASS and every project check
+=============  ===============================  ===============================================
 
-Each gave SIGNOFF PASS, and every project check passed on each: the scan
-shift through all 16 chains, the four-state reset check, ``check_final`` and
-the hand-off check, and for each late change the equivalence proof against
-its patched RTL. Their figures are recorded in ``runs/signoff.csv``, and
-``signoff/pending`` lists nothing.
+The project checks are the scan shift through all 16 chains, the four-state
+reset check on the RTL and on the final netlist, ``check_final``, the
+hand-off check, and for each late change the proof against its patched RTL,
+its die and pins against the base's and its floorplan check, and the bump
+sweep of the base. The base's extracted tree of ``clk`` spreads over 32.3 ps
+at the slow corner against the 30 ps of *vse_tile Specification*, section
+8.9, after three attempts, and the miss stands in ``signoff/pending``. Their
+figures are recorded in ``runs/signoff.csv``.
 
-Two clean rebuilds of the base gave the same DEF at every stage, and the same
-GDS once its time stamps were left out (R12). The clock skew of ``clk`` met
-the 30 ps of *vse_tile Specification*, section 8.9, at the fifth attempt, with
-a stage after routing that resizes the drivers of early leaf groups on the
-extracted tree (R11).
-
-The RTL is frozen from commit f7a036c, with a core of 295.218 x 184.680 um
-(54,521 um2) and a die of 299.538 x 189.000 um (56,613 um2). The netlist is
-frozen from commit a1cd9bd, whose ``make`` rebuilds the routed database of the
-base that the late changes start from. The RTL, model, tests and flow scripts
-of the base stay as they are. Every change to the base goes through an ECO
-stage or needs a reason from a report, a review or a failing test.
+The RTL was frozen from commit f7a036c, with a core of 295.218 x 184.680 um
+(54,521 um2) and a die of 299.538 x 189.000 um (56,613 um2). Its one change
+since, the intake mend of 0b4f316, comes from a failing testbench run (R36).
 
 3.2 Late Changes
 ----------------
 
 The late changes are patches in ``eco/`` that make applies to copies of the
-sources, and scripted stages on the routed database (``flow/eco.tcl`` with
-``eco/eco1/edit.tcl`` to ``eco/eco4/edit.tcl``). Eco1 moves two gate inputs
-and needed two hold cells. Eco2 uses three spare scan flops and 20 spare gates
-beside the AHB and result logic, and adds a buffer and a hold cell. Eco3 is a
-metal-only change on eco2 that gives the ID register version 3 with one spare
-XOR, so that software can tell whether the fallback flags exist. It keeps
-every cell and the fill of eco2, reroutes four nets and changes the masks of
-M2 to M5 and V1 to V4. From release 1.1 the base and eco3 are shipped. The
-hand-off views of each revision are listed in *vse_tile Integration Notes*,
-section 8.
+sources. Eco1 changes the walk's pass count, eco2 adds the fallback flags,
+eco3 gives the ID register version 3, so that software can tell whether the
+flags exist, and eco4 adds a flag in ERROR for each read stream and the ID
+version 4. Eco3 and eco4 are laid out from their patched RTL on the base's
+outline and pins, and eco1 and eco2 have no layout of their own.
 
-Eco4 gives ERROR a flag for each read stream and the ID version 4. It takes
-six spare scan flops and eleven spare gates of all three groups, moves
-eco3's spare XOR from ID bit 1 to bit 0 and adds a second, and adds 13 gates
-beside the registers and the bridge, since the spares left could not hold
-the flags in any mapping tried (R32, 2.6). The stage's routed repair added three buffers on the 125 um
-nets from the walker group to the flags and one hold buffer. No cell moved.
-From release 1.7 eco4 is shipped beside the base and eco3.
+Until commit 8cc1b5d the late changes were scripted stages on the routed
+database (``flow/eco.tcl`` with ``eco/eco1/edit.tcl`` to
+``eco/eco4/edit.tcl``), each on the one before. Eco1 moved two gate inputs
+and needed two hold cells. Eco2 used three spare scan flops and 20 spare
+gates and added two cells. Eco3 was a metal-only change that rerouted four
+nets and changed the masks of M2 to M5 and V1 to V4 (R16), and eco4 added 17
+cells (R33). Those scripts stay in the tree and run at 8cc1b5d.
 
 3.3 Compact Derivative
 ----------------------
@@ -429,28 +444,31 @@ The compact derivative ``vse_tile_compact`` carries the function of eco3 on a
 die of 281.988 x 177.930 um (50,174 um2, 11.4% smaller) at 52% starting
 utilization. It gave SIGNOFF PASS for ``signoff/vse_tile_compact.toml`` with
 the locked limits, in both modes. Every project check passed on it: the scan
-shift through all 16 chains, the four-state reset check, ``check_final``, the
-hand-off check, the port list against that of eco3 and the floorplan check at
-its own targets. Its final netlist is proved equal to the patched RTL of eco3
-(R19).
+shift through all 16 chains, the four-state reset check on the RTL and the
+netlist, ``check_final`` (28.7 ps of skew, 393.4 ps of insertion), the
+hand-off check, the port list against that of eco3, the floorplan check at
+its own targets and the drop at all 16 alignments of the bump grid (worst
+2.38% on VDD and 2.35% on VSS). Its final netlist is proved equal to the
+patched RTL of eco3 (R37).
 
 Its first sign-off missed the drop limit with 5.00% on VDD by the east edge,
-and a denser M8 and M9 mesh brought the drop to 2.39% (R18, R19). Its figures
-are recorded in ``runs/signoff.csv``.
+and a denser M8 and M9 mesh brought the drop to 2.39% (R18, R19), 2.38% on
+the present layout. Its figures are recorded in ``runs/signoff.csv``.
 
 3.4 Speed Grade
 ---------------
 
 The speed grade ``vse_tile_fast`` gave SIGNOFF PASS for
 ``signoff/vse_tile_fast.toml`` with its locked limits, in both modes, with
-``--record`` (R25) and again with the release bars (R26). Every project check
-passed on it: the scan shift through all 16 chains, the four-state reset
-check, ``check_final`` (29.5 ps of skew, 352.5 ps of insertion, 4.8% SLVT),
-the hand-off check, its port list against that of eco3, its die and pins
+``--record`` (R37). Every project check passed on it: the scan shift through
+all 16 chains, the four-state reset check on the RTL and the netlist,
+``check_final`` (27.1 ps of skew, 378.6 ps of insertion, 4.9% SLVT), the
+hand-off check, its port list against that of eco3, its die and pins
 against those of the base, the floorplan check at the targets of the base,
 and the drop at all 16 alignments of the bump grid (worst 1.71% on VDD and
-2.22% on VSS). Its final netlist is proved equal to its own patched RTL, and
-its synthesized netlist to the RTL of eco3.
+2.29% on VSS). Its final netlist is proved equal to its own patched RTL, and
+its synthesized netlist to the RTL of eco3. Its tree builder is bounded at
+20 ps, since at 30 ps its extracted tree read 34.8 ps (R37).
 
 Its speed patch writes the key compare of the beam as a tree and takes both
 subtractions of the magnitude of each lane side by side, with every register
@@ -462,13 +480,14 @@ the power (*vse_tile Specification*, section 11, and R25).
 
 The low-power revision ``vse_tile_low_power`` gave SIGNOFF PASS for
 ``signoff/vse_tile_low_power.toml`` with its locked limits, in both modes,
-with ``--record`` (R28), at 81.77 mW at the workload against the goal of at
+with ``--record`` (R37), at 81.95 mW at the workload against the goal of at
 most 100 mW. Every project check passed on it: the scan shift through all 16
-chains, the four-state reset check, ``check_final`` (24.6 ps of skew,
-391.4 ps of insertion, 4.9% SLVT), the hand-off check, its port list against
-that of eco3, its die and pins against those of the base, the floorplan
-check at the targets of the base, and the drop at all 16 alignments of the
-bump grid (worst 1.23% on VDD and 1.27% on VSS). Its final netlist is proved
+chains, the four-state reset check on the RTL and the netlist,
+``check_final`` (25.8 ps of skew, 378.0 ps of insertion, 4.7% SLVT), the
+hand-off check, its port list against that of eco3, its die and pins against
+those of the base, the floorplan check at the targets of the base, and the
+drop at all 16 alignments of the bump grid (worst 1.23% on VDD and 1.32% on
+VSS). Its final netlist is proved
 equal to its own patched RTL, and its RTL to eco3's outside the four memory
 wrappers.
 

@@ -267,10 +267,9 @@ vector fetches into the candidate queue.
 4.6 Revisions
 -------------
 
-The tile is built in five revisions. From release 1.1 the base and eco3 are
-shipped, from release 1.7 eco4 too, and eco1 and eco2 stay buildable with
-their views. The table below
-gives what each one contains and what its ID register reads with 32 lanes.
+The tile is built in five revisions. The base, eco3 and eco4 are shipped,
+and eco1 and eco2 are steps of eco3's RTL. The table below gives what each
+one contains and what its ID register reads with 32 lanes.
 
 =========  ============================================================  ===========
 Revision   Content                                                       ID
@@ -298,11 +297,12 @@ ERROR.axi. The flags are cleared as ERROR.axi is, and their resets and races
 are given in *vse_tile Interface*, sections 6.5, 7 and 8. They do not change
 the search, and ID version 4 tells a driver that they exist. The compact
 derivative, the speed grade and the low-power revision keep eco3's function
-and ID. Eco4 is a placed-cell change on eco3's routed database, since the
-spare cells left after eco3 could not hold it in any mapping tried (R32).
+and ID.
 
 Each late revision is built from the frozen sources with its patches applied
-in a copy of its own, and its testbench reads that copy's cases (9.3).
+in a copy of its own, and its testbench reads that copy's cases (9.3). Eco3
+and eco4 are laid out from their patched RTL by the base's flow, on the base's
+outline with every pin copied from the base's floorplan.
 
 The compact derivative of 10 is no revision but a second layout of eco3's
 RTL. It contains exactly eco3's function and reads eco3's ID. From release
@@ -438,6 +438,13 @@ near the walker, result and AHB logic for the late changes.
 
 Each macro's clock pin is balanced to the register leaves that drive its
 inputs, and room is left along each pin edge for hold buffers (8.5).
+
+The band between the bitmaps' halos and the banks' halos carries the scan
+unit's read data east and west on M4, and the placer packs it with the scan
+unit's logic. Global routes overflowed by one to three tracks at the north
+mouths of the bitmap channels where they meet it (R25, R36). Global placement
+therefore keeps the band under the banks (x 77.0 to 222.5 um, y 88.32 to
+96.12 um) free of cells, while legalization and repair may still use it.
 
 7.2 Layers and Power Grid
 -------------------------
@@ -651,10 +658,10 @@ held by the project's size check, which allows the synthesized netlist 1.5
 times the estimate, 75,000 cells. SLVT cells may
 be at most 35% of the cell count. A late change may add or move at most 250
 cells and must not move a macro, and its new flip-flops join existing clock
-leaves and scan chains. A metal-only change, such as eco3, keeps every cell
-and the fill where they are, uses only placed spare cells and the tie nets,
-and may reroute at most 250 nets. Its routes go no higher than the old wires
-of the nets that it touches, and the M8 and M9 mesh stays as it is.
+leaves and scan chains. A metal-only change keeps every cell and the fill
+where they are, uses only placed spare cells and the tie nets, and may
+reroute at most 250 nets. Its routes go no higher than the old wires of the
+nets that it touches, and the M8 and M9 mesh stays as it is.
 
 Each of the walker, result and AHB units has 24 spare cells placed beside it
 for the late changes: 4 NAND2, 4 NOR2, 4 inverters, 2 AO21, 2 OA21, 2 XOR2,
@@ -690,7 +697,14 @@ arrivals and gives each leaf group that starts more than 27 ps before the
 latest leaf a weaker buffer, a delay cell or a weaker clock gate of no greater
 width, so that the cell stays in place. A change is kept only if the group
 then lies inside the window at both corners, the slew stays within 55 ps at
-the slow corner, and setup and hold keep their repair margins. The insertion
+the slow corner, and setup and hold keep their repair margins. The tree
+builder may spend up to 30 ps of skew on the data paths. Eco4's builder
+spent all of it, and its extracted tree read 41.6 ps with 300 read data
+registers of the AXI port 15 ps early in groups too large for a weaker
+leaf driver, and the speed grade's read 34.8 ps, so both bound the builder at
+20 ps. The base's reads 32.3 ps at 30 ps, and a bound of 20 ps puts its
+insertion delay at 443.8 ps, so the base keeps 30 ps and its skew stays open
+(R37). The insertion
 delay is what the chip's tree must match at each of the 16 tiles. The slew is
 the sign-off limit for ASAP7.
 
@@ -807,6 +821,9 @@ Run                     Content                                                 
                         frames, extreme distances
 ``+test=link``          Query link misuse, result link held, both slots finishing         R6-1, R6-3
                         together in one cycle, 40 frames before QUERY_COUNT is read
+``+test=intake``        A header ending an open query after a load request and after
+                        CTRL.enable is cleared, a header offered at each ``clk`` cycle
+                        around a CTRL write that clears CTRL.enable or requests a load
 ``+test=registers``     Register map, ERROR responses, write-1-to-clear race, a clear     R6-2
                         in the cycle of a new ERROR.axi at each phase of ``hclk``
 ``+test=races``         Bitmap load while a slot is busy, reload with fewer ones,         DR-2
@@ -849,10 +866,13 @@ runs eco3's list in the same way. CI runs the 0.833 ns half of each (``make
 tb-speed-fast`` and ``make eco3-speed-fast``) and all of the 16-lane and
 four-state lists.
 
-The base runs the first eleven. Eco1 adds ``walk_visited``, whose case is
-chosen so that the base and the new pass count give different frames. Eco2
-runs ``walk_visited`` after ``fallback`` in one run (``+test=fallback
-+then=walk_visited``), because the sign-off command takes at most twelve runs.
+The sign-off command takes at most twelve runs, so a run may hold two tests,
+the second after a power-on of all three resets (``+then=``). The base runs
+the first twelve, ``intake`` after ``link`` in one run (``+test=link
++then=intake``), and every revision runs these two in the same way. Eco1 adds
+``walk_visited``, whose case is chosen so that the base and the new pass count
+give different frames. Eco2 runs ``walk_visited`` after ``fallback`` in one
+run (``+test=fallback +then=walk_visited``).
 Eco3 runs them as eco2 does, and ``id_version`` ahead of ``registers`` in one
 run (``+test=id_version +then=registers``), with the ID checks of the other
 runs expecting version 3. Eco4 runs them as eco3 does, with version 4, and
@@ -1002,6 +1022,28 @@ the flag set lies one cycle past the decision, so clears posted one and two
 offsets earlier must leave the flag set and a clear at that offset must clear
 it.
 
+The intake run holds the query link to *vse_tile Interface*, 2.2 and 3: a
+header whose handshake completes always starts a query that ends in a frame.
+It takes its queries from the case of the register run. A query is left open
+in slot 0 after one to seven of its vector beats, CTRL is written, and the
+next header follows with its whole vector, first after a load request and
+then after a write that clears CTRL.enable. The header must end the open
+query, take slot 0 and be answered, and the load must wait for its frame.
+Then a CTRL write that clears CTRL.enable, and one that requests a load, is
+posted at one phase of ``hclk``, so that each is performed the same number of
+``clk`` cycles after it is posted (*vse_tile Interface*, 6.3), and a header is
+offered one ``clk`` cycle later in each of ten steps. The steps are counted
+from the cycle F in which ``query_ready`` is first low after the same write
+alone, from F - 6 to F + 3. A header transferred on its offer must be
+answered while the intake stays closed, and a refused one must be taken once
+CTRL.enable is set again or the load has ended, and then be answered. Every
+wait on the link is bounded, so a lost query fails the run, and so does a
+stray vector beat or a frame that was not due. For each header the run prints
+the cycle of its transfer and the cycles that its first vector beat waited.
+The faulty copy ``intake_header_dropped`` (``tests/cases/faults``), the
+intake that judged a header a cycle after its transfer, fails each part of the
+run (``+part=cut_load``, ``cut_clear``, ``gate_clear`` and ``gate_load``).
+
 9.4 Project Checks
 ------------------
 
@@ -1025,25 +1067,28 @@ The checks below cover what the sign-off command does not measure.
   the register file's write mask and its read during a write.
 * A floorplan check holds the placed design to the outline, utilization,
   keep-outs, pin edges, macro orientations, scan chains, routing layers and the
-  M7 reservation.
+  M7 reservation. It also maps the tracks, blockages and north pins into the
+  tile mirrored about its east edge, and requires its M7 tracks on the chip
+  grid of the tile's own tracks, every reserved track usable by a chip wire in
+  both orientations, and an M5 wire on that grid inside each north pin in both
+  (8.6). Its self-test must see each part fail on the inputs in
+  ``tests/cases/floorplan``, the old 0.016 um offset among them.
 * The SLVT share of the routed layout and the skew and insertion delay of
   8.9 at every register and macro clock pin are read from the final database
   (``make check-final``). Its self-test must see each of these checks fail on
   the inputs in ``tests/cases/check_final``.
-* The hand-off views of each revision are all built, and the abstract
-  obstructs none of the reserved M7 tracks (``make check-handoff``). Its
-  self-test must fail on a blocked abstract in ``tests/cases/check_handoff``.
+* The hand-off views of each revision are all built, the abstract obstructs
+  none of the reserved M7 tracks, and on the chip grid the abstract's M7
+  obstructions leave at least as many tracks free as are reserved, in the
+  bands and in all, in the tile and in its mirror about the east edge (``make
+  check-handoff``). Its self-test must fail on a blocked abstract and on one
+  that reaches 4 nm into the mirrored bands, and pass a good one, in
+  ``tests/cases/check_handoff``.
 * Each late change is proved equal to its patched RTL by the equivalence
   checker (``make eco-equiv``), besides the sign-off command's own equivalence
-  checks. Its cells added and moved are held to 250 by a goal of its sign-off
-  configuration. For eco3 the goals hold cells added, removed, resized and
-  moved to 0 and rerouted nets to 250, and its ``[frozen]`` table keeps the
-  base layers and the M8 and M9 mesh.
-* The ECO and mend stages of a metal-only change stop with an error on any
-  change of a cell or of the fill, and on a timing miss, in place of repair.
-* The layers whose shapes differ from the start's GDS are listed for each late
-  change (``make eco-masks``). Its self-test must see a changed wire, via
-  and cell each on their own layer (``scripts/mask_diff.py --selftest``).
+  checks. Eco3 and eco4 are laid out afresh, so their die and pins are
+  compared with the base's final layout (``make check-pins``), eco4's port
+  list with eco3's, and their floorplans held to the base's targets.
 * Each late change's patches apply to the frozen sources, its model writes its
   cases again, and its testbench passes (``make ci-eco``).
 * The scan shift simulation and ``check_final`` also run on each late
@@ -1092,37 +1137,34 @@ The checks below cover what the sign-off command does not measure.
 The level ``vse_tile`` is signed off by ``signoff/vse_tile.toml``, which
 includes the locked ``signoff/vse_tile.limits.toml``. The design is signed off
 when one rebuild from a clean checkout gives SIGNOFF PASS for the base and for
-every late change, and the checks of 9.4 pass. Until then each miss stands in
-``signoff/pending`` with its figure.
+every shipped late change, and the checks of 9.4 pass. Until then each miss
+stands in ``signoff/pending`` with its figure.
 
-Three late changes follow on the routed database. The first changes the pass
-count of 4.4 so that passing entries already visited no longer count, and is
-applied to the base database. The second adds a sticky fallback flag for each
-slot, set when a query ran as a brute scan, and is applied to the result of the
-first. The third gives the ID register version 3, as a metal-only change on
-the result of the second. Each is signed off by a configuration of its own
-(``signoff/vse_tile_eco1.toml`` to ``signoff/vse_tile_eco3.toml``) with the
-same limits and a ``[frozen]`` table. From release 1.1 the base revision and
-eco3 are shipped.
+Four late changes patch the RTL in turn. The first changes the pass count of
+4.4 so that passing entries already visited no longer count. The second adds
+a sticky fallback flag for each slot, set when a query ran as a brute scan.
+The third gives the ID register version 3, and the fourth adds a flag in
+ERROR for each read stream and the ID version 4. Eco3 and eco4 are laid out
+afresh and signed off by ``signoff/vse_tile_eco3.toml`` and
+``signoff/vse_tile_eco4.toml`` with the base's limits. The configurations of
+eco1 and eco2 serve the sign-off command's design and bench checks of their
+RTL in CI.
 
 The derivative of 10 is signed off by ``signoff/vse_tile_compact.toml``,
 which includes the locked ``signoff/vse_tile_compact.limits.toml`` (the
-limits of the tile with its own outline goal) and its own feed points. From
-release 1.2 the base, eco3 and the derivative are shipped, and ``make
-signoff`` runs the five configurations in order.
+limits of the tile with its own outline goal) and its own feed points.
 
 The speed grade of 11 is signed off by ``signoff/vse_tile_fast.toml``, which
 includes the locked ``signoff/vse_tile_fast.limits.toml`` (the limits of the
 tile with ``clk`` at 0.833 ns, the macros' power at 1.2 times, the goal of
-0.285 distances per ns and the base's die) and its own feed points. From
-release 1.4 it is shipped beside the base, eco3 and the derivative, and
-``make signoff`` runs six configurations.
+0.285 distances per ns and the base's die) and its own feed points.
 
 The low-power revision of 12 is signed off by
 ``signoff/vse_tile_low_power.toml``, which includes the locked
 ``signoff/vse_tile_low_power.limits.toml`` (the limits of the tile with the
 goal of at most 100 mW at the workload and the base's die) and the base's
-feed points. ``make signoff`` runs it as the seventh configuration.
+feed points. ``make signoff`` runs the base, eco3, eco4, the derivative, the
+speed grade and the low-power revision, in that order.
 
 CI runs on each landing and aims at 20 minutes. It runs the lock, design,
 bench, mutant and coverage checks of the sign-off command. It then runs the
@@ -1132,9 +1174,12 @@ need no routed layout, with the self-tests of the others. The late changes'
 patches, cases, models and benches are checked as in 9.4 (``make ci-eco``).
 The base's and eco3's runs also pass at a ``clk`` period of 0.833 ns (9.3),
 and the ID self-test of 9.4 runs.
-The derivative runs through global placement with its equivalence proof, the
-early sign-off checks on its placed design and its floorplan check
-(``make ci-compact``). The speed grade runs the same way with both of its
+Eco3 and eco4 each run through global placement with the equivalence proof,
+their placed pins against the base's power grid stage, the early sign-off
+checks on the placed design and the floorplan and size checks (``make
+ci-eco3-layout`` and ``ci-eco4-layout``). The derivative runs through global
+placement with its equivalence proof, the early sign-off checks on its placed
+design and its floorplan check (``make ci-compact``). The speed grade runs the same way with both of its
 equivalence proofs, its placed pins against the base's power grid stage, its feed points and
 its testbench at 0.833 ns (``make ci-fast``). The low-power revision runs the
 same way with its proof against eco3's RTL and eco3's testbench at 1.0 ns
@@ -1275,7 +1320,9 @@ in a row facing the filter, slot 0 in MY and slot 1 in R0, 15.92 um apart, so
 that each pin edge has the 7.56 um room of the list buffers. Queues and banks
 stand 11.88 um above the bitmaps (``SOUTH_GAP``), which leaves room for the
 wires that run under them on M2 and M4. The three slot 1 banks under the
-query store can only stand 3.48 um above the bitmaps.
+query store can only stand 3.48 um above the bitmaps. Global placement keeps
+the band under the queues and the first five banks (x 83.75 to 229.81 um,
+y 88.32 to 98.28 um) free of cells, as 7.1 does in the base.
 
 The bitmaps stand in four facing pairs as in 7.1. The first global routes
 with the channels of 8.2 at 18.25 um overflowed on M4 at the north mouth of a
@@ -1485,8 +1532,8 @@ The band between the bitmaps and the visited banks, 7.8 um high between the
 halos, carries the scan unit's read data east and west on M4. In a trial
 layout the placer packed it with a quarter more cells than in the base, and
 the first global route overflowed at the south-east corner of a slot 0 bank.
-Global placement therefore keeps the band under the banks (x 77.0 to
-222.5 um) free of cells, while legalization and repair may still use it.
+Global placement keeps the band free of cells, as in every configuration
+(7.1).
 
 Placement buffers some ports itself, and repair after the tree took such a
 buffer out on ``query_valid``, which left the port wired to logic. The port
@@ -1554,19 +1601,19 @@ routes, and checked on the final layout at both corners in ``func`` and
 11.8 Results
 ------------
 
-The table below gives the speed grade's sign-off figures of R25 beside the
+The table below gives the speed grade's sign-off figures of R37 beside the
 targets.
 
 =================================  ==============  ==============
 Figure                             Target          vse_tile_fast
 =================================  ==============  ==============
-Setup slack, SS                    0               +28.1 ps
-Hold slack, FF                     0               +6.0 ps
-Skew, ``make check-final``, SS     30 ps           29.5 ps
-Insertion, latest leaf, SS         400 ps          352.5 ps
-SLVT share                         35%             4.8%
+Setup slack, SS                    0               +19.0 ps
+Hold slack, FF                     0               +8.3 ps
+Skew, ``make check-final``, SS     30 ps           27.1 ps
+Insertion, latest leaf, SS         400 ps          378.6 ps
+SLVT share                         35%             4.9%
 Drop, centred bumps                3%              1.68%
-Power at the workload              recorded        169.3 mW
+Power at the workload              recorded        169.4 mW
 ``stream_efficiency``              1.05            1.003
 ``stream_distances_per_ns``        0.285           0.299
 Die area                           56,613 um2      56,613 um2
@@ -1770,28 +1817,28 @@ Sign-off ``equiv``, stage equivalence       The placed and final netlists equal 
 12.10 Results
 -------------
 
-The table below gives the revision's sign-off figures of R28 beside eco3's,
-whose function it carries, and the targets. Eco3's figures are those of R26.
+The table below gives the revision's sign-off figures of R37 beside eco3's,
+whose function it carries, and the targets.
 
 =================================  ==============  ==============  ==================
 Figure                             Target          eco3            vse_tile_low_power
 =================================  ==============  ==============  ==================
-Power at the workload, TT          100 mW          141.57 mW       81.77 mW
-Setup slack, SS                    0               +83.8 ps        +61.6 ps
-Hold slack, FF                     0               +8.0 ps         +7.5 ps
-Skew, ``make check-final``, SS     30 ps           26.6 ps         24.6 ps
-Insertion, latest leaf, SS         400 ps          374.3 ps        391.4 ps
-``clock_skew_ns``                  recorded        23.8 ps         23.1 ps
-SLVT share                         35%             4.2%            4.9%
-Drop, centred bumps, VDD           3%              2.02%           0.84%
-Drop, centred bumps, VSS           3%              1.58%           1.07%
-Drop, worst bump offset            3%              2.56% (base)    1.27%
+Power at the workload, TT          100 mW          141.47 mW       81.95 mW
+Setup slack, SS                    0               +117.0 ps       +105.9 ps
+Hold slack, FF                     0               +8.1 ps         +8.3 ps
+Skew, ``make check-final``, SS     30 ps           26.7 ps         25.8 ps
+Insertion, latest leaf, SS         400 ps          379.3 ps        378.0 ps
+``clock_skew_ns``                  recorded        25.5 ps         24.7 ps
+SLVT share                         35%             4.2%            4.7%
+Drop, centred bumps, VDD           3%              2.02%           0.86%
+Drop, centred bumps, VSS           3%              1.58%           1.12%
+Drop, worst bump offset            3%              2.56% (base)    1.32%
 ``stream_efficiency``              1.05            1.003           1.003
 Die area                           56,613 um2      56,613 um2      56,613 um2
 =================================  ==============  ==============  ==================
 
-The SRAM views draw 22.1 mW at the workload against 81.5 mW for eco3, and the
-standard cells 9.6 mW. The 29 gates have ``ENA`` setup slack of at least
+In R28 the SRAM views drew 22.1 mW at the workload against 81.5 mW for eco3,
+and the standard cells 9.6 mW. The 29 gates have ``ENA`` setup slack of at least
 191.5 ps at SS, the least at the second list buffer, and at least 343.4 ps at
 the visited banks. Their hold slack at FF is at least 79.2 ps. Each gate's
 clock pin arrives 29 to 38 ps before its macro pin at SS, and the tree
