@@ -421,6 +421,28 @@ area without the macros, in um2.
      - --
      - --
      - `r35`_
+   * - R36
+     - 7f7ad66, 8ea692b
+     - Intake run fails on the old intake, passes on the mend; widened north pins leave 618 M5 markers; eco3 and compact global routes overflow by 1 and 3 gcells until the band under the banks is kept free
+     - --
+     - --
+     - --
+     - 1, 3, then 0
+     - 618, then 0
+     - --
+     - --
+     - `r36`_
+   * - R37
+     - b825cb0
+     - Six layouts signed off: SIGNOFF PASS for each, every project check but the base's skew (32.3 ps); eco4 and the speed grade bound the tree builder at 20 ps
+     - +93.6, +117.0, +71.3, +56.0, +19.0, +105.9
+     - 0
+     - +3.8, +8.1, +2.0, +9.1, +8.3, +8.3
+     - 0
+     - 0
+     - 43,566, 43,963, 43,896, 43,778, 45,662, 45,166
+     - 6,618, 6,648, 6,661, 6,645, 6,807, 6,750
+     - `r37`_
 
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
@@ -457,3 +479,5 @@ area without the macros, in um2.
 .. _r33: r33_eco4.rst
 .. _r34: r34_release.rst
 .. _r35: r35_ci_xcheck_netlist.rst
+.. _r36: r36_intake_grids.rst
+.. _r37: r37_signoff_six.rst
