@@ -112,7 +112,9 @@ Slacks, skew and insertion are in ps, power in mW and drops in %. The speed
 grade's slack is at 833 ps.
 
 CI passed on a clean clone of b825cb0 with an empty ``HOME`` in 761 s, while
-the speed grade's sign-off and bump sweep ran beside it.
+the speed grade's sign-off and bump sweep ran beside it, and on a clean clone
+of fd2f75f, which adds documents and these records, in 537 s with nothing
+beside it.
 
 Not Run
 =======
