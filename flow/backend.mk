@@ -57,11 +57,18 @@ export MEND_ROUNDS           := 4
 # the target less the margin at both corners. Buffers are exchanged for
 # weaker buffers or delay cells, clock gates for weaker gates of the same
 # width. The slew bound at the slow corner keeps sign-off's typical limit.
+# The larger buffers of the second list serve groups of 30 leaves and more,
+# such as the AXI port's read data registers, which no cell of the first list
+# drives within the slew bound (R38). Where the clock stays over the target
+# less the margin, the group with its latest leaf gets a faster buffer from
+# the late list.
 export CLOCK_SKEW_TARGET     := 30
 export CLOCK_SKEW_MARGIN     ?= 3
 export CLOCK_SLEW_LIMIT      := 55
 export BALANCE_BUFFERS       := $(foreach size,1 2 3,HB$(size)xp67_ASAP7_75t_R) \
                                 $(foreach tag,R L,$(foreach size,2 3 4 5 6f,BUFx$(size)_ASAP7_75t_$(tag)))
+export BALANCE_SLOW_BUFFERS  := $(foreach tag,R L,$(foreach size,8 10 12,BUFx$(size)_ASAP7_75t_$(tag)))
+export BALANCE_LATE_BUFFERS  := $(foreach tag,L SL,$(foreach size,2 3 4 5 6f 8 10 12,BUFx$(size)_ASAP7_75t_$(tag)))
 export BALANCE_GATES         := $(foreach tag,$(VT_TAGS),$(foreach size,4DC 5p33DC 6p67DC 8DC,ICGx$(size)_ASAP7_75t_$(tag)))
 # Decaps and fillers in every flavor, since a gap takes the implant of its
 # neighbours
@@ -219,7 +226,8 @@ $(BUILD)/9_mend.odb $(BUILD)/9_mend.def &: $(STAMPS)/mend.sha
 
 BALANCE_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS FUNC_SDC ROUTE_LAYERS CLOCK_LAYERS THREADS RCX_RULES \
                     FILL_CELLS SETUP_MARGIN HOLD_MARGIN CLOCK_SKEW_TARGET CLOCK_SKEW_MARGIN \
-                    CLOCK_SLEW_LIMIT BALANCE_BUFFERS BALANCE_GATES
+                    CLOCK_SLEW_LIMIT BALANCE_BUFFERS BALANCE_SLOW_BUFFERS BALANCE_LATE_BUFFERS \
+                    BALANCE_GATES
 
 balance: $(BUILD)/9_balance.odb
 

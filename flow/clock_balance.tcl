@@ -92,6 +92,29 @@ proc spread {iterms corner} {
     return [list [lindex $values 0] [lindex $values end] [expr {$sum / [llength $values]}]]
 }
 
+# The net on the clock input of a buffer or a clock gate
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {A CLK}} {
+            return [$iterm getNet]
+        }
+    }
+    error "clock_balance: [$inst getName] has no clock input"
+}
+
+# The leaf of latest arrival at a corner
+proc latest_leaf {iterms corner} {
+    set latest ""
+    foreach iterm $iterms {
+        set value [arrival $iterm $corner]
+        if {$latest eq "" || $value > $best} {
+            set latest $iterm
+            set best   $value
+        }
+    }
+    return $latest
+}
+
 proc worst_slew {iterms} {
     set worst 0.0
     foreach iterm $iterms {
@@ -115,9 +138,12 @@ proc width_of {name} {
 # in R10). Each group that starts before the skew window gets a weaker or a
 # delay cell as its driver, chosen on the extracted tree, of no greater width,
 # so that it stays in place and only the driver's two nets are routed again.
+# Where the clock stays over the window, the group that holds its latest leaf
+# gets a faster cell in the same way.
 set target    $::env(CLOCK_SKEW_TARGET)
 set margin    $::env(CLOCK_SKEW_MARGIN)
 set slew_cap  $::env(CLOCK_SLEW_LIMIT)
+set rounds    4
 set report    [open $reports/9_balance.txt w]
 set changed   {}
 
@@ -149,9 +175,9 @@ foreach clock [dict keys $leaves] {
         set inst   [$block findInst $name]
         set master [[$inst getMaster] getName]
         if {[string match BUF* $master] || [string match HB* $master]} {
-            set candidates $::env(BALANCE_BUFFERS)
+            set lists [list $::env(BALANCE_BUFFERS) $::env(BALANCE_SLOW_BUFFERS)]
         } elseif {[string match ICG* $master]} {
-            set candidates $::env(BALANCE_GATES)
+            set lists [list $::env(BALANCE_GATES)]
         } else {
             continue
         }
@@ -165,28 +191,33 @@ foreach clock [dict keys $leaves] {
         }
         if {!$early} continue
 
-        # Fitting cells, scored by the group's distance from the clock's mean
+        # Fitting cells, scored by the group's distance from the clock's mean.
+        # A buffer's second list, of larger buffers, is tried only where no
+        # cell of the first fits, so that each choice of the first stands.
         set best    $master
         set score   ""
-        foreach candidate $candidates {
-            if {$candidate eq $master || [width_of $candidate] > [width_of $master]} continue
-            replace_cell [get_cells $name] $candidate
-            set fits [expr {[worst_slew $iterms] <= $slew_cap
-                            && [worst_slack -max -corner slow] >= $setup_floor
-                            && [worst_slack -min -corner fast] >= $hold_floor}]
-            foreach corner $corners {
-                lassign [spread $iterms $corner] low_new high_new middle_new
-                if {$low_new < $floor($corner) || $high_new > $last($corner)} {
-                    set fits 0
+        foreach candidates $lists {
+            foreach candidate $candidates {
+                if {$candidate eq $master || [width_of $candidate] > [width_of $master]} continue
+                replace_cell [get_cells $name] $candidate
+                set fits [expr {[worst_slew $iterms] <= $slew_cap
+                                && [worst_slack -max -corner slow] >= $setup_floor
+                                && [worst_slack -min -corner fast] >= $hold_floor}]
+                foreach corner $corners {
+                    lassign [spread $iterms $corner] low_new high_new middle_new
+                    if {$low_new < $floor($corner) || $high_new > $last($corner)} {
+                        set fits 0
+                    }
+                    if {$corner eq "slow"} {
+                        set distance [expr {abs($middle_new - $mean(slow))}]
+                    }
                 }
-                if {$corner eq "slow"} {
-                    set distance [expr {abs($middle_new - $mean(slow))}]
+                if {$fits && ($score eq "" || $distance < $score)} {
+                    set best  $candidate
+                    set score $distance
                 }
             }
-            if {$fits && ($score eq "" || $distance < $score)} {
-                set best  $candidate
-                set score $distance
-            }
+            if {$best ne $master} break
         }
         replace_cell [get_cells $name] $best
 
@@ -199,6 +230,111 @@ foreach clock [dict keys $leaves] {
         } else {
             append line "  no cell fits"
         }
+        puts $report $line
+        puts "clock_balance: $line"
+    }
+
+    # Late groups. Where the clock is still over the target less the margin,
+    # the group that holds its latest leaf gets a faster driver of no greater
+    # width, chosen for the lowest latest arrival of the clock. The change
+    # must keep the slew and the repair margins, and may not move any leaf of
+    # the group before the clock's earliest, so the skew only falls. Each
+    # round takes the next latest group, until one changes nothing.
+    for {set round 0} {$round < $rounds} {incr round} {
+        set all  [dict get $leaves $clock]
+        set over ""
+        foreach corner $corners {
+            lassign [spread $all $corner] first($corner) last($corner) mean($corner)
+            if {$last($corner) - $first($corner) > $target - $margin && $over eq ""} {
+                set over $corner
+            }
+        }
+        if {$over eq ""} break
+
+        set name [[driver_of [[latest_leaf $all $over] getNet]] getName]
+        set iterms [dict get $groups $name]
+        set inst   [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match HB* $master]} {
+            set candidates $::env(BALANCE_LATE_BUFFERS)
+        } elseif {[string match ICG* $master]} {
+            set candidates $::env(BALANCE_GATES)
+        } else {
+            puts $report "$clock $name holds the latest leaf and is no buffer or clock gate"
+            break
+        }
+
+        # The leaves of the groups whose drivers share this driver's input
+        # net move with a change of its load, the others stay as they are
+        set input [clock_input $inst]
+        set siblings {}
+        dict for {other other_iterms} $groups {
+            if {$other ne $name && [clock_input [$block findInst $other]] eq $input} {
+                lappend siblings {*}$other_iterms
+            }
+        }
+        set others {}
+        foreach iterm $all {
+            if {[lsearch -exact $iterms $iterm] < 0 && [lsearch -exact $siblings $iterm] < 0} {
+                lappend others $iterm
+            }
+        }
+        foreach corner $corners {
+            set rest($corner) [lindex [spread $others $corner] 1]
+            lassign [spread $iterms $corner] low($corner) high($corner) middle($corner)
+        }
+
+        set best    $master
+        set score   [list $last($over) 0.0]
+        foreach candidate $candidates {
+            if {$candidate eq $master || [width_of $candidate] > [width_of $master]} continue
+            replace_cell [get_cells $name] $candidate
+            set fits [expr {[worst_slew $iterms] <= $slew_cap
+                            && [worst_slack -max -corner slow] >= $setup_floor
+                            && [worst_slack -min -corner fast] >= $hold_floor}]
+            foreach corner $corners {
+                lassign [spread $iterms $corner] low_new high_new middle_new
+                set latest($corner) [expr {max($rest($corner), $high_new)}]
+                if {[llength $siblings]} {
+                    set latest($corner) [expr {max($latest($corner), [lindex [spread $siblings $corner] 1])}]
+                }
+                if {$low_new < $first($corner) || $latest($corner) > $last($corner)} {
+                    set fits 0
+                }
+                if {$corner eq $over} {
+                    set distance [expr {abs($middle_new - $mean($over))}]
+                }
+            }
+            set value [list [format %.1f $latest($over)] $distance]
+            if {$fits && $latest($over) < $last($over) - 0.05
+                && ([lindex $value 0] < [lindex $score 0]
+                    || ([lindex $value 0] == [lindex $score 0] && $distance < [lindex $score 1]))} {
+                set best  $candidate
+                set score $value
+            }
+        }
+        replace_cell [get_cells $name] $best
+
+        # The whole clock must show the gain, or the change is taken back
+        if {$best ne $master} {
+            lassign [spread $all $over] first_new last_new
+            if {$last_new - $first_new >= $last($over) - $first($over)} {
+                replace_cell [get_cells $name] $master
+                set best $master
+            }
+        }
+
+        set line [format "%-5s %-28s %4d leaves  %6.1f to %6.1f ps slow  %-24s -> %s" $clock $name \
+            [llength $iterms] $low(slow) $high(slow) $master $best]
+        if {$best eq $master} {
+            append line "  latest, no faster cell fits"
+            puts $report $line
+            puts "clock_balance: $line"
+            break
+        }
+        lassign [spread $iterms slow] low_new high_new middle_new
+        append line [format "  now %6.1f to %6.1f ps (latest)" $low_new $high_new]
+        lappend changed $inst
         puts $report $line
         puts "clock_balance: $line"
     }
