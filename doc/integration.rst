@@ -292,7 +292,7 @@ Core margin (um)         2.16                    2.16
 M7 tracks, reserved      1,560 of 4,680          1,472 of 4,406
 Bumps for each rail      18                      15
 M8 and M9 straps         1.6 um every 10.8 um    2.0 um every 6.0 um
-Insertion, ``clk``, SS   355.2 ps                393.4 ps
+Insertion, ``clk``, SS   352.6 ps                393.4 ps
 =======================  ======================  ======================
 
 Its pins keep the edges of section 7. The 309 AXI pins stand on M5 at 0.576
@@ -339,14 +339,14 @@ chip's paths to the router, to the dispatch links and to the fabric must meet
 the same outside delays (400, 550 and 1,250 ps) as for the base. The tile's
 inside time is 167 ps shorter on every ``clk`` port. The table below gives
 the figures that the chip takes for a tile of this grade, from its sign-off
-run and bump sweep (R37).
+run and bump sweep (R37), and the base's clock figures from R38.
 
 =====================================  ==============  ==============
 Figure                                 Base            Speed grade
 =====================================  ==============  ==============
 ``clk`` period                         1.000 ns        0.833 ns
-Insertion, ``clk``, latest leaf, SS    355.2 ps        378.6 ps
-Skew, ``clk``, SS (``check-final``)    32.3 ps         27.1 ps
+Insertion, ``clk``, latest leaf, SS    352.6 ps        378.6 ps
+Skew, ``clk``, SS (``check-final``)    28.1 ps         27.1 ps
 Macros, SRAM view tables               81.5 mW         97.5 mW
 Standard cells                         9.7 mW          11.9 mW
 Tile budget, macros once               91.2 mW         109.4 mW
@@ -389,14 +389,15 @@ unchanged.
    :alt: Layout of vse_tile_low_power
 
 The table below gives the figures that the chip takes for a tile of this
-revision beside the base's of section 10, from the sign-off runs of R37. The power is
+revision beside the base's of section 10, from the sign-off runs of R37, and the
+base's clock figures from R38. The power is
 counted as in section 5, with the macros taken once at their views' tables.
 
 =====================================  ==============  ==============
 Figure                                 Base            Low power
 =====================================  ==============  ==============
-Insertion, ``clk``, latest leaf, SS    355.2 ps        378.0 ps
-Skew, ``clk``, SS (``check-final``)    32.3 ps         25.8 ps
+Insertion, ``clk``, latest leaf, SS    352.6 ps        378.0 ps
+Skew, ``clk``, SS (``check-final``)    28.1 ps         25.8 ps
 Macros, SRAM view tables, workload     81.5 mW         22.2 mW
 Standard cells, workload               9.7 mW          9.7 mW
 Tile budget at the workload            91.2 mW         31.9 mW

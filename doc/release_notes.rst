@@ -233,14 +233,19 @@ and each configuration is laid out afresh (R36, R37).
   the derivative overflowed there by one and three tracks.
 * The bump sweep fails on a drop over the limit, which it listed before
   without failing.
+* The balance stage after routing tries larger buffers for leaf groups of
+  about 30 leaves that no smaller cell drives within the slew bound, and
+  gives the group with the clock's latest leaf a faster buffer where the
+  skew is still over the target less the margin (R38). The base's extracted
+  skew of ``clk`` at SS fell from 32.3 to 28.1 ps. The derivative's layout
+  changed with it, and the final DEFs of eco3, eco4, the speed grade and the
+  low-power revision did not.
 
 All six configurations were signed off again (R37). Eco3, eco4, the
 derivative, the speed grade and the low-power revision gave SIGNOFF PASS with
-every project check. The base gave SIGNOFF PASS and every project check but
-the skew of ``clk`` in ``check_final``, 32.3 ps at the slow corner against
-30 ps after three attempts, which stands in ``signoff/pending``. Eco4 and the
-speed grade bound the clock tree builder at 20 ps. No release run was made
-of this state.
+every project check. The base gave SIGNOFF PASS, and with the balance stage
+of R38 it passes every project check too. Eco4 and the speed grade bound the
+clock tree builder at 20 ps. No release run was made of this state.
 
 2 Known Limits
 ==============
@@ -295,13 +300,14 @@ The limits below apply to every configuration.
 
 The sign-off command reports a clock skew figure of its own,
 ``clock_skew_ns``, which no locked limit bounds. The table below gives it from
-R37 beside the measure of *vse_tile Specification*, section 8.9.
+R37, and the base's from R38, beside the measure of *vse_tile Specification*,
+section 8.9.
 
 =============================  ========  ========  ========  ===========  ==========
 Measure                        Base      Eco3      Eco4      Speed grade  Derivative
 =============================  ========  ========  ========  ===========  ==========
-``clock_skew_ns``              31.9 ps   25.5 ps   23.5 ps   25.7 ps      27.1 ps
-``check_final`` (Spec 8.9)     32.3 ps   26.7 ps   27.0 ps   27.1 ps      28.7 ps
+``clock_skew_ns``              26.7 ps   25.5 ps   23.5 ps   25.7 ps      27.1 ps
+``check_final`` (Spec 8.9)     28.1 ps   26.7 ps   27.0 ps   27.1 ps      28.7 ps
 =============================  ========  ========  ========  ===========  ==========
 
 The command's figure is the spread of the arrival that its own timing gives
@@ -309,8 +315,7 @@ the register clock pins of ``clk`` at the slow corner, on its own extraction
 and without the 29 macro clock pins. The measure of Spec 8.9 is read by
 ``check_final`` from the extraction of the flow. It takes the late arrival,
 with the derates, at every register and macro clock pin. By both measures
-the base's tree is over the 30 ps target, and it stands in
-``signoff/pending``.
+every tree is inside the 30 ps target.
 
 2.3 Compact Derivative
 ----------------------
@@ -396,12 +401,13 @@ The limits below apply to eco4 alone.
 
 The base, eco3 and eco4 were each laid out from their RTL and signed off in
 both modes of the sign-off command, one configuration at a time in the
-working copy, with ``--record`` (R37), as listed below.
+working copy, with ``--record`` (R37, and the base again in R38), as listed
+below.
 
 =============  ===============================  ===============================================
 Configuration  Sign-off configuration           Result
 =============  ===============================  ===============================================
-Base           ``signoff/vse_tile.toml``        SIGNOFF PASS; ``check_final`` fails on the skew
+Base           ``signoff/vse_tile.toml``        SIGNOFF PASS and every project check
 Eco3           ``signoff/vse_tile_eco3.toml``   SIGNOFF PASS and every project check
 Eco4           ``signoff/vse_tile_eco4.toml``   SIGNOFF PASS and every project check
 =============  ===============================  ===============================================
@@ -410,10 +416,7 @@ The project checks are the scan shift through all 16 chains, the four-state
 reset check on the RTL and on the final netlist, ``check_final``, the
 hand-off check, and for each late change the proof against its patched RTL,
 its die and pins against the base's and its floorplan check, and the bump
-sweep of the base. The base's extracted tree of ``clk`` spreads over 32.3 ps
-at the slow corner against the 30 ps of *vse_tile Specification*, section
-8.9, after three attempts, and the miss stands in ``signoff/pending``. Their
-figures are recorded in ``runs/signoff.csv``.
+sweep of the base. Their figures are recorded in ``runs/signoff.csv``.
 
 The RTL was frozen from commit f7a036c, with a core of 295.218 x 184.680 um
 (54,521 um2) and a die of 299.538 x 189.000 um (56,613 um2). Its one change

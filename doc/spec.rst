@@ -695,16 +695,19 @@ clock gate of the bridge, while the latest sat behind the beam's clock gates,
 one level deeper. A balance stage after routing therefore reads the extracted
 arrivals and gives each leaf group that starts more than 27 ps before the
 latest leaf a weaker buffer, a delay cell or a weaker clock gate of no greater
-width, so that the cell stays in place. A change is kept only if the group
+width, so that the cell stays in place. Groups of about 30 leaves, such as
+the AXI port's read data registers behind one clock gate, need a larger
+buffer to keep the slew, so ``BUFx8`` to ``BUFx12`` in RVT and LVT are tried
+for a buffer where no smaller cell fits. Where the clock still spreads over
+27 ps, the group that holds the latest leaf gets a faster buffer of no
+greater width, judged with the groups on the same input net, and the change
+stands only if the clock's skew falls. A change is kept only if the group
 then lies inside the window at both corners, the slew stays within 55 ps at
 the slow corner, and setup and hold keep their repair margins. The tree
-builder may spend up to 30 ps of skew on the data paths. Eco4's builder
-spent all of it, and its extracted tree read 41.6 ps with 300 read data
-registers of the AXI port 15 ps early in groups too large for a weaker
-leaf driver, and the speed grade's read 34.8 ps, so both bound the builder at
-20 ps. The base's reads 32.3 ps at 30 ps, and a bound of 20 ps puts its
-insertion delay at 443.8 ps, so the base keeps 30 ps and its skew stays open
-(R37). The insertion
+builder may spend up to 30 ps of skew on the data paths. Eco4 and the speed
+grade bound it at 20 ps, where their extracted trees read 27.0 and 27.1 ps
+against 41.6 and 34.8 ps at 30 ps. On the base a bound of 20 ps puts the
+insertion delay at 443.8 ps, so the base keeps 30 ps (R37, R38). The insertion
 delay is what the chip's tree must match at each of the 16 tiles. The slew is
 the sign-off limit for ASAP7.
 

@@ -444,6 +444,18 @@ area without the macros, in um2.
      - 6,618, 6,648, 6,661, 6,645, 6,807, 6,750
      - `r37`_
 
+   * - R38
+     - 95ffb80
+     - Balance stage with larger buffers for large early groups and a faster driver for the latest group: base clk skew 32.3 -> 28.1 ps at SS, SIGNOFF PASS and every project check; the derivative's layout changes, the others' final DEFs do not
+     - +93.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 43,566
+     - 6,618
+     - `r38`_
+
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_bench_stream.rst
@@ -481,3 +493,4 @@ area without the macros, in um2.
 .. _r35: r35_ci_xcheck_netlist.rst
 .. _r36: r36_intake_grids.rst
 .. _r37: r37_signoff_six.rst
+.. _r38: r38_balance_skew.rst
