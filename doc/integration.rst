@@ -265,8 +265,8 @@ session, from the functional constraints without their port driving cell, so
 that the chip's own drivers are not counted twice.
 
 Hold inside the tile is met at the fast corner with +3.8 ps on the base,
-+8.1 ps on eco3, +2.0 ps on eco4, +9.1 ps on the derivative, and +8.3 ps on
-the speed grade and the low-power revision (R37). The timing models carry the port arcs only, so a chip that times the
++8.1 ps on eco3, +2.0 ps on eco4, +7.8 ps on the derivative, and +8.3 ps on
+the speed grade and the low-power revision (R37, R38, R39). The timing models carry the port arcs only, so a chip that times the
 tile flat from its netlist and parasitics must time hold inside it again with
 its own clock arrival at ``clk``, because that margin is small.
 
@@ -292,7 +292,7 @@ Core margin (um)         2.16                    2.16
 M7 tracks, reserved      1,560 of 4,680          1,472 of 4,406
 Bumps for each rail      18                      15
 M8 and M9 straps         1.6 um every 10.8 um    2.0 um every 6.0 um
-Insertion, ``clk``, SS   352.6 ps                393.4 ps
+Insertion, ``clk``, SS   352.6 ps                392.7 ps
 =======================  ======================  ======================
 
 Its pins keep the edges of section 7. The 309 AXI pins stand on M5 at 0.576

@@ -241,11 +241,12 @@ and each configuration is laid out afresh (R36, R37).
   changed with it, and the final DEFs of eco3, eco4, the speed grade and the
   low-power revision did not.
 
-All six configurations were signed off again (R37). Eco3, eco4, the
-derivative, the speed grade and the low-power revision gave SIGNOFF PASS with
-every project check. The base gave SIGNOFF PASS, and with the balance stage
-of R38 it passes every project check too. Eco4 and the speed grade bound the
-clock tree builder at 20 ps. No release run was made of this state.
+All six configurations were signed off again (R37), and the base and the
+derivative once more on their layouts of 95ffb80 (R38, R39). Each gives
+SIGNOFF PASS with every project check. Eco4 and the speed grade bound the
+clock tree builder at 20 ps. The runs were made in the working copy. A
+release run of 95ffb80 was stopped after the base's sign-off with the release
+bars had passed, so no release was made of this state.
 
 2 Known Limits
 ==============
@@ -292,22 +293,22 @@ The limits below apply to every configuration.
   522.
 * Hold at the fast corner in sign-off stands below the flow's 10 ps repair
   margin in every configuration: +3.8 ps on the base, +8.1 ps on eco3,
-  +2.0 ps on eco4, +9.1 ps on the derivative and +8.3 ps on the speed grade
-  and the low-power revision (R37).
+  +2.0 ps on eco4, +7.8 ps on the derivative and +8.3 ps on the speed grade
+  and the low-power revision (R37, R38, R39).
 
 2.2 Clock Skew of the Sign-off Command
 --------------------------------------
 
 The sign-off command reports a clock skew figure of its own,
 ``clock_skew_ns``, which no locked limit bounds. The table below gives it from
-R37, and the base's from R38, beside the measure of *vse_tile Specification*,
-section 8.9.
+R37, the base's from R38 and the derivative's from R39, beside the measure
+of *vse_tile Specification*, section 8.9.
 
 =============================  ========  ========  ========  ===========  ==========
 Measure                        Base      Eco3      Eco4      Speed grade  Derivative
 =============================  ========  ========  ========  ===========  ==========
-``clock_skew_ns``              26.7 ps   25.5 ps   23.5 ps   25.7 ps      27.1 ps
-``check_final`` (Spec 8.9)     28.1 ps   26.7 ps   27.0 ps   27.1 ps      28.7 ps
+``clock_skew_ns``              26.7 ps   25.5 ps   23.5 ps   25.7 ps      26.1 ps
+``check_final`` (Spec 8.9)     28.1 ps   26.7 ps   27.0 ps   27.1 ps      28.0 ps
 =============================  ========  ========  ========  ===========  ==========
 
 The command's figure is the spread of the arrival that its own timing gives
@@ -448,11 +449,11 @@ die of 281.988 x 177.930 um (50,174 um2, 11.4% smaller) at 52% starting
 utilization. It gave SIGNOFF PASS for ``signoff/vse_tile_compact.toml`` with
 the locked limits, in both modes. Every project check passed on it: the scan
 shift through all 16 chains, the four-state reset check on the RTL and the
-netlist, ``check_final`` (28.7 ps of skew, 393.4 ps of insertion), the
+netlist, ``check_final`` (28.0 ps of skew, 392.7 ps of insertion), the
 hand-off check, the port list against that of eco3, the floorplan check at
 its own targets and the drop at all 16 alignments of the bump grid (worst
 2.38% on VDD and 2.35% on VSS). Its final netlist is proved equal to the
-patched RTL of eco3 (R37).
+patched RTL of eco3. These are the runs of R39 on its layout of 95ffb80.
 
 Its first sign-off missed the drop limit with 5.00% on VDD by the east edge,
 and a denser M8 and M9 mesh brought the drop to 2.39% (R18, R19), 2.38% on

@@ -456,6 +456,18 @@ area without the macros, in um2.
      - 6,618
      - `r38`_
 
+   * - R39
+     - 8e66e6b
+     - The derivative's layout of 95ffb80 signed off: SIGNOFF PASS and every project check (skew 28.0 ps, hold +7.8 ps); a release run of 95ffb80 stopped after the base's sign-off with the release bars passed
+     - +56.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 43,778
+     - 6,645
+     - `r39`_
+
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_bench_stream.rst
@@ -494,3 +506,4 @@ area without the macros, in um2.
 .. _r36: r36_intake_grids.rst
 .. _r37: r37_signoff_six.rst
 .. _r38: r38_balance_skew.rst
+.. _r39: r39_signoff_compact.rst

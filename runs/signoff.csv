@@ -24,12 +24,12 @@ vse_tile_compact,bench_stream_cycles,2428
 vse_tile_compact,bench_stream_distances,605
 vse_tile_compact,bench_walk_cycles,4467
 vse_tile_compact,bench_walk_distances,340
-vse_tile_compact,cell_area_um2,6645.02
+vse_tile_compact,cell_area_um2,6644.97
 vse_tile_compact,core_area_um2,48205.9
 vse_tile_compact,die_area_um2,50174.1
 vse_tile_compact,excepted_endpoints,716
 vse_tile_compact,exceptions,18
-vse_tile_compact,hold_slack_ns,0.009119
+vse_tile_compact,hold_slack_ns,0.007803
 vse_tile_compact,max_delays_ns,13.5
 vse_tile_compact,period_ns,1
 vse_tile_compact,power_mw,141.453
