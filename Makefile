@@ -456,16 +456,15 @@ check-ports-selftest:
 # One revision: its build, its whole sign-off and the project's checks of
 # its netlist and layout. A late change and the derivative also prove their
 # final netlist equal to their patched RTL, and run the four-state reset
-# check on that RTL. The drop of the base and of the derivative is judged at
-# every alignment of the bump grid. The late changes' pins must equal the
-# base's, and eco4's port list eco3's. The derivative's port list must equal
-# eco3's, and its floorplan is held to its own targets. The speed grade's
-# pins must equal the base's, its synthesized netlist must equal eco3's RTL,
-# and its drop is judged at every alignment. So are the low-power
-# revision's, whose RTL must equal eco3's outside the memory wrappers.
+# check on that RTL. The drop of every layout is judged at every alignment
+# of the bump grid. The late changes' pins must equal the base's, and eco4's
+# port list eco3's. The derivative's port list must equal eco3's, and its
+# floorplan is held to its own targets. The speed grade's pins must equal the
+# base's and its synthesized netlist eco3's RTL. So must the low-power
+# revision's pins, and its RTL eco3's outside the memory wrappers.
 DERIVATIVE_CHECKS := $(if $(filter base,$(REVISION)),bump-sweep) \
-                     $(if $(filter eco3,$(REVISION)),check-pins check-floorplan-eco3) \
-                     $(if $(filter eco4,$(REVISION)),check-ports check-pins check-floorplan-eco4) \
+                     $(if $(filter eco3,$(REVISION)),check-pins check-floorplan-eco3 bump-sweep) \
+                     $(if $(filter eco4,$(REVISION)),check-ports check-pins check-floorplan-eco4 bump-sweep) \
                      $(if $(filter compact,$(REVISION)),check-ports check-floorplan-compact bump-sweep) \
                      $(if $(filter fast,$(REVISION)),check-ports check-pins check-floorplan-fast rtl-equiv bump-sweep) \
                      $(if $(filter low_power,$(REVISION)),check-ports check-pins check-floorplan-low_power rtl-equiv \
