@@ -114,7 +114,7 @@ then be computed again.
 The die's sides are not multiples of 50 um, so each tile of the array meets
 the chip's bump grid at another offset. The drop was therefore computed with
 the grid shifted over one pitch in x and in y, in steps of 12.5 um, VSS
-keeping its half-pitch offset (R37, ``make bump-sweep``). Every offset keeps
+keeping its half-pitch offset (R38, R39, R40, ``make bump-sweep``). Every offset keeps
 both rails within the limit, so a tile can be placed at any alignment to the
 grid without a new analysis. The table below gives the worst offset of each
 layout and rail, as the grid's shift in +x and +y from the grid centred on
@@ -125,6 +125,10 @@ Layout      Rail  Worst offset (um)   Drop       Centred grid
 ==========  ====  ==================  =========  =================
 Base        VDD   x 0, y 25.0         2.30%      2.02%
 Base        VSS   x 12.5, y 25.0      2.56%      1.58%
+Eco3        VDD   x 0, y 25.0         2.30%      2.02%
+Eco3        VSS   x 12.5, y 25.0      2.55%      1.58%
+Eco4        VDD   x 0, y 25.0         2.30%      2.02%
+Eco4        VSS   x 12.5, y 25.0      2.55%      1.58%
 Derivative  VDD   x 0, y 0            2.38%      2.38%
 Derivative  VSS   x 25.0, y 25.0      2.35%      1.39%
 ==========  ====  ==================  =========  =================

@@ -417,7 +417,9 @@ The project checks are the scan shift through all 16 chains, the four-state
 reset check on the RTL and on the final netlist, ``check_final``, the
 hand-off check, and for each late change the proof against its patched RTL,
 its die and pins against the base's and its floorplan check, and the bump
-sweep of the base. Their figures are recorded in ``runs/signoff.csv``.
+sweep of each, which for eco3 and eco4 ran apart from their R37 runs, in R40
+(worst 2.30% on VDD and 2.55% on VSS). Their figures are recorded in
+``runs/signoff.csv``.
 
 The RTL was frozen from commit f7a036c, with a core of 295.218 x 184.680 um
 (54,521 um2) and a die of 299.538 x 189.000 um (56,613 um2). Its one change

@@ -468,6 +468,18 @@ area without the macros, in um2.
      - 6,645
      - `r39`_
 
+   * - R40
+     - 0dbf525
+     - Bump sweeps of eco3 and eco4: worst 2.30% VDD, 2.55% VSS, no offset over 3%; the sweep joins their project checks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `r40`_
+
 .. _r01: r01_trial_synthesis.rst
 .. _r02: r02_first_placement.rst
 .. _r03: r03_bench_stream.rst
@@ -507,3 +519,4 @@ area without the macros, in um2.
 .. _r37: r37_signoff_six.rst
 .. _r38: r38_balance_skew.rst
 .. _r39: r39_signoff_compact.rst
+.. _r40: r40_sweep_eco.rst

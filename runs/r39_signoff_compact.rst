@@ -68,7 +68,14 @@ CI
 ==
 
 CI on a clean clone of 8e66e6b, started beside the release run, was stopped
-with it at 20:38 and gave no result.
+with it at 20:38 and gave no result. CI then passed on a clean clone of
+0dbf525, which adds this record and the documents, with an empty ``HOME`` in
+588 s, with nothing beside it:
+
+.. code-block:: text
+
+   tb-lanes16-fast: 0 of 12 runs failed in 13 s, logs in build/tb/revisions/fast/lanes16/logs
+   rc=0 seconds=588
 
 Not Run
 =======
