@@ -29,3 +29,7 @@ offsets and the same bank. The sweep is now one of the project checks of
 eco3's and eco4's sign-off (``DERIVATIVE_CHECKS`` in the Makefile), as it is
 of every other layout. Their whole sign-off was not run again with it; their
 R37 runs and these sweeps together cover every check that it now holds.
+
+CI passed on a clean clone of 2cea3eb, which adds this record and the
+sweep to the Makefile's checks, with an empty ``HOME`` in 516 s, with nothing
+beside it.
