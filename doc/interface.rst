@@ -317,7 +317,7 @@ Register              Bits     Field           Meaning
 ID                    [7:0]    version         4 in eco4, 3 in eco3, 1 in base, eco1 and eco2
 ID                    [15:8]   lanes           Distance lanes, 32 or 16
 ID                    [31:16]  device          0x0565
-CTRL                  [0]      enable          The intake accepts headers only while set
+CTRL                  [0]      enable          The intake accepts new headers only while set (3)
 CTRL                  [8]      load            Write 1 to request a bitmap load, reads 0
 STATUS                [0]      load_busy       A load is pending or running
 STATUS                [1]      slot0_busy      Slot 0 holds a query
